@@ -29,7 +29,7 @@ bench:
 	signoff run signoff/cribyn_tex.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
 
 function:
-	signoff run signoff/cribyn_tex.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run signoff/cribyn_tex.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 # protocol models, outside ci
 model:

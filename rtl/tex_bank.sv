@@ -46,6 +46,13 @@ module tex_bank #(
   output logic         inv_done
 );
 
+  // The reset is registered like the other inputs, so that it has a whole
+  // cycle to fan out to the bank's flops.
+  logic bank_rst_n;
+
+  always_ff @(posedge tex_clk)
+    bank_rst_n <= rst_n;
+
   localparam int SETS = 16;
   localparam int TAG_BITS = 26;
   localparam int ENTRY_BITS = 92;
@@ -85,7 +92,7 @@ module tex_bank #(
   logic         inv_q;
 
   always_ff @(posedge tex_clk) begin
-    if (!rst_n) begin
+    if (!bank_rst_n) begin
       rd_valid_q <= 1'b0;
       fill_valid_q <= 1'b0;
       rel_valid_q <= 1'b0;
@@ -139,7 +146,7 @@ module tex_bank #(
     .DEPTH (4)
   ) u_queue (
     .clk       (tex_clk),
-    .rst_n     (rst_n),
+    .rst_n     (bank_rst_n),
     .scan_en   (scan_en),
     .push      (queue_push),
     .pop       (queue_pop),
@@ -149,7 +156,7 @@ module tex_bank #(
   );
 
   always_ff @(posedge tex_clk) begin
-    if (!rst_n) begin
+    if (!bank_rst_n) begin
       lkp_credit <= 1'b0;
     end else begin
       lkp_credit <= advance;
@@ -254,7 +261,7 @@ module tex_bank #(
   assign same_tag = bk1_tile[31:6] == b2_tile[31:6];
 
   always_ff @(posedge tex_clk) begin
-    if (!rst_n) begin
+    if (!bank_rst_n) begin
       b2_valid <= 1'b0;
     end else if (!hold) begin
       b2_valid <= bk1_valid;
@@ -409,7 +416,7 @@ module tex_bank #(
 
       bank_line u_line (
         .clk       (tex_clk),
-        .rst_n     (rst_n),
+        .rst_n     (bank_rst_n),
         .scan_en   (scan_en),
         .clear     (inv_q),
         .allocate  (allocate && b2_set_onehot[s] && way_onehot[w]),
@@ -426,7 +433,7 @@ module tex_bank #(
     end
 
     always_ff @(posedge tex_clk) begin
-      if (!rst_n) begin
+      if (!bank_rst_n) begin
         plru[s] <= '0;
       end else if (fire && b2_set_onehot[s]) begin
         plru[s] <= plru_next;
@@ -535,7 +542,7 @@ module tex_bank #(
   logic [127:0] b3_word_select;
 
   always_ff @(posedge tex_clk) begin
-    if (!rst_n) begin
+    if (!bank_rst_n) begin
       b3_res_valid <= 1'b0;
       b3_tap_valid <= 1'b0;
     end else begin
@@ -576,7 +583,7 @@ module tex_bank #(
 
   // output registers
   always_ff @(posedge tex_clk) begin
-    if (!rst_n) begin
+    if (!bank_rst_n) begin
       res_valid <= 1'b0;
       tap_valid <= 1'b0;
       inv_done <= 1'b0;
@@ -604,13 +611,13 @@ module tex_bank #(
   // merges the four banks with a plain OR
   tex_clock_gate u_tap_gate (
     .clk         (tex_clk),
-    .enable      (b3_tap_valid | tap_valid | ~rst_n),
+    .enable      (b3_tap_valid | tap_valid | ~bank_rst_n),
     .test_enable (scan_en),
     .gated_clk   (tap_clk)
   );
 
   always_ff @(posedge tap_clk) begin
-    if (b3_tap_valid && rst_n)
+    if (b3_tap_valid && bank_rst_n)
       tap_data <= tap_next;
     else
       tap_data <= '0;
