@@ -89,6 +89,66 @@ proc clone_clock_gate {net} {
   utl::info FLW 954 "clock gate [$gate getName] copied for [join [lmap side {W E S} {llength [dict get $groups $side]}] /] sinks west, east and south"
 }
 
+# sinks cut in two along the longer side of their box until each part is small
+proc bisect_sinks {terms limit} {
+  if {[llength $terms] <= $limit} {
+    return [list $terms]
+  }
+  set xs [lmap term $terms {term_x $term}]
+  set ys [lmap term $terms {term_y $term}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keyed {}
+  foreach term $terms x $xs y $ys {
+    lappend keyed [list [expr {$width > $height ? $x : $y}] $term]
+  }
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [bisect_sinks [lrange $sorted $half end] $limit]]
+}
+
+# A gate with many sinks sits at the top of its own subtree and so gets its
+# clock well before the registers that drive its enable. Each group of at most
+# limit sinks gets its own copy of the gate beside it instead.
+proc cluster_clock_gate {net limit} {
+  set block [ord::get_db_block]
+  set gate [[$net getFirstOutput] getInst]
+  set terms {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lappend terms $term
+    }
+  }
+  set clusters [bisect_sinks $terms $limit]
+  if {[llength $clusters] < 2} {
+    return
+  }
+  set index 0
+  foreach cluster $clusters {
+    set x [expr {[::tcl::mathop::+ {*}[lmap term $cluster {term_x $term}]] / [llength $cluster]}]
+    set y [expr {[::tcl::mathop::+ {*}[lmap term $cluster {term_y $term}]] / [llength $cluster]}]
+    if {$index == 0} {
+      $gate setLocation $x $y
+      incr index
+      continue
+    }
+    set clone [add_buffer [$gate getMaster] "[$gate getName]_part$index" $x $y]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set part_net [odb::dbNet_create $block "[$net getName]_part$index"]
+    $part_net setSigType CLOCK
+    foreach term $cluster {
+      $term disconnect
+      $term connect $part_net
+    }
+    [$clone findITerm GCLK] connect $part_net
+    incr index
+  }
+  utl::info FLW 955 "clock gate [$gate getName] copied into [llength $clusters] gates of at most $limit sinks"
+}
+
 proc split_clock_regions {net} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::clock_buffer_master]
@@ -172,6 +232,21 @@ proc free_tree_nets {} {
     }
   }
   return $nets
+}
+
+proc restore_gated_sinks {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach entry $::gated_sinks {
+    lassign $entry net_name sinks
+    set net [$block findNet $net_name]
+    foreach sink $sinks {
+      lassign $sink inst_name pin_name
+      [[$block findInst $inst_name] findITerm $pin_name] connect $net
+      incr count
+    }
+  }
+  utl::info FLW 957 "$count registers back on [llength $::gated_sinks] clock gates"
 }
 
 proc hang_macro_clocks {} {

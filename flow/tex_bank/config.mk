@@ -54,5 +54,10 @@ export TNS_END_PERCENT = 100
 
 # clock tree
 export PRE_CTS_TCL = $(BANK_FLOW)/pre_cts.tcl
+export CLOCK_GATE_SINKS = 26
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BANK_FLOW)/post_cts.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/../common/scan_ports.tcl

@@ -1,0 +1,41 @@
+# Scan inputs have no port buffer, since they were unread when the flow
+# buffered the ports, and the chains were joined to them directly. Each gets
+# a buffer beside its pin, which also gives hold repair a place to start.
+set block [ord::get_db_block]
+set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set added 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads {}
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+    lappend loads $iterm
+  }
+  if {$buffered || [llength $loads] == 0} {
+    continue
+  }
+
+  set box [$bterm getBBox]
+  set name "scan_port_buffer_$added"
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set buffered_net [odb::dbNet_create $block "${name}_net"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered_net
+  incr added
+}
+utl::info FLW 961 "$added scan input ports buffered"
+
+global_connect
+detailed_placement
