@@ -7,7 +7,7 @@ BANK_WORK := $(REPOSITORY)/build/tex_bank
 BANK_RESULTS := $(BANK_WORK)/results/asap7/tex_bank/base
 
 .PHONY: top-report bank-report cells bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-audit bank-clean \
-        bank-views top-synth top-floorplan top-place top-clean
+        bank-views bank-final-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-clean
 
 # the approved list is derived from the installed kit at every build
 cells:
@@ -38,8 +38,10 @@ bank-place: bank-floorplan
 bank-cts: bank-place
 	$(BANK_MAKE) DONT_USE_CELLS="$(DONT_USE)" cts
 
+# the repair after global routing takes the worst 30% of the misses, which
+# bounds its run time; the last misses are left to the routed database
 bank-route: bank-cts
-	$(BANK_MAKE) DONT_USE_CELLS="$(DONT_USE)" route
+	$(BANK_MAKE) DONT_USE_CELLS="$(DONT_USE)" TNS_END_PERCENT=30 route
 
 bank-final: bank-route
 	$(BANK_MAKE) DONT_USE_CELLS="$(DONT_USE)" finish
@@ -74,6 +76,19 @@ $(VIEWS)/tex_bank_fast.lib: $(BANK_RESULTS)/3_place.odb
 $(VIEWS)/tex_bank_typical.lib: $(BANK_RESULTS)/3_place.odb
 	$(VIEWS_MAKE) CORNERS=typical RUN_LOG_NAME_STEM=views_typical run
 
+# views of the routed bank, with its clock tree, for the top's tree and sign-off
+FINAL_VIEWS := $(REPOSITORY)/build/tex_bank_final_views
+FINAL_VIEWS_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(REPOSITORY)/flow/tex_bank/config.mk \
+  WORK_HOME=$(FINAL_VIEWS) FLOW_VARIANT=views NUM_CORES=$(NUM_CORES) \
+  RUN_SCRIPT=$(REPOSITORY)/flow/cribyn_tex/bank_views.tcl \
+  BANK_ODB=$(BANK_RESULTS)/6_final.odb BANK_SPEF=$(BANK_RESULTS)/6_final.spef VIEWS_DIR=$(FINAL_VIEWS)
+
+bank-final-views: $(FINAL_VIEWS)/tex_bank_slow.lib $(FINAL_VIEWS)/tex_bank_fast.lib $(FINAL_VIEWS)/tex_bank_typical.lib
+
+$(FINAL_VIEWS)/tex_bank_%.lib: $(BANK_RESULTS)/6_final.odb
+	$(FINAL_VIEWS_MAKE) CORNERS=$* RUN_LOG_NAME_STEM=views_$* run
+
 # top level
 TOP_WORK := $(REPOSITORY)/build/cribyn_tex
 TOP_RESULTS := $(TOP_WORK)/results/asap7/cribyn_tex/base
@@ -94,6 +109,28 @@ top-place: top-floorplan
 
 top-clean:
 	rm -rf $(TOP_WORK)
+
+# The clock tree and global route take four threads, beside other runs.
+TOP_TREE_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(REPOSITORY)/flow/cribyn_tex/config.mk \
+  WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) BANK_VIEWS=$(VIEWS)
+
+# Until the bank is routed, its views carry no clock tree, and the top takes
+# the bank's insertion delay from this value: the mean register arrival of
+# the bank's tree at the slow corner in run bank-cts-03.
+BANK_INSERTION_PS ?= 440
+
+top-cts: top-place
+	$(TOP_TREE_MAKE) DONT_USE_CELLS="$(DONT_USE)" BANK_INSERTION_PS=$(BANK_INSERTION_PS) cts
+
+top-grt: top-cts
+	$(TOP_TREE_MAKE) DONT_USE_CELLS="$(DONT_USE)" grt
+
+top-route: top-cts
+	$(TOP_MAKE) DONT_USE_CELLS="$(DONT_USE)" route
+
+top-final: top-route
+	$(TOP_MAKE) DONT_USE_CELLS="$(DONT_USE)" finish
 
 # placed timing, size and vt mix, read from the flow's own environment
 bank-report:

@@ -78,6 +78,21 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export TOP_SDC = $(TOP_FLOW)/flow.sdc
+# Bank clock pins lead the top's flops by the routed bank's insertion delay.
+# Left empty, it is read from the bank view's clock tree path.
+export BANK_INSERTION_PS ?=
+export BANK_CLOCK_VIEW = $(BANK_SLOW_LIB)
+
+# global route
+# Timing is repaired after the tree. The global route only measures it, so
+# that its overflow is judged on the placement that the tree left.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/../common/scan_ports.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/clock_report.tcl
+# The east strip beside the register files overflowed by 2,166 after ten
+# rounds and was still falling. The route goes on to the detailed router
+# with what is left, and the overflow is reported.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl

@@ -2,3 +2,8 @@
 # too. The flow reads a copy of this file, so func.sdc is found by TOP_FLOW.
 set ::flow_scan_en_free 1
 source $::env(TOP_FLOW)/func.sdc
+
+# With scan_en free, it reaches the cfg_clk flops' scan enables under the
+# tex_clk to cfg_clk crossing bound. That is a shift path, which shift.sdc
+# bounds at the shift period, so the flow takes that bound for it.
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks cfg_clk] 10000

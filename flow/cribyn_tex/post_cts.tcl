@@ -1,12 +1,156 @@
+source $::env(TOP_FLOW)/clock_taps.tcl
+source $::env(TOP_FLOW)/gated_clocks.tcl
 source $::env(TOP_FLOW)/memory_clocks.tcl
 
-# Port delays count from the built tree, so the constraints are read again
-# before timing repair.
+# The routed bank clocks its flops this long after its pin. An empty
+# BANK_INSERTION_PS takes the bank view's own clock tree path.
+proc bank_insertion {} {
+  if {[info exists ::env(BANK_INSERTION_PS)] && $::env(BANK_INSERTION_PS) ne ""} {
+    return $::env(BANK_INSERTION_PS)
+  }
+  set channel [open $::env(BANK_CLOCK_VIEW) r]
+  set text [read $channel]
+  close $channel
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE+]+)"} $text -> value]} {
+    utl::error FLW 984 "no clock tree path in $::env(BANK_CLOCK_VIEW)"
+  }
+  return $value
+}
+set insertion [bank_insertion]
+
+set block [ord::get_db_block]
+set root [$block findNet tex_clk]
+estimate_parasitics -placement
+set registers [tree_sinks $root]
+set flop_arrival [mean_arrival $registers]
+
+# The banks must be clocked ahead of the top's flops by their own insertion,
+# so their branches may leave from the clock port, ahead of the tree. Where
+# the flops come too early for that, buffers go in at the tree's root.
+set root_loads [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+lassign [iterm_centre [lindex $root_loads 0]] root_x root_y
+set candidates [concat [list [list $root 0.0 $root_x $root_y]] [tap_candidates $root]]
+set bank_pins [lmap entry $::bank_clock_pins {
+  [$block findInst [lindex $entry 0]] findITerm [lindex $entry 1]
+}]
+build_taps [lmap iterm $bank_pins {
+  list $iterm [choose_tap $iterm [expr {$flop_arrival - $insertion}] $candidates]
+}]
+set ::tap_cells {}
+set ::tap_nets {}
+detailed_placement
+estimate_parasitics -placement
+set flop_arrival [mean_arrival $registers]
+set bank_reach [tcl::mathfunc::max {*}[lmap iterm $bank_pins {pin_arrival $iterm}]]
+set port_taps [lmap iterm [$root getITerms] {
+  expr {[string match clktap_* [[$iterm getInst] getName]] ? $iterm : [continue]}
+}]
+set count 0
+for {set pass 0} {$pass < 4 && [llength $port_taps] > 0} {incr pass} {
+  set root_delay [expr {$bank_reach + 40.0 - ($flop_arrival - $insertion)}]
+  if {$root_delay <= 0} {
+    break
+  }
+  for {set index 0} {$index < int(ceil($root_delay / 20.0))} {incr index} {
+    set buffer [new_clock_cell BUFx12f_ASAP7_75t_R "clkroot_$count" $root_x $root_y]
+    set net [new_clock_net "clkroot_${count}_net"]
+    foreach iterm $root_loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    set root_loads [list [$buffer findITerm A]]
+    incr count
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set flop_arrival [mean_arrival $registers]
+}
+if {$count > 0} {
+  utl::info FLW 985 "$count buffers at the tree root for the bank insertion"
+}
+
+# Taps leave from the tree proper, never from a bank branch.
+set candidates [lmap candidate [tap_candidates $root] {
+  set driver [[[lindex $candidate 0] getFirstOutput] getInst]
+  expr {[string match clktap_* [$driver getName]] ? [continue] : $candidate}
+}]
+
+# Gates are hung for a target each: the flops' mean arrival less the
+# gate's own branch delay. Each round measures how far every gate missed its
+# target, and the next round aims that much the other way. The branches
+# and the taps' load on the tree are measured again each round.
+set gate_pins [lmap entry $::gates {[lindex $entry 0] findITerm CLK}]
+set branch_delays [lrepeat [llength $gate_pins] 80.0]
+set aims [lrepeat [llength $gate_pins] 0.0]
+for {set round 0} {$round < 4} {incr round} {
+  if {$round > 0} {
+    remove_taps
+  }
+  build_taps [lmap iterm $gate_pins delay $branch_delays aim $aims {
+    list $iterm [choose_tap $iterm [expr {$flop_arrival - $delay + $aim}] $candidates]
+  }]
+
+  # Repeaters on a straight branch may stand over a macro, so the branches
+  # are measured where the legalizer puts them.
+  detailed_placement
+  estimate_parasitics -placement
+  set flop_arrival [mean_arrival $registers]
+  set branch_delays [lmap entry $::gates iterm $gate_pins {
+    expr {[mean_arrival [tree_sinks [lindex $entry 1]]] - [pin_arrival $iterm]}
+  }]
+  set misses [lmap iterm $gate_pins delay $branch_delays {
+    expr {[pin_arrival $iterm] - ($flop_arrival - $delay)}
+  }]
+  set worst [tcl::mathfunc::max {*}$misses]
+  utl::info FLW 987 "round $round: flops at [format %.0f $flop_arrival] ps, latest gate [format %.0f $worst] ps past its target"
+  if {$worst < 15.0} {
+    break
+  }
+  set aims [lmap aim $aims miss $misses {expr {$miss > 15.0 ? $aim - $miss : $aim}}]
+}
+
+# Port delays count from the built tree, so the constraints are read again.
+# The cloned gates' enable and scan_en branches run far from their old
+# drivers, and repair_timing alone stalled on them for its first passes, so
+# they are buffered first.
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+repair_design_helper
 detailed_placement
+estimate_parasitics -placement
+
+set targets [concat [lmap iterm $gate_pins delay $branch_delays {
+  list $iterm [expr {$flop_arrival - $delay}]
+}] [lmap iterm $bank_pins {list $iterm [expr {$flop_arrival - $insertion}]}]]
+set pads [pad_pins $targets]
+detailed_placement
+estimate_parasitics -placement
+
+set late 0
+foreach entry $targets {
+  lassign $entry iterm target
+  if {[pin_arrival $iterm] > $target + 20.0} {
+    incr late
+  }
+}
+utl::info FLW 986 "flops at [format %.0f $flop_arrival] ps, bank insertion $insertion ps,\
+  $pads delay buffers, $late of [llength $targets] pins more than 20 ps late"
+source $::env(TOP_FLOW)/clock_report.tcl
+
+# the tree before repair, to restart from
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
+repair_timing_helper
+
+# A few hold buffers at the bank pins found no site within the default
+# window, so the legalizer may move cells further.
+detailed_placement -max_displacement {60 60}
 
 # new buffers need their supply pins joined
 global_connect
+
+estimate_parasitics -placement
+source $::env(TOP_FLOW)/clock_report.tcl

@@ -1,0 +1,236 @@
+proc iterm_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [iterm_name $iterm]] arrival_max_rise]
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [pin_arrival $iterm]}]
+  }
+  return [expr {$sum / max(1, [llength $iterms])}]
+}
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc new_clock_cell {master_name name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# nets of a tree through its buffers, each with its driver's output
+proc tree_nets {root} {
+  set pending [list $root]
+  set nets {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          lappend pending $next
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# register clock pins on a tree
+proc tree_sinks {root} {
+  set sinks {}
+  foreach net [tree_nets $root] {
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+          ![string match BUF* $master] && ![string match ICG* $master]} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# Splits a list of {item x y} in halves across its longer side until no
+# part holds more than size items or spans more than span (half perimeter).
+proc split_by_place {items size {span 0}} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] == 1 ||
+      ([llength $items] <= $size && ($span == 0 || $width + $height <= $span))} {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set parts [expr {max(2, int(ceil([llength $items] / double($size))))}]
+  set cut [expr {int(ceil($parts / 2.0)) * [llength $items] / $parts}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+    [split_by_place [lrange $sorted $cut end] $size $span]]
+}
+
+proc centre_of_items {items} {
+  set x 0
+  set y 0
+  foreach item $items {
+    incr x [lindex $item 1]
+    incr y [lindex $item 2]
+  }
+  return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
+# Candidate taps for a pin: every tree net, with the arrival at its
+# driver's output and the driver's place.
+proc tap_candidates {root} {
+  set candidates {}
+  foreach net [tree_nets $root] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lappend candidates [list $net [pin_arrival $driver] {*}[iterm_centre $driver]]
+  }
+  return $candidates
+}
+
+# arrival at a pin hung on a tree net through a tap buffer and repeaters
+set ::repeater_span 70000
+proc branch_estimate {candidate x y} {
+  lassign $candidate net arrival net_x net_y
+  set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+  set repeaters [expr {$distance / $::repeater_span}]
+  return [expr {$arrival + 25.0 * (1 + $repeaters) + 0.15 * $distance / 1000.0}]
+}
+
+# The tree net that reaches a pin nearest its target, late taps costing
+# more than early ones, which delay buffers can make up.
+proc choose_tap {iterm target candidates} {
+  lassign [iterm_centre $iterm] x y
+  set best {}
+  set best_cost -1
+  foreach candidate $candidates {
+    set estimate [branch_estimate $candidate $x $y]
+    set cost [expr {$estimate > $target ? 3 * ($estimate - $target) : $target - $estimate}]
+    if {$best_cost < 0 || $cost < $best_cost} {
+      set best $candidate
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# Pins that chose the same tree net share tap buffers, up to eight pins
+# within 40 um a tap, so that the tree net carries one more input for each
+# group. A tap stands beside the net's driver, and repeaters carry its
+# branch to the group.
+set ::tap_count 0
+set ::tap_cells {}
+set ::tap_nets {}
+proc build_taps {choices} {
+  set by_net [dict create]
+  foreach choice $choices {
+    lassign $choice iterm candidate
+    dict lappend by_net [lindex $candidate 0] [list $iterm {*}[iterm_centre $iterm] $candidate]
+  }
+  dict for {net_name pins} $by_net {
+    foreach group [split_by_place $pins 8 40000] {
+      lassign [lindex $group 0 3] net arrival net_x net_y
+      lassign [centre_of_items $group] x y
+      set name "clktap_[incr ::tap_count]"
+      set tap [new_clock_cell BUFx12f_ASAP7_75t_R $name $net_x $net_y]
+      [$tap findITerm A] connect $net
+      set branch [new_clock_net "${name}_net"]
+      lappend ::tap_cells $tap
+      lappend ::tap_nets $branch
+      [$tap findITerm Y] connect $branch
+      set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+      set repeaters [expr {$distance / $::repeater_span}]
+      for {set index 1} {$index <= $repeaters} {incr index} {
+        set share [expr {double($index) / ($repeaters + 1)}]
+        set repeater [new_clock_cell BUFx12f_ASAP7_75t_R "${name}_$index" \
+          [expr {$net_x + $share * ($x - $net_x)}] [expr {$net_y + $share * ($y - $net_y)}]]
+        [$repeater findITerm A] connect $branch
+        set branch [new_clock_net "${name}_${index}_net"]
+        lappend ::tap_cells $repeater
+        lappend ::tap_nets $branch
+        [$repeater findITerm Y] connect $branch
+      }
+      foreach item $group {
+        set iterm [lindex $item 0]
+        if {[$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+        }
+        $iterm connect $branch
+      }
+    }
+  }
+}
+
+proc remove_taps {} {
+  foreach inst $::tap_cells {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $::tap_nets {
+    odb::dbNet_destroy $net
+  }
+  set ::tap_cells {}
+  set ::tap_nets {}
+}
+
+# Delay buffers beside each pin make up what its tap leaves short, one for
+# each 20 ps, and the parasitics are estimated once a pass.
+proc pad_pins {targets} {
+  set pad_delay 20.0
+  set added 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set short {}
+    foreach entry $targets {
+      lassign $entry iterm target
+      set gap [expr {$target - [pin_arrival $iterm]}]
+      if {$gap > 12.0} {
+        lappend short [list $iterm [expr {max(1, int(round($gap / $pad_delay)))}]]
+      }
+    }
+    if {[llength $short] == 0} {
+      break
+    }
+    foreach entry $short {
+      lassign $entry iterm count
+      lassign [iterm_centre $iterm] x y
+      for {set index 0} {$index < $count} {incr index} {
+        set net [$iterm getNet]
+        set name "clkpad_[incr ::tap_count]"
+        set pad [new_clock_cell BUFx4f_ASAP7_75t_R $name $x $y]
+        set branch [new_clock_net "${name}_net"]
+        $iterm disconnect
+        [$pad findITerm A] connect $net
+        [$pad findITerm Y] connect $branch
+        $iterm connect $branch
+        incr added
+      }
+    }
+    estimate_parasitics -placement
+  }
+  return $added
+}
