@@ -9,7 +9,8 @@ BANK_RESULTS := $(BUILD)/tex_bank/results/asap7/tex_bank/base
 TOP_RESULTS := $(BUILD)/cribyn_tex/results/asap7/cribyn_tex/base
 
 .PHONY: all lint sim bench function model bank-place bank top-place checks \
-        xcheck scan-flush floorplan-check placed-check cell-audit early flow-ci ci
+        xcheck scan-flush floorplan-check placed-check cell-audit early flow-ci ci \
+        flat-timing clock-report utilization
 
 all: lint bench
 
@@ -91,3 +92,55 @@ flow-ci:
 ci:
 	$(MAKE) -j 2 function flow-ci
 	$(MAKE) checks early
+
+# timing across the hierarchy, each mode at each corner
+FLAT_TIMING_RUN = sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl
+FLAT_TIMING_NETLISTS = -top_netlist $(TOP_RESULTS)/6_final.v -bank_netlist $(BANK_RESULTS)/6_final.v
+
+flat-timing:
+	! FLAT_TIMING_ARGS="$(FLAT_TIMING_NETLISTS) -top_spef $(TOP_RESULTS)/6_final.spef \
+	  -bank_spef tests/cases/flat_bank_one_net.spef -sdc flow/cribyn_tex/func.sdc -corner slow" $(FLAT_TIMING_RUN)
+	status=0; \
+	for mode in func shift; do for corner in slow fast typical; do \
+	  FLAT_TIMING_ARGS="$(FLAT_TIMING_NETLISTS) -top_spef $(TOP_RESULTS)/6_final.spef \
+	    -bank_spef $(BANK_RESULTS)/6_final.spef -sdc flow/cribyn_tex/$$mode.sdc -corner $$corner" \
+	    $(FLAT_TIMING_RUN) || status=1; \
+	done; done; exit $$status
+
+# clock trees, the bank's first, so that the top adds its insertion delay
+CLOCK_SKEW ?= 45
+CLOCK_REPORT_RUN = openroad -no_init -no_splash -threads 2 -exit scripts/clock_report.tcl
+tree_database = $(lastword $(wildcard $(1)/4_cts.odb $(1)/6_final.odb))
+tree_parasitics = $(if $(wildcard $(1)/6_final.odb),-spef $(1)/6_final.spef)
+
+clock-report:
+	mkdir -p $(BUILD)/checks/clock_report
+	SINK_ON_PORT_ARGS="$(call tree_database,$(BANK_RESULTS)) $(BUILD)/checks/clock_report/sink_on_port.odb" \
+	  openroad -no_init -no_splash -exit tests/cases/clock_sink_on_port.tcl
+	! CLOCK_REPORT_ARGS="-odb $(BUILD)/checks/clock_report/sink_on_port.odb -sdc flow/tex_bank/func.sdc \
+	  -corner slow -skew 100000" $(CLOCK_REPORT_RUN)
+	set -o pipefail; status=0; \
+	for corner in slow fast; do \
+	  CLOCK_REPORT_ARGS="-odb $(call tree_database,$(BANK_RESULTS)) $(call tree_parasitics,$(BANK_RESULTS)) \
+	    -sdc flow/tex_bank/func.sdc -corner $$corner -skew $(CLOCK_SKEW)" \
+	    $(CLOCK_REPORT_RUN) | tee $(BUILD)/checks/clock_report/tex_bank_$$corner.log || status=1; \
+	  CLOCK_REPORT_ARGS="-odb $(call tree_database,$(TOP_RESULTS)) $(call tree_parasitics,$(TOP_RESULTS)) \
+	    -sdc flow/cribyn_tex/func.sdc -corner $$corner -libs build/tex_bank_final_views/tex_bank_$$corner.lib \
+	    -bank_insertion $(BUILD)/checks/clock_report/tex_bank_$$corner.log -skew $(CLOCK_SKEW)" \
+	    $(CLOCK_REPORT_RUN) || status=1; \
+	done; exit $$status
+
+# area of the newest placed or final database of each level
+UTILIZATION_LIMIT ?= 70
+UTILIZATION_RUN = openroad -no_init -no_splash -threads 2 -exit scripts/utilization.tcl
+newest_database = $(lastword $(sort $(wildcard $(1)/[3-6]_*.odb)))
+
+utilization:
+	mkdir -p $(BUILD)/checks/utilization
+	UNPLACE_ARGS="$(call newest_database,$(BANK_RESULTS)) $(BUILD)/checks/utilization/unplaced.odb" \
+	  openroad -no_init -no_splash -exit tests/cases/util_unplaced_cell.tcl
+	! UTILIZATION_ARGS="-odb $(BUILD)/checks/utilization/unplaced.odb -max 100" $(UTILIZATION_RUN)
+	UTILIZATION_ARGS="-odb $(call newest_database,$(BANK_RESULTS)) -max $(UTILIZATION_LIMIT)" $(UTILIZATION_RUN)
+	UTILIZATION_ARGS="-odb $(call newest_database,$(TOP_RESULTS)) -max $(UTILIZATION_LIMIT)" $(UTILIZATION_RUN)
+
+include mk/handoff.mk

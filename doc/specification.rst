@@ -386,7 +386,7 @@ Each reset pin has a ``tex_reset_sync`` of three flops in the pin's clock domain
 
 Counting from the first clock edge that samples the pin low, port-open falls after the second edge and the logic reset rises after the third, so the logic clears at the fourth edge while its ports are already closed. When the pin rises, the logic reset falls and port-open rises after the same edge, so the first cycle out of reset can transfer. A reset pin must be held low for at least 4 cycles of its clock.
 
-While tex_clk port-open is low, ``quad_ready``, ``texel_valid`` and ``l2_req_valid`` are low and L2 fills are ignored. While cfg_clk port-open is low, ``cfg_ack`` is low. The banks take their ``rst_n`` from one flop per bank driven by the tex_clk logic reset, so each bank clears one cycle after the top logic and leaves reset one cycle later. No lookup can reach a bank in that cycle, because the first quad accepted after reset reaches BK1 six cycles later.
+While tex_clk port-open is low, ``quad_ready``, ``texel_valid`` and ``l2_req_valid`` are low and L2 fills are ignored. While cfg_clk port-open is low, ``cfg_ack`` is low. The banks take their ``rst_n`` from one flop per bank driven by the tex_clk logic reset, and each bank registers it once more on entry, as it does every other input but the lookup set and valid. A bank therefore clears two cycles after the top logic and leaves reset two cycles later. No lookup can reach a bank in those cycles, because the first quad accepted after reset reaches BK1 six cycles later.
 
 .. list-table::
    :header-rows: 1
@@ -681,7 +681,7 @@ The mutation step of sign-off passes on the present RTL with the testbench as it
 
 Two Murphi models are run by ``make model`` outside CI. The message model covers the bank's answers to replay reads, fills and the wake-up flag, with a message that a state does not expect treated as an error. The pipeline model covers BK1 and BK2 cycle by cycle with the line state, the hold, the field-wise update and the bypass stated above, and no other stalls. Both check ownership, data, order and deadlock at the smallest size at which requests collide. Both pass, and each broken variant ends in the counterexample expected of it. Their sizes, results and limits, and the decisions they fixed, are given in *Protocol models*.
 
-The project's own checks cover what the sign-off command does not. Each has been seen to fail on a bad input kept in ``tests/cases/``, and ``make checks`` runs them with those inputs.
+The project's own checks cover what the sign-off command does not. Each has been seen to fail on a bad input kept in ``tests/cases/``. ``make checks`` runs the first five with those inputs, and ``make flat-timing clock-report utilization`` the last three, which need the final databases.
 
 .. list-table::
    :header-rows: 1
@@ -705,6 +705,15 @@ The project's own checks cover what the sign-off command does not. Each has been
    * - ``scripts/cell_audit.tcl``
      - No instance off the approved list (clock-tree, hold, tie, fill and tap cells included) and an SLVT share of at most 25%, per level
      - a netlist with a NAND4 and a full adder, and one at 40% SLVT
+   * - ``scripts/flat_timing.tcl``
+     - Timing of the whole hierarchy in OpenSTA: the top's final netlist with the four banks linked from the bank's final netlist, each level's SPEF (the bank's once per instance), the top's constraints of one mode, propagated clocks, one corner a session. Every loaded net must carry parasitics, no module may stay a black box, and setup and hold slack must not fall below the bound given
+     - a bank SPEF that annotates one net
+   * - ``scripts/clock_report.tcl``
+     - Register clock arrival (least, mean, most) and the arrival at every macro and bank clock pin of a database with a built tree, at one corner. At the top the bank's own insertion delay, from the bank's report or its timing view, is added at each bank pin. The spread must stay within the bound given (45 ps, 5% of the period)
+     - a database with one flop moved from its leaf onto the clock port
+   * - ``scripts/utilization.tcl``
+     - The die and core outline, standard-cell and macro area and the utilization of a placed or final database, with every instance placed and the utilization within the bound given
+     - a database with one cell unplaced
 
 RTL freeze
 ----------
