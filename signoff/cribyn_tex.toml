@@ -1,4 +1,4 @@
-include = "signoff/cribyn_tex.limits.toml"
+include = ["signoff/cribyn_tex.limits.toml", "signoff/cribyn_tex.feed.toml"]
 design = "design.json"
 patience = 6
 
@@ -52,3 +52,9 @@ name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
+
+# the requirements' macro powers for the drop; the banks bring their own run's
+# power, and the feed points stand for the chip grid above the top
+[power]
+macro_mw.fakeregfile_128x64 = 1.5
+macro_mw.fakeram7_64x256 = 3.0

@@ -45,3 +45,7 @@ model = ["sim/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
+
+# the requirements' macro power for the drop
+[power]
+macro_mw.fakeram_256x128 = 3.0
