@@ -81,7 +81,7 @@ checks: xcheck scan-flush floorplan-check placed-check cell-audit
 # constraints and taps before routing
 early:
 	signoff run signoff/tex_bank.toml --early $(BANK_RESULTS)/3_place.odb -j $(THREADS) --out $(BUILD)/signoff/tex_bank.early
-	signoff run signoff/cribyn_tex.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(THREADS) --out $(BUILD)/signoff/cribyn_tex.early
+	signoff run signoff/cribyn_tex.toml --early $(TOP_RESULTS)/1_2_yosys.v -D BANK_VIEWS=$(BUILD)/tex_bank_views -j $(THREADS) --out $(BUILD)/signoff/cribyn_tex.early
 
 # flow to placement of the bank, then the top's synthesis behind it
 flow-ci:

@@ -2,6 +2,11 @@ include = ["signoff/cribyn_tex.limits.toml", "signoff/cribyn_tex.feed.toml"]
 design = "design.json"
 patience = 6
 
+# the bank's views: the routed bank's, with its clock tree in the arcs
+# (make -C flow bank-final-views); early runs before the bank is routed give
+# -D BANK_VIEWS=build/tex_bank_views, the placed bank's
+vars = { BANK_VIEWS = "build/tex_bank_final_views" }
+
 [files]
 synth = "build/cribyn_tex/results/asap7/cribyn_tex/base/1_2_yosys.v"
 odb = "build/cribyn_tex/results/asap7/cribyn_tex/base/6_final.odb"
@@ -29,9 +34,9 @@ model = ["sim/fakeram7_64x256.v"]
 
 [[macro]]
 name = "tex_bank"
-lef = "build/tex_bank_views/tex_bank.lef"
+lef = "$BANK_VIEWS/tex_bank.lef"
 gds = "build/tex_bank/results/asap7/tex_bank/base/6_final.gds"
-lib = { slow = "build/tex_bank_views/tex_bank_slow.lib", typical = "build/tex_bank_views/tex_bank_typical.lib", fast = "build/tex_bank_views/tex_bank_fast.lib" }
+lib = { slow = "$BANK_VIEWS/tex_bank_slow.lib", typical = "$BANK_VIEWS/tex_bank_typical.lib", fast = "$BANK_VIEWS/tex_bank_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
