@@ -7,7 +7,7 @@ BANK_WORK := $(REPOSITORY)/build/tex_bank
 BANK_RESULTS := $(BANK_WORK)/results/asap7/tex_bank/base
 
 .PHONY: top-report bank-report cells bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-audit bank-clean \
-        bank-views bank-final-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-clean
+        bank-views bank-cts-views bank-final-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-clean
 
 # the approved list is derived from the installed kit at every build
 cells:
@@ -89,6 +89,21 @@ bank-final-views: $(FINAL_VIEWS)/tex_bank_slow.lib $(FINAL_VIEWS)/tex_bank_fast.
 $(FINAL_VIEWS)/tex_bank_%.lib: $(BANK_RESULTS)/6_final.odb
 	$(FINAL_VIEWS_MAKE) CORNERS=$* RUN_LOG_NAME_STEM=views_$* run
 
+# views of the bank after its tree, with placement parasitics, so that the
+# top's tree is built against the bank's own insertion delay before the bank
+# is routed
+CTS_VIEWS := $(REPOSITORY)/build/tex_bank_cts_views
+CTS_VIEWS_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(REPOSITORY)/flow/tex_bank/config.mk \
+  WORK_HOME=$(CTS_VIEWS) FLOW_VARIANT=views NUM_CORES=$(NUM_CORES) \
+  RUN_SCRIPT=$(REPOSITORY)/flow/cribyn_tex/bank_views.tcl \
+  BANK_ODB=$(BANK_RESULTS)/4_cts.odb BANK_TREE=1 VIEWS_DIR=$(CTS_VIEWS)
+
+bank-cts-views: $(CTS_VIEWS)/tex_bank_slow.lib $(CTS_VIEWS)/tex_bank_fast.lib $(CTS_VIEWS)/tex_bank_typical.lib
+
+$(CTS_VIEWS)/tex_bank_%.lib: $(BANK_RESULTS)/4_cts.odb
+	$(CTS_VIEWS_MAKE) CORNERS=$* RUN_LOG_NAME_STEM=views_$* run
+
 # top level
 TOP_WORK := $(REPOSITORY)/build/cribyn_tex
 TOP_RESULTS := $(TOP_WORK)/results/asap7/cribyn_tex/base
@@ -110,27 +125,28 @@ top-place: top-floorplan
 top-clean:
 	rm -rf $(TOP_WORK)
 
-# The clock tree and global route take four threads, beside other runs.
+# From its tree on, the top reads the bank's views with the bank's own tree
+# in their arcs (bank-cts-views): the placed views count from an ideal clock
+# at the bank pin, so that a bank pin hung ahead of the top's flops by the
+# bank's insertion made every path into a bank look that much late and every
+# path out of one that much early (run top-cts-02). The bank pins are hung at
+# the views' own clock tree path. The tree and global route take four
+# threads beside other runs, detailed routing six.
 TOP_TREE_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(REPOSITORY)/flow/cribyn_tex/config.mk \
-  WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) BANK_VIEWS=$(VIEWS)
+  WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base BANK_VIEWS=$(CTS_VIEWS)
 
-# Until the bank is routed, its views carry no clock tree, and the top takes
-# the bank's insertion delay from this value: the mean register arrival of
-# the bank's tree at the slow corner in run bank-cts-03.
-BANK_INSERTION_PS ?= 440
-
-top-cts: top-place
-	$(TOP_TREE_MAKE) DONT_USE_CELLS="$(DONT_USE)" BANK_INSERTION_PS=$(BANK_INSERTION_PS) cts
+top-cts: top-place bank-cts-views
+	$(TOP_TREE_MAKE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" cts
 
 top-grt: top-cts
-	$(TOP_TREE_MAKE) DONT_USE_CELLS="$(DONT_USE)" grt
+	$(TOP_TREE_MAKE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" grt
 
 top-route: top-cts
-	$(TOP_MAKE) DONT_USE_CELLS="$(DONT_USE)" route
+	$(TOP_TREE_MAKE) NUM_CORES=6 DONT_USE_CELLS="$(DONT_USE)" route
 
 top-final: top-route
-	$(TOP_MAKE) DONT_USE_CELLS="$(DONT_USE)" finish
+	$(TOP_TREE_MAKE) NUM_CORES=6 DONT_USE_CELLS="$(DONT_USE)" finish
 
 # placed timing, size and vt mix, read from the flow's own environment
 bank-report:

@@ -46,11 +46,13 @@ $(HANDOFF)/views.tcl: mk/handoff.mk
 	printf '%s\n' "$$HANDOFF_VIEWS_TEXT" > $@
 
 # one openroad session for each corner and for each mode, through the flow's own environment
-# The top's configuration lists no typical libraries, so they are given here.
+# The top's configuration lists no typical libraries, so they are given here,
+# and the top reads the routed bank's views.
 handoff_make = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/$(HANDOFF)/work/$(1) FLOW_VARIANT=handoff NUM_CORES=$(HANDOFF_THREADS) \
   RUN_SCRIPT=$(CURDIR)/$(HANDOFF)/views.tcl \
-  $(if $(filter cribyn_tex,$(1)),TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MEMORY_LIBS) $$(BANK_VIEWS)/tex_bank_typical.lib') \
+  $(if $(filter cribyn_tex,$(1)),BANK_VIEWS=$(CURDIR)/$(BUILD)/tex_bank_final_views \
+    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MEMORY_LIBS) $$(BANK_VIEWS)/tex_bank_typical.lib') \
   HANDOFF_ODB=$(CURDIR)/$(call level_results,$(1))/6_final.odb \
   HANDOFF_SPEF=$(CURDIR)/$(call level_results,$(1))/6_final.spef
 define handoff_views

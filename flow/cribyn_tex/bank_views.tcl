@@ -12,10 +12,18 @@ read_db $::env(BANK_ODB)
 read_sdc $::env(BANK_FLOW)/views.sdc
 set view $::env(VIEWS_DIR)/tex_bank_$corner.lib
 
-# The routed bank keeps its own clock tree in the arcs, which the top's tree
-# builder reads as the insertion delay behind each bank clock pin.
-if {[info exists ::env(BANK_SPEF)]} {
-  read_spef $::env(BANK_SPEF)
+# A bank with its clock tree keeps the tree in the arcs, which the top's tree
+# builder reads as the insertion delay behind each bank clock pin: the routed
+# bank with its extracted parasitics, or the bank after its tree
+# (BANK_TREE=1) with placement parasitics, so that the top's tree can be built
+# before the bank is routed.
+if {[info exists ::env(BANK_SPEF)] || [info exists ::env(BANK_TREE)]} {
+  if {[info exists ::env(BANK_SPEF)]} {
+    read_spef $::env(BANK_SPEF)
+  } else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+  }
   set_propagated_clock [all_clocks]
   write_timing_model -library_name tex_bank_$corner $view
 } else {

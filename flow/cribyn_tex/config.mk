@@ -6,8 +6,9 @@ export DESIGN_NAME = cribyn_tex
 export DESIGN_NICKNAME = cribyn_tex
 export TOP_FLOW
 
-# Bank views are written from the bank's placed database (make bank-views),
-# so their arcs count from an ideal clock.
+# Up to placement the bank views are the placed bank's (make bank-views),
+# whose arcs count from an ideal clock; from the tree on, the flow's Makefile
+# gives the views of the bank after its tree (bank-cts-views).
 BANK_VIEWS ?= $(REPOSITORY)/build/tex_bank_views
 BANK_LEF = $(BANK_VIEWS)/tex_bank.lef
 BANK_SLOW_LIB = $(BANK_VIEWS)/tex_bank_slow.lib
