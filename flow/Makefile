@@ -89,19 +89,20 @@ bank-final-views: $(FINAL_VIEWS)/tex_bank_slow.lib $(FINAL_VIEWS)/tex_bank_fast.
 $(FINAL_VIEWS)/tex_bank_%.lib: $(BANK_RESULTS)/6_final.odb
 	$(FINAL_VIEWS_MAKE) CORNERS=$* RUN_LOG_NAME_STEM=views_$* run
 
-# views of the bank after its tree, with placement parasitics, so that the
-# top's tree is built against the bank's own insertion delay before the bank
-# is routed
+# views of the bank's built tree, before its repair, with placement
+# parasitics, so that the top's tree is built against the bank's own
+# insertion delay before the bank is repaired and routed. The file appears
+# early in bank-cts; the top's tree may start once it is there.
 CTS_VIEWS := $(REPOSITORY)/build/tex_bank_cts_views
 CTS_VIEWS_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(REPOSITORY)/flow/tex_bank/config.mk \
   WORK_HOME=$(CTS_VIEWS) FLOW_VARIANT=views NUM_CORES=$(NUM_CORES) \
   RUN_SCRIPT=$(REPOSITORY)/flow/cribyn_tex/bank_views.tcl \
-  BANK_ODB=$(BANK_RESULTS)/4_cts.odb BANK_TREE=1 VIEWS_DIR=$(CTS_VIEWS)
+  BANK_ODB=$(BANK_RESULTS)/4_1_cts_tree.odb BANK_TREE=1 VIEWS_DIR=$(CTS_VIEWS)
 
 bank-cts-views: $(CTS_VIEWS)/tex_bank_slow.lib $(CTS_VIEWS)/tex_bank_fast.lib $(CTS_VIEWS)/tex_bank_typical.lib
 
-$(CTS_VIEWS)/tex_bank_%.lib: $(BANK_RESULTS)/4_cts.odb
+$(CTS_VIEWS)/tex_bank_%.lib: $(BANK_RESULTS)/4_1_cts_tree.odb
 	$(CTS_VIEWS_MAKE) CORNERS=$* RUN_LOG_NAME_STEM=views_$* run
 
 # top level
@@ -136,8 +137,11 @@ TOP_TREE_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(REPOSITORY)/flow/cribyn_tex/config.mk \
   WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base BANK_VIEWS=$(CTS_VIEWS)
 
+# As at the bank, the repair after the tree takes the worst 30% of the
+# misses, which bounds its run time; the rest go to the repair after global
+# routing.
 top-cts: top-place bank-cts-views
-	$(TOP_TREE_MAKE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" cts
+	$(TOP_TREE_MAKE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" TNS_END_PERCENT=30 cts
 
 top-grt: top-cts
 	$(TOP_TREE_MAKE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" grt

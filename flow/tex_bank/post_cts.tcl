@@ -2,11 +2,20 @@ source $::env(BANK_FLOW)/clock_sides.tcl
 hang_macro_clocks
 restore_gated_sinks
 
+# The built tree before repair. The top's tree is built against views of
+# this database (make -C flow bank-cts-views), so that it need not wait for
+# the bank's repair, which leaves the tree alone.
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
 # Port budgets count from the mean arrival of the built tree, so the
 # constraints are read again before the timing repair that the cts stage skips.
 set ::clock_tree_built 1
 source $::env(BANK_FLOW)/flow.sdc
 source $::env(BANK_FLOW)/sides.tcl
+
+# A scan input joined straight to its first flop cannot be buffered by hold
+# repair, which then spent 2,000 of its 2,800 passes on it (run bank-cts-04).
+source $::env(BANK_FLOW)/../common/scan_ports.tcl
 estimate_parasitics -placement
 
 # The split buffers may be resized here. Buffer removal stays off, since it
@@ -16,10 +25,12 @@ unset_dont_touch $split_buffers
 repair_design_helper
 repair_timing_helper -setup -skip_buffer_removal -repair_tns 30
 repair_timing_helper -hold -skip_buffer_removal
-set_dont_touch $split_buffers
+write_db $::env(RESULTS_DIR)/4_1_cts_repaired.odb
 
-# the repair can buffer across the macros again
+# The repair can buffer across the macros again. The split buffers stay
+# free until that is undone, since it may move a split buffer's input.
 split_crossing_nets signal BUFx4f_ASAP7_75t_R cts_side
+set_dont_touch $split_buffers
 detailed_placement
 check_placement -verbose
 
