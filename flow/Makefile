@@ -130,27 +130,44 @@ top-clean:
 # in their arcs (bank-cts-views): the placed views count from an ideal clock
 # at the bank pin, so that a bank pin hung ahead of the top's flops by the
 # bank's insertion made every path into a bank look that much late and every
-# path out of one that much early (run top-cts-02). The bank pins are hung at
-# the views' own clock tree path. The tree and global route take four
-# threads beside other runs, detailed routing six.
+# path out of one that much early (run top-cts-02). The tree and global
+# route take four threads beside other runs, detailed routing six.
+#
+# The bank pins are hung ahead of the top's flops by the mean register
+# arrival of the bank's built tree at the slow corner, 405 ps
+# (scripts/clock_report.tcl on 4_1_cts_tree.odb, run bank-cts-05). The views'
+# own clock tree path (177 to 267 ps) is not that mean: their clock-to-output
+# arcs of 385 to 414 ps put the output flops at about 340 ps.
+BANK_INSERTION_PS ?= 405
 TOP_TREE_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(REPOSITORY)/flow/cribyn_tex/config.mk \
   WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base BANK_VIEWS=$(CTS_VIEWS)
 
+# The views of a later stage are newer than the top's synthesis, which the
+# stock stage targets would then redo. The stages after placement are run by
+# the flow's do- targets, which take the previous stage's result as it
+# stands, each behind the file it writes.
+#
 # As at the bank, the repair after the tree takes the worst 30% of the
-# misses, which bounds its run time; the rest go to the repair after global
-# routing.
-top-cts: top-place bank-cts-views
-	$(TOP_TREE_MAKE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" TNS_END_PERCENT=30 cts
+# misses, which bounds its run time.
+top-cts: top-place bank-cts-views $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(CTS_VIEWS)/tex_bank_slow.lib $(CTS_VIEWS)/tex_bank_fast.lib
+	$(TOP_TREE_MAKE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" TNS_END_PERCENT=30 \
+	  BANK_INSERTION_PS=$(BANK_INSERTION_PS) do-cts
 
 top-grt: top-cts
-	$(TOP_TREE_MAKE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" grt
+	$(TOP_TREE_MAKE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" do-grt
 
-top-route: top-cts
-	$(TOP_TREE_MAKE) NUM_CORES=6 DONT_USE_CELLS="$(DONT_USE)" route
+top-route: top-cts $(TOP_RESULTS)/5_route.odb
 
-top-final: top-route
-	$(TOP_TREE_MAKE) NUM_CORES=6 DONT_USE_CELLS="$(DONT_USE)" finish
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_TREE_MAKE) NUM_CORES=6 DONT_USE_CELLS="$(DONT_USE)" do-route
+
+top-final: top-route $(TOP_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(BANK_RESULTS)/6_final.gds
+	$(TOP_TREE_MAKE) NUM_CORES=6 DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
 
 # placed timing, size and vt mix, read from the flow's own environment
 bank-report:
