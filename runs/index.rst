@@ -96,8 +96,38 @@ Figures are the tool's own, from the run named. Placement runs use ideal clocks 
      - \-
      - 62,721
      - \-
+   * - bank-cts-03
+     - tex_bank
+     - clock tree, scratch trees measured before repair
+     - -277 (before repair)
+     - -20.7
+     - -118 (before repair)
+     - \-
+     - \-
+     - \-
+     - \-
+   * - top-cts-02
+     - cribyn_tex
+     - clock tree (repair stopped: placed bank views against hung bank pins)
+     - -155 (repair stopped)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 74% (placed, with banks and macros)
+   * - bank-cts-04
+     - tex_bank
+     - clock tree, repaired, then failed (ODB-0370), no database
+     - +0.12
+     - 0
+     - +10.0
+     - \-
+     - \-
+     - \-
+     - 57% before 1,263 hold buffers
 
 Function runs: ``bench-01`` (first bench run on the integrated RTL) and ``mutants-01`` (reference runs on the Yosys-read RTL).
 
-.. Records: bank-place-01, bank-place-02, bank-route-01, bank-place-03, bank-cts-02, top-place-02, top-cts-01, top-place-01, bench-01, mutants-01.
+.. Records: bank-place-01, bank-place-02, bank-route-01, bank-place-03, bank-cts-02, top-place-02, top-cts-01, top-place-01, bench-01, mutants-01, bank-cts-03, top-cts-02, bank-cts-04.
 

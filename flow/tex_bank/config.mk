@@ -61,3 +61,7 @@ export POST_CTS_TCL = $(BANK_FLOW)/post_cts.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/../common/scan_ports.tcl
+# A first global route of the bank overflowed by 2,876 over the data macros
+# (run bank-route-01) and stopped. The route goes on to the detailed router
+# with what is left after 30 rounds, and the overflow is reported.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
