@@ -10,7 +10,7 @@ TOP_RESULTS := $(BUILD)/cribyn_tex/results/asap7/cribyn_tex/base
 
 .PHONY: all lint sim bench function model bank-place bank top-place checks \
         xcheck scan-flush floorplan-check placed-check cell-audit early flow-ci ci \
-        flat-timing clock-report utilization
+        flat-timing clock-report utilization feed-points
 
 all: lint bench
 
@@ -144,3 +144,9 @@ utilization:
 	UTILIZATION_ARGS="-odb $(call newest_database,$(TOP_RESULTS)) -max $(UTILIZATION_LIMIT)" $(UTILIZATION_RUN)
 
 include mk/handoff.mk
+
+# the top's feed points for the static drop, generated from its floorplan
+# into a committed file (signoff/cribyn_tex.feed.toml)
+feed-points:
+	FEED_POINTS_ARGS="$(TOP_RESULTS)/2_floorplan.odb M9 30 signoff/cribyn_tex.feed.toml" \
+	  openroad -no_init -no_splash -exit scripts/feed_points.tcl
