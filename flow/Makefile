@@ -131,7 +131,7 @@ top-clean:
 # at the bank pin, so that a bank pin hung ahead of the top's flops by the
 # bank's insertion made every path into a bank look that much late and every
 # path out of one that much early (run top-cts-02). The tree and global
-# route take four threads beside other runs, detailed routing six.
+# route take four threads beside other runs, detailed routing eight.
 #
 # The bank pins are hung ahead of the top's flops by the mean register
 # arrival of the bank's built tree at the slow corner, 405 ps
@@ -162,12 +162,12 @@ top-grt: top-cts
 top-route: top-cts $(TOP_RESULTS)/5_route.odb
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
-	$(TOP_TREE_MAKE) NUM_CORES=6 DONT_USE_CELLS="$(DONT_USE)" do-route
+	$(TOP_TREE_MAKE) NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)" do-route
 
 top-final: top-route $(TOP_RESULTS)/6_final.gds
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(BANK_RESULTS)/6_final.gds
-	$(TOP_TREE_MAKE) NUM_CORES=6 DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
+	$(TOP_TREE_MAKE) NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
 
 # placed timing, size and vt mix, read from the flow's own environment
 bank-report:
