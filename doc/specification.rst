@@ -694,7 +694,7 @@ The project's own checks cover what the sign-off command does not. Each has been
      - A four-state Icarus run of the top with both reset orders, in which no control output (``quad_ready``, ``texel_valid``, ``l2_req_valid``, ``cfg_ack``, ``scan_out``) is unknown after reset has acted, and ``lsu_out`` is known two cycles after ``lsu_in``
      - a copy of the RTL with one register's reset removed
    * - ``scripts/scan_flush.tcl``
-     - A shift through every chain of a netlist with the kit's cell models, with each chain's length and the pattern checked, and the lengths of the chains within one flop of each other
+     - A shift through every chain of a netlist with the kit's cell models, with each chain's length and the pattern checked, the lengths of the chains within one flop of each other (at the top, within each group: its own eight chains, then the banks' 32), and the chains holding every scan flop of the netlist and of each block netlist linked under it
      - a netlist with a broken chain, and one with a short chain
    * - ``scripts/floorplan_check.tcl``
      - The placed design and the flow settings against the floorplan and scan targets: aspect ratio, starting utilization, macro position, orientation and keep-out, the edge of every pin, the number of chains, the routing layers

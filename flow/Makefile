@@ -107,7 +107,10 @@ $(CTS_VIEWS)/tex_bank_%.lib: $(BANK_RESULTS)/4_1_cts_tree.odb
 
 # top level
 TOP_WORK := $(REPOSITORY)/build/cribyn_tex
-TOP_RESULTS := $(TOP_WORK)/results/asap7/cribyn_tex/base
+# A trial of the stages after placement may run as another variant, whose
+# results folder holds a copy of base's stages 1 to 3.
+TOP_VARIANT ?= base
+TOP_RESULTS := $(TOP_WORK)/results/asap7/cribyn_tex/$(TOP_VARIANT)
 TOP_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(REPOSITORY)/flow/cribyn_tex/config.mk \
   WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base NUM_CORES=6 BANK_VIEWS=$(VIEWS)
@@ -141,7 +144,7 @@ top-clean:
 BANK_INSERTION_PS ?= 405
 TOP_TREE_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(REPOSITORY)/flow/cribyn_tex/config.mk \
-  WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base BANK_VIEWS=$(CTS_VIEWS)
+  WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) BANK_VIEWS=$(CTS_VIEWS)
 
 # The views of a later stage are newer than the top's synthesis, which the
 # stock stage targets would then redo. The stages after placement are run by

@@ -7,7 +7,7 @@ HANDOFF_THREADS ?= 2
 
 level_results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
-.PHONY: handoff handoff-tex_bank handoff-cribyn_tex signoff
+.PHONY: handoff handoff-tex_bank handoff-cribyn_tex signoff scan-flush-final
 
 # views of each level, written from its final database
 define HANDOFF_VIEWS_TCL
@@ -87,8 +87,16 @@ signoff:
 	signoff run signoff/tex_bank.toml -j $(THREADS) --out $(BUILD)/signoff/tex_bank
 	signoff run signoff/cribyn_tex.toml -j $(THREADS) --out $(BUILD)/signoff/cribyn_tex
 	$(MAKE) xcheck
-	tclsh scripts/scan_flush.tcl -netlist $(call level_results,tex_bank)/6_final.v -top tex_bank -chains 8 \
-	  -models sim/fakeram_256x128.v -bound 1024 -work $(BUILD)/checks/scan_flush_bank_final
+	$(MAKE) scan-flush-final
 	$(MAKE) flat-timing clock-report utilization
 	tclsh scripts/cell_audit.tcl -approved $(BUILD)/cells/approved.txt \
 	  tex_bank=$(call level_results,tex_bank)/6_final.v cribyn_tex=$(call level_results,cribyn_tex)/6_final.v
+
+# a shift through every chain of both final netlists: the bank's eight, then
+# the top's forty, with the banks linked from their own netlist
+scan-flush-final:
+	tclsh scripts/scan_flush.tcl -netlist $(call level_results,tex_bank)/6_final.v -top tex_bank -chains 8 \
+	  -models sim/fakeram_256x128.v -bound 1024 -work $(BUILD)/checks/scan_flush_bank_final
+	tclsh scripts/scan_flush.tcl -netlist $(call level_results,cribyn_tex)/6_final.v -top cribyn_tex -chains 40 \
+	  -groups "8 32" -clocks "tex_clk cfg_clk" -bound 2048 -work $(BUILD)/checks/scan_flush_top_final \
+	  -models "$(call level_results,tex_bank)/6_final.v sim/fakeram_256x128.v sim/fakeregfile_128x64.v sim/fakeram7_64x256.v"

@@ -7,7 +7,7 @@ proc fail {message} {
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 array set option [list -netlist "" -odb "" -top "" -chains "" -clocks tex_clk -models "" \
-  -lengths "" -spread 1 -bound 2048 -work [file join $root build checks scan_flush]]
+  -lengths "" -spread 1 -groups "" -bound 2048 -work [file join $root build checks scan_flush]]
 foreach {name value} $argv {
   if {![info exists option($name)]} {
     fail "unknown option $name"
@@ -16,7 +16,7 @@ foreach {name value} $argv {
 }
 if {($option(-netlist) eq "") == ($option(-odb) eq "") || $option(-top) eq ""
     || ![string is integer -strict $option(-chains)] || $option(-chains) < 1} {
-  fail "usage: -netlist FILE or -odb FILE, -top MODULE, -chains N, optional -clocks -models -lengths -spread -bound -work"
+  fail "usage: -netlist FILE or -odb FILE, -top MODULE, -chains N, optional -clocks -models -lengths -spread -groups -bound -work"
 }
 if {![info exists ::env(FLOW_HOME)]} {
   fail "FLOW_HOME is not set"
@@ -150,7 +150,28 @@ foreach suffix {R L SL} {
   }
 }
 
-set clock_gates [lsort -unique [regexp -all -inline {ICG\w+_ASAP7_75t_\w+} $netlist_text]]
+# A model netlist (a hardened block's) adds its scan flops once for each
+# instance of its modules in the netlist, and its clock gates to the models.
+set model_texts {}
+foreach model $option(-models) {
+  set model [file normalize [file join $root $model]]
+  if {![file exists $model]} {
+    fail "no model $model"
+  }
+  set channel [open $model r]
+  set model_text [read $channel]
+  close $channel
+  lappend model_texts $model_text
+  foreach {whole module} [regexp -all -inline {(?:^|\n)module\s+(\w+)\s*\(} $model_text] {
+    set start [string first $whole $model_text]
+    set end [string first "\nendmodule" $model_text $start]
+    set module_flops [regexp -all {\n\s*SDF[HL]x\d+_ASAP7_75t_\w+\s} [string range $model_text $start $end]]
+    set instances [regexp -all "\\n\\s*$module\\s+\\S+\\s*\\(" $netlist_text]
+    incr flop_count [expr {$module_flops * $instances}]
+  }
+}
+
+set clock_gates [lsort -unique [regexp -all -inline {ICG\w+_ASAP7_75t_\w+} [join [concat [list $netlist_text] $model_texts]]]]
 set channel [open [file join $work clock_gates.v] w]
 puts $channel "`timescale 1ns/10ps"
 foreach gate $clock_gates {
@@ -227,9 +248,20 @@ if {[llength $errors] == 0} {
   if {$total != $flop_count} {
     lappend errors "chains hold $total flops, the netlist has $flop_count scan flops"
   }
-  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-  if {$spread > $option(-spread)} {
-    lappend errors "chain lengths differ by $spread, at most $option(-spread) allowed"
+  # chains are balanced within each group: by default all of them, or the
+  # group sizes given in order (a top's own chains, then its blocks')
+  set groups [expr {$option(-groups) eq "" ? [list $chains] : $option(-groups)}]
+  if {[tcl::mathop::+ {*}$groups] != $chains} {
+    fail "groups $groups do not add up to $chains chains"
+  }
+  set first 0
+  foreach size $groups {
+    set group [lrange $lengths $first [expr {$first + $size - 1}]]
+    set spread [expr {[tcl::mathfunc::max {*}$group] - [tcl::mathfunc::min {*}$group]}]
+    if {$spread > $option(-spread)} {
+      lappend errors "lengths of chains $first to [expr {$first + $size - 1}] differ by $spread, at most $option(-spread) allowed"
+    }
+    incr first $size
   }
   if {$option(-lengths) ne "" && $option(-lengths) ne $lengths} {
     lappend errors "lengths $lengths, expected $option(-lengths)"
