@@ -24,6 +24,6 @@ The tree's own report and the repair, slow corner for setup, fast for hold, plac
 
 Setup was met with 319 cells resized and 16 buffers, and hold with 1,263 buffers (3.5% of the area), nearly all on scan inputs of the tag flops, whose gates clock them after the free flops that feed their chains. The hook then set the split buffers dont_touch again before splitting the nets that the repair had led across the macros, and the split needed to move one of those buffers' inputs. The stage failed after 75 minutes and wrote no database.
 
-For the first 2,000 passes the hold repair's worst endpoint stayed at -83.8 ps on one scan input, the first flop of a chain joined straight to its ``scan_in`` port, which hold repair does not buffer; once the rest had been fixed, the last 750 passes ended it.
+For the first 2,000 passes the hold repair's worst endpoint stayed at -83.8 ps on one scan input, and the scan inputs were taken for the cause, since a ``scan_in`` port joined straight to its first flop cannot be buffered by hold repair. Run bank-cts-05 showed that this was not the cause (see there).
 
-Fixes in ``flow/tex_bank/post_cts.tcl``: the scan inputs are buffered before the repair (``flow/common/scan_ports.tcl``, which ran only before global routing); the split buffers stay free until the crossings are split again; the built tree is written as ``4_1_cts_tree.odb`` before repair, so that the top's tree can start from views of it, and the repaired database as ``4_1_cts_repaired.odb``.
+Fixes in ``flow/tex_bank/post_cts.tcl``: the scan inputs are buffered before the repair (``flow/common/scan_ports.tcl``, which ran only before global routing; this did not shorten the repair); the split buffers stay free until the crossings are split again; the built tree is written as ``4_1_cts_tree.odb`` before repair, so that the top's tree can start from views of it, and the repaired database as ``4_1_cts_repaired.odb``.
