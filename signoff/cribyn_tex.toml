@@ -63,3 +63,10 @@ output_ns = [0.0, 0.1]
 [power]
 macro_mw.fakeregfile_128x64 = 1.5
 macro_mw.fakeram7_64x256 = 3.0
+
+# RTL freeze fixes the top's outline: core 267.84 x 300.24 um inside a
+# 272.16 x 304.56 um die (flow/cribyn_tex/config.mk)
+[[goal]]
+figure = "core_area_um2"
+min = 80415.0
+max = 80418.0
