@@ -19,4 +19,4 @@ top-cts-03 again as the variant ``tree2`` (``make -C flow build/cribyn_tex/resul
 
 The tree now stays as built (flops at 806 ps after the repair as before it), but the outcome is no better: setup -146.9 ps (TNS -21.7 ns) against top-cts-03's -126.8 ps, hold -34.3 ps, and 7,731 hold buffers against 7,552. So the hold buffers do not come from the late bank pins; as in the bank, most sit on scan inputs. The eight root passes changed nothing: the loop still stopped after one pass of ten buffers, and why was not found. The bank pins stay 65 to 150 ps past their target.
 
-Not taken further in this session. top-route-01 routes top-cts-03's database, which was built by the hook as it stood before commit 17c2ee7; a build from the present files gives this run's tree.
+Not taken further in this session: the hook was set back to top-cts-03's, whose database top-route-01 routes, so that a build from the present files gives that tree.

@@ -46,9 +46,7 @@ set port_taps [lmap iterm [$root getITerms] {
   expr {[string match clktap_* [[$iterm getInst] getName]] ? $iterm : [continue]}
 }]
 set count 0
-# Four passes left the top's flops at 806 ps and the latest bank pin 150 ps
-# past its target (run top-cts-03), so the root may take up to eight.
-for {set pass 0} {$pass < 8 && [llength $port_taps] > 0} {incr pass} {
+for {set pass 0} {$pass < 4 && [llength $port_taps] > 0} {incr pass} {
   set root_delay [expr {$bank_reach + 40.0 - ($flop_arrival - $insertion)}]
   if {$root_delay <= 0} {
     break
@@ -144,28 +142,6 @@ source $::env(TOP_FLOW)/clock_report.tcl
 
 # the tree before repair, to restart from
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
-
-# The repair swapped the root buffers to SLVT, which brought the top's flops
-# 123 ps earlier and left the bank pins up to 275 ps late (run top-cts-03).
-# Every cell that drives a clock net stays as built.
-set kept 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      [$iterm getInst] setDoNotTouch 1
-      incr kept
-    }
-  }
-}
-utl::info FLW 988 "$kept clock cells kept from the repair"
-
-# A scan input joined straight to its first flop cannot be buffered by hold
-# repair (run bank-cts-04).
-source $::env(TOP_FLOW)/../common/scan_ports.tcl
-estimate_parasitics -placement
 
 repair_timing_helper
 
