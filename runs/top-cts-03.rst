@@ -28,4 +28,16 @@ After the repair (50 minutes for the stage)::
 
 Two faults. First, the bank pins could not be reached 405 ps ahead of the flops: the hook's four root passes stopped with the flops at 806 ps and the bank pins 65 to 150 ps past their target of 401 ps. Second, the repair swapped the ten root buffers from RVT to SLVT (``clkroot_9`` is ``BUFx12f_ASAP7_75t_SL`` in ``4_cts.odb``), which brought every top flop about 123 ps earlier while the bank pins stayed put: the bank flops now come 190 to 275 ps after the top's, so every path out of a bank loses that much and every path into one needs hold buffers, of which there are 7,552. The setup misses that remain end on clock gate enables of the output and skid stages, whose gates are clocked about 90 ps ahead of their flops.
 
+Why the bank pins are late, read afterwards from ``4_cts.odb`` (slow corner, placement parasitics, ``report_checks -path_delay min -to u_bank2/tex_clk``): the branch is the port, one tap buffer and twelve ``BUFx4f`` delay buffers that the hook's padding added, and the last of them drives the bank's clock pin, which in the tree views is 22.7 fF (the placed views gave it 2.18 fF)::
+
+     5   21.4   88.8   71.3   71.3 ^ tex_clk (in)
+     1    2.5   17.7   53.1  124.4 ^ clktap_3/Y (BUFx12f_ASAP7_75t_R)
+     1    0.8    9.2   23.8  148.2 ^ clkpad_511/Y (BUFx4f_ASAP7_75t_R)
+     ...
+     1    0.9    9.5   20.1  349.1 ^ clkpad_521/Y (BUFx4f_ASAP7_75t_R)
+     1   22.7   89.8   43.3  392.4 ^ clkpad_522/Y (BUFx4f_ASAP7_75t_R)
+               153.7   38.5  430.8 ^ u_bank2/tex_clk (tex_bank)
+
+The padding counts 20 ps a buffer against a target taken before the root buffers moved the flops, and its last buffer is too weak for the pin, so the pins overshoot. Open: pad the bank branches by measured arrival, ending in a ``BUFx12f``.
+
 This database went on to routing as the first full pass (top-route-01). The hook now keeps every cell that drives a clock net dont_touch during the repair, buffers the scan inputs before it, and allows eight root passes; that trial runs as the variant ``tree2`` (top-cts-04).
