@@ -1,0 +1,49 @@
+top-route-01: the top's first global route (not finished in the session)
+========================================================================
+
+top-cts-03's database was taken into routing (``make -C flow top-route``, eight threads; global routing with 30 congestion rounds, congestion allowed, no repair after it). Pin access took 562 s. The global router's congestion reports, summed over the overflowing gcells (``build/cribyn_tex/reports/asap7/cribyn_tex/base/congestion-N.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Horizontal overflow
+     - Vertical overflow
+     - Overflowing gcells
+     - Share between x 130 and 245 um (east banks and strip)
+   * - 5
+     - 10,311
+     - 784
+     - 6,279
+     - 93%
+   * - 10
+     - 2,275
+     - 52
+     - 2,089
+     - 98%
+   * - 15
+     - 2,515
+     - 40
+     - 2,406
+     - 97%
+   * - 20
+     - 2,469
+     - 52
+     - 2,153
+     - 95%
+   * - 25
+     - 994
+     - 65
+     - 1,009
+     - 96%
+
+After round 30 the router took the non-default rule off a clock net and began another 30 rounds::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_1_1_0_tex_clk
+    [INFO GRT-0102] Start extra iteration 1/30
+
+Rounds took from one to seven minutes each. The route had not ended when the session's results were written; no detailed route, final stage or sign-off run of the top exists from this session.
+
+The picture (``runs/top-route-01-congestion.png``, round 25; banks and macros blue, cells grey, overflowing gcells red) shows where: horizontal overflow in rows across the two east banks, where M6 is the only horizontal layer the top has, and at the east banks' edge beside the two lane-mask register files. The west banks' outputs cross the east banks on M6, as the plan lays them, on top of the east banks' own traffic into the east strip. Not yet measured: M6 tracks per row over the east banks against the nets that need them, and what the top's M6 and M7 power connections take from them. Candidate fixes, not yet tried: move the register files off the banks' east edge, spread the east-strip logic that the west banks feed, and raise the M6 share of the global router's adjustment over the banks.
+
+.. image:: top-route-01-congestion.png
