@@ -39,9 +39,12 @@ bank-cts: bank-place
 	$(BANK_MAKE) DONT_USE_CELLS="$(DONT_USE)" cts
 
 # the repair after global routing takes the worst 30% of the misses, which
-# bounds its run time; the last misses are left to the routed database
+# bounds its run time; the last misses are left to the routed database.
+# Detailed routing took 23 minutes a round at four threads with 4,400
+# violations left after three rounds (run bank-route-02), so the route runs
+# at twelve.
 bank-route: bank-cts
-	$(BANK_MAKE) DONT_USE_CELLS="$(DONT_USE)" TNS_END_PERCENT=30 route
+	$(BANK_MAKE) NUM_CORES=12 DONT_USE_CELLS="$(DONT_USE)" TNS_END_PERCENT=30 route
 
 bank-final: bank-route
 	$(BANK_MAKE) DONT_USE_CELLS="$(DONT_USE)" finish
