@@ -126,8 +126,58 @@ Figures are the tool's own, from the run named. Placement runs use ideal clocks 
      - \-
      - \-
      - 57% before 1,263 hold buffers
+   * - bank-cts-05
+     - tex_bank
+     - clock tree, repaired
+     - +0.12
+     - 0
+     - +10.0
+     - \-
+     - \-
+     - \-
+     - 60% after 1,247 hold buffers (at global route)
+   * - top-cts-03
+     - cribyn_tex
+     - clock tree, repaired (setup not met)
+     - -126.8
+     - -13.0
+     - -15.5
+     - \-
+     - \-
+     - \-
+     - \-
+   * - top-cts-04
+     - cribyn_tex
+     - clock tree trial, repaired (setup not met), not routed
+     - -146.9
+     - -21.7
+     - -34.3
+     - \-
+     - \-
+     - \-
+     - \-
+   * - bank-route-02
+     - tex_bank
+     - global route and repair; detailed route not finished (4,446 violations after round 2)
+     - +0.17 after repair, -17.8 at stage end (global-route parasitics)
+     - \-
+     - +10.0
+     - 0 (9 rounds)
+     - \-
+     - 29,580
+     - 60%
+   * - top-route-01
+     - cribyn_tex
+     - global route not finished (past 30 rounds)
+     - \-
+     - \-
+     - \-
+     - 1,059 at round 25
+     - \-
+     - \-
+     - \-
 
 Function runs: ``bench-01`` (first bench run on the integrated RTL) and ``mutants-01`` (reference runs on the Yosys-read RTL).
 
-.. Records: bank-place-01, bank-place-02, bank-route-01, bank-place-03, bank-cts-02, top-place-02, top-cts-01, top-place-01, bench-01, mutants-01, bank-cts-03, top-cts-02, bank-cts-04.
+.. Records: bank-place-01, bank-place-02, bank-route-01, bank-place-03, bank-cts-02, top-place-02, top-cts-01, top-place-01, bench-01, mutants-01, bank-cts-03, top-cts-02, bank-cts-04, bank-cts-05, top-cts-03, top-cts-04, bank-route-02, top-route-01.
 
