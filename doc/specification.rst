@@ -718,4 +718,4 @@ The project's own checks cover what the sign-off command does not. Each has been
 RTL freeze
 ----------
 
-RTL freeze has not been declared. The first synthesis of each level has been made, ``WAYS`` is set and the bank outline is derived. Freeze still needs a bank route with no overflow after its clock tree and the pin density of each bank edge checked, a top clock tree and route, and a way to bring the top under its size limit (see Budgets). At freeze the bank outline joins the locked limits and the pin orders are fixed.
+RTL freeze has not been declared. The first full pass has begun: the bank has a repaired clock tree and a global route with no overflow (runs bank-cts-05, bank-route-02), and the top a repaired clock tree (top-cts-03), but neither level has finished its detailed or global route, and no whole sign-off run exists. Freeze waits for that pass. One finding may call for an RTL change and is to be decided on the routed top: the top's setup misses after its tree end on the enables of the output-stage and skid clock gates (-126.8 ps), whose gates are clocked about 90 ps ahead of their flops, so registering those enables one cycle earlier is the candidate. Each level's core outline is held by a goal in its sign-off configuration (bank 88.56 x 133.92 um, top 267.84 x 300.24 um); at freeze the pin orders are fixed as well.

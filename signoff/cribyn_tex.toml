@@ -64,7 +64,7 @@ output_ns = [0.0, 0.1]
 macro_mw.fakeregfile_128x64 = 1.5
 macro_mw.fakeram7_64x256 = 3.0
 
-# RTL freeze fixes the top's outline: core 267.84 x 300.24 um inside a
+# the top's outline, held from the first full pass on: core 267.84 x 300.24 um inside a
 # 272.16 x 304.56 um die (flow/cribyn_tex/config.mk)
 [[goal]]
 figure = "core_area_um2"

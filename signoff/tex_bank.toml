@@ -50,7 +50,7 @@ model = ["sim/fakeram7_64x256.v"]
 [power]
 macro_mw.fakeram_256x128 = 3.0
 
-# RTL freeze fixes the bank's outline: core 88.56 x 133.92 um inside a
+# the bank's outline, held from the first full pass on: core 88.56 x 133.92 um inside a
 # 90.72 x 136.08 um die (flow/tex_bank/config.mk)
 [[goal]]
 figure = "core_area_um2"
