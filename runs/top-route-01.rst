@@ -44,6 +44,6 @@ After round 30 the router took the non-default rule off a clock net and began an
 
 Rounds took from one to seven minutes each. The route had not ended when the session's results were written; no detailed route, final stage or sign-off run of the top exists from this session.
 
-The picture (``runs/top-route-01-congestion.png``, round 25; banks and macros blue, cells grey, overflowing gcells red) shows where: horizontal overflow in rows across the two east banks, where M6 is the only horizontal layer the top has, and at the east banks' edge beside the two lane-mask register files. The west banks' outputs cross the east banks on M6, as the plan lays them, on top of the east banks' own traffic into the east strip. Read afterwards from ``4_cts.odb`` (power and ground special wires between x 130 and 221 um, the east bank column): 17 M7 straps, 1,340 M5-to-M6 vias and 595 M6-to-M7 vias, the grid's stacks from its M7 straps down to the bank's M5 straps. In the round-25 report, the horizontal overflow over the east bank column lies in gcells of 0.57 um whose capacity is 3 (493 gcells) or 1 (119) or 0 (12), where M6 alone, at a 0.064 um pitch, would give about 9; the nets named there are mostly ``tap_data`` (448 entries), ``disp_lanes`` (116) and ``fill_data`` (99), the bank buses that run from the west banks' east edge to the east strip. 615 signal nets span from west of x 130 um to east of x 221 um. Not yet measured: how much of the lost M6 capacity the grid's via stacks take, against the global router's own adjustment of 0.10 on M6. The via stacks are the first candidate: fewer or narrower connections from the top's M7 straps to the bank straps over the banks. Candidate fixes, not yet tried: move the register files off the banks' east edge, spread the east-strip logic that the west banks feed, and raise the M6 share of the global router's adjustment over the banks.
+The picture (``runs/top-route-01-congestion.png``, round 25; banks and macros blue, cells grey, overflowing gcells red) shows where: horizontal overflow in rows across the two east banks, where M6 is the only horizontal layer the top has, and at the east banks' edge beside the two lane-mask register files. The west banks' outputs cross the east banks on M6, as the plan lays them, on top of the east banks' own traffic into the east strip. Read afterwards from ``4_cts.odb`` (power and ground special wires between x 130 and 221 um, the east bank column): 17 M7 straps, 1,340 M5-to-M6 vias and 595 M6-to-M7 vias, the grid's stacks from its M7 straps down to the bank's M5 straps. In the round-25 report, the horizontal overflow over the east bank column lies in gcells of 0.57 um whose capacity is 3 (493 gcells) or 1 (119) or 0 (12), where M6 alone, at a 0.064 um pitch, would give about 9; the nets named there are mostly ``tap_data`` (448 entries), ``disp_lanes`` (116) and ``fill_data`` (99), the bank buses that run from the west banks' east edge to the east strip. 615 signal nets span from west of x 130 um to east of x 221 um. A scratch test on ``4_cts.odb`` (``global_route -congestion_iterations 5 -allow_congestion`` with the top's ``fastroute.tcl``, no pin access, three threads) ran once as it stands and once with the 4,293 M5-to-M6 and M6-to-M7 grid vias over the banks deleted: both ended with the same overflow, 4,419 (2,565 over the east banks, 1,756 in the east strip, 98 over the west banks), so the via stacks are not what takes the M6 capacity, or the router does not see them. Why the router gives M6 only 3 tracks in those gcells is not yet found; the bank abstract has no M6 obstruction. Candidate fixes, not yet tried: move the register files off the banks' east edge, spread the east-strip logic that the west banks feed, and raise the M6 share of the global router's adjustment over the banks.
 
 .. image:: top-route-01-congestion.png
