@@ -1,5 +1,5 @@
-bank-route-02: the bank's first global and detailed route (detailed route not finished in the session)
-======================================================================================================
+bank-route-02: the bank's first global and detailed route
+=========================================================
 
 bank-cts-05's database was taken into routing (``make -C flow bank-route``, four threads; global routing with up to 30 congestion rounds, congestion allowed; repair after global routing of the worst 30% of setup misses, and of hold).
 
@@ -31,7 +31,19 @@ Detailed route, four threads::
     Short                0    362     13    186      7    167      2     11
     eolKeepOut           0   1461      0    398      0    357      0     30
 
-At 23 minutes a round the router could not end within the session, so it was stopped in round 3 and started again from the global route at twelve threads (the Makefile's ``bank-route`` now passes twelve). The violations are mostly M2 end-of-line keep-outs, then M3 spacing and shorts on M2 to M4; where they lie was not read. The restarted route had not ended when the session's results were written, so there is no routed bank, GDS, final netlist or sign-off run of the bank from this session.
+At 23 minutes a round the router would not end within the session, so it was stopped in round 3 and started again from the global route at twelve threads (the Makefile's ``bank-route`` now passes twelve). The violations were mostly M2 end-of-line keep-outs, then M3 spacing and shorts on M2 to M4.
+
+The restarted route gave the same counts in its first rounds and then converged (``5_2_route.log``)::
+
+    round    0      1      2     3     4     5     6     7     8     9    10    11    12    13
+    viol.  14788  4333   4446   702   331   202   168    78    67    67    36     5     4     4
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    [INFO ANT-0002] Found 0 net violations.
+    Took 5099 seconds: detailed_route ... -droute_end_iter 64
+    Design area 7059 um^2 60% utilization.
+
+The bank is routed with no violation left by the router's own count and no antenna violation, in 85 minutes at twelve threads (rounds of about 13 minutes at first).
 
 .. image:: bank-route-02.png
 

@@ -158,12 +158,12 @@ Figures are the tool's own, from the run named. Placement runs use ideal clocks 
      - \-
    * - bank-route-02
      - tex_bank
-     - global route and repair; detailed route not finished (4,446 violations after round 2)
+     - detailed route
      - +0.17 after repair, -17.8 at stage end (global-route parasitics)
      - \-
      - +10.0
      - 0 (9 rounds)
-     - \-
+     - 0 (router's count, 14 rounds)
      - 29,580
      - 60%
    * - top-route-01
