@@ -6,7 +6,7 @@ Cribyn-TEX is the texture L1 cache of one GPU streaming multiprocessor. It takes
 
 The picture is the placed top of run top-place-02: the four banks with the channels between them, the front end in the west strip, the miss and fill logic with the fill buffer at the north of the east strip, the return path and the two lane-mask register files below them. The placed bank is in `runs/bank-place-02.png`.
 
-**Status: not signed off.** The RTL, testbench and protocol models are in place, and the first full pass through both levels has started but not finished. The bank has a repaired clock tree (setup +0.12 ps, hold +10.0 ps with 1,247 hold buffers, run bank-cts-05) and a global route with no overflow, repaired to +0.17 ps (bank-route-02); its detailed route left 4,400 violations after three rounds and was restarted at twelve threads. The top has a repaired clock tree that misses setup by 126.8 ps on clock-gate enables and hold by 15.5 ps, with its bank clock pins arriving late (top-cts-03), and its global route still overflowed by 1,059 on M6 over the east banks after 25 rounds (top-route-01, picture below). No whole sign-off run has been made, and RTL freeze is not declared. Open items stand in `signoff/pending` and below.
+**Status: not signed off.** The RTL, testbench and protocol models are in place, and the first full pass through both levels has started but not finished. The bank is routed with no router violation (bank-route-02) and has had its first whole sign-off run (signoff-bank-01): it fails on setup (-27.7 ps), hold (-24.9 ps), clock slew and port skew, unbuffered scan outputs and 18 unread inputs, while DRC, LVS, drop (0.48%), equivalence and gate simulation pass. The top has a repaired clock tree that misses setup by 126.8 ps on clock-gate enables and hold by 15.5 ps, with its bank clock pins arriving late (top-cts-03), and its global route still overflowed by 1,059 on M6 over the east banks after 25 rounds (top-route-01, picture below). No whole sign-off run has been made, and RTL freeze is not declared. Open items stand in `signoff/pending` and below.
 
 ![cribyn_tex global route congestion at round 25, run top-route-01](runs/top-route-01-congestion.png)
 
@@ -19,22 +19,22 @@ The picture is the top during its global route (round 25 of top-route-01): banks
 | Throughput, all hits, no conflict | 1.0 cycle per quad | 1.000 | bench `+test=workload`, commit a6e9a4e, sign-off bench check |
 | Throughput, one conflict per quad | 2.0 cycles per quad | 1.977 | same |
 | Hit latency | at most 12 cycles | 10 | same |
-| tex_clk setup, SS 0.63 V 100 C, OCV 5%, 27 ps uncertainty | slack >= 0 | bank: -2.7 ps placed (ideal clocks), +0.12 ps after the tree, +0.17 ps after repair at global route and -17.8 ps at that stage's end; top: -11.5 ps placed, -126.8 ps after the tree; nothing routed | bank-cts-05, bank-route-02, top-cts-02/03 |
-| Hold, fast corner, 8 ps uncertainty | slack >= 0 | bank: +10.0 ps after the tree and after global route (2,205 hold buffers); top: -15.5 ps after the tree (7,552 hold buffers) | bank-cts-05, bank-route-02, top-cts-03 |
-| Cell list, every level | 0 instances off the list | bank: 0 of 26,637 (placed database, bank-place-02); not run on later databases | bank-place-02, `make cell-audit` |
-| SLVT share | at most 25% | bank: 0.01%, top: 0.06%, placed; not measured after the trees | bank-place-02, top-place-02 |
+| tex_clk setup, SS 0.63 V 100 C, OCV 5%, 27 ps uncertainty | slack >= 0 | bank: -27.7 ps routed, 66 endpoints (sign-off); top: -11.5 ps placed, -126.8 ps after the tree | signoff-bank-01, top-cts-02/03 |
+| Hold, fast corner, 8 ps uncertainty | slack >= 0 | bank: -22.6 ps FF, -24.9 ps SS routed (sign-off), with 2,205 hold buffers; top: -15.5 ps after the tree (7,552 hold buffers) | signoff-bank-01, top-cts-03 |
+| Cell list, every level | 0 instances off the list | bank: 0 of 29,580 (final netlist); top: not run after placement | signoff-bank-01 (`scripts/cell_audit.tcl`) |
+| SLVT share | at most 25% | bank: 1.85% (final netlist); top: 0.06% placed | signoff-bank-01, top-place-02 |
 | Bank size | estimate 22,000, limit 44,000 | 23,585 synthesized, 29,580 cells after repair at global route | bank-place-02, bank-route-02 |
 | Top size | estimate 17,000, limit 34,000 | 46,936 synthesized, 65,513 cells after the tree (over the limit, open) | top-place-02, top-route-01 |
 | Partition outline | 1.5:1 at 54% | 90.72 x 136.08 um, 55% placed, 60% at global route | bank-cts-04, bank-route-02 |
 | Top outline | near-square, aspect at most 1.15, channels at most 12 um | 272.16 x 304.56 um (1.12), channels 11.988 um; 74% of the free core placed | top-place-02, top-cts-02 |
-| Static IR drop | 2.0% top, 1.0% bank | not measured | |
+| Static IR drop | 2.0% top, 1.0% bank | bank: 0.48% (3.37 mV) at 19.9 mW; top: not measured | signoff-bank-01 |
 | Global route overflow | zero | bank: 0 (9 rounds); top: 1,059 at round 25, not ended | bank-route-02, top-route-01 |
-| DRC, LVS | clean | not run; the bank's detailed route stood at 4,446 violations after round 2 | bank-route-02 |
+| DRC, LVS | clean | bank: DRC 0 (36 windows drawn), LVS passes (metal traced; the kit has no LVS deck); top: not routed | signoff-bank-01 |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control; the survivor changes only a beat's return cycle after a fill | sign-off function run, commit 0814cf5 |
 | Coverage | 90% lines and branches | 99.8% lines, 99.7% branches | sign-off coverage check, commit 3508819; in CI |
 | Scan | eight balanced chains per level | bank 8 x 561/562 flops, flushed in simulation (placed); top 8 x 1,129/1,130 and the banks' 32 at its ports, all 40 flushed in simulation with the banks linked (placed netlists, 26,999 flops) | bank-place-03 (`make scan-flush`), top-place netlist of this session |
 
-Not yet run, because neither level has a final database: `signoff run` on either level, flat timing, the clock and utilization reports, the cell audit of later databases, the shift through the final netlists, the hand-off views and `make signoff` from a clean checkout. Each of the own checks has failed on its bad input in an earlier run (see the specification's list of checks); `make xcheck` passed on the RTL and failed on its bad input in this session.
+Not yet run, because the top has no final database: `signoff run` on the top, flat timing, the clock report, the top's cell audit and final scan shift, the hand-off views and `make signoff` from a clean checkout. On the bank's final database the utilization report, cell audit and scan shift pass (signoff-bank-01). Each of the own checks has failed on its bad input in an earlier run (see the specification's list of checks); `make xcheck` passed on the RTL and failed on its bad input in this session.
 
 Placement and clock-tree figures use placement parasitics, global-route figures global-route parasitics; none is a sign-off figure. The data macros have a typical-only timing view, so every timing figure that includes them is an estimate.
 
