@@ -15,7 +15,7 @@ Every check in the "failed" list failed only on its pending row, which nothing u
 - electrical: 3 pins over the 0.32 ns slew limit at SS (worst 0.337 ns), and the 8 ``scan_out`` ports meet logic with no port buffer (the flow buffers only ``scan_in``).
 - structure: 18 bank inputs (``lkp_lanes`` bits) are unread and not listed under ``[[allow]]``; not yet reviewed.
 
-Other figures from ``report.json``: utilisation 59.5%, power 19.9 mW (macros 12.45 mW, clock 3.43 mW), static drop 0.48% (3.37 mV) against the bank's 1.0%, DRC 0 violations on the 36 windows drawn (13,890 markers of rules that stock blocks break too are not judged), clock arrival at SS mean 354 ps. Mutants passed (3 survivors, named in the log). The design ran at the full sign-off.
+Other figures from ``report.json``: utilisation 59.5%, power 19.9 mW (macros 12.45 mW, clock 3.43 mW), static drop 0.48% (3.37 mV) against the bank's 1.0%, DRC 0 violations on the 36 windows drawn (13,890 markers of rules that stock blocks break too are not judged), clock arrival at SS mean 354 ps. Mutants passed (3 survivors, named in the log), as did the design, bench and coverage checks.
 
 Own checks on the same final database: ``scripts/utilization.tcl`` (die 90.72 x 136.08 um, core 88.56 x 133.92 um = 11,860 um2, cells 4,250 um2 and macros 2,809 um2, 47.0% of the core beside the macros: ``UTILIZATION PASS``); ``scripts/cell_audit.tcl`` on ``6_final.v`` (29,580 cells, 0 off the list, SLVT 1.85%: ``CELL AUDIT PASS``); ``scripts/scan_flush.tcl`` on ``6_final.v`` (``SCAN_FLUSH PASS: 8 chains, lengths 562 562 562 561 561 561 561 561, 4491 scan flops``). The ORFS final report gave setup -27.75 ps, TNS -0.76 ns at the slow corner. Flat timing, the clock report and the hand-off views were not run: they need the top's final database, or were not reached in the session.
 
