@@ -28,6 +28,19 @@ output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# Inputs that the plan's port list carries and the bank does not need
+# (Architecture, partition ports; final netlist of signoff-bank-01, 18 bits).
+[[allow]]
+what = "unread_input"
+names = ["lkp_lanes[2]", "lkp_lanes[4]", "lkp_lanes[9]", "lkp_lanes[11]", "lkp_lanes[16]", "lkp_lanes[18]", "lkp_lanes[23]", "lkp_lanes[25]",
+         "rd_lanes[2]", "rd_lanes[4]", "rd_lanes[9]", "rd_lanes[11]", "rd_lanes[16]", "rd_lanes[18]", "rd_lanes[23]", "rd_lanes[25]"]
+reason = "each lane position is {v[1:0], u[2:0]} and two clamp bits; u[2] and v[1] pick the bank, which the per-bank tap bits already give, so a bank finds its word from the other five bits (rtl/tex_bank.sv, lkp_words and rd_words)"
+
+[[allow]]
+what = "unread_input"
+names = ["rel_row[0]", "rel_row[1]"]
+reason = "a release lowers the reference count of a line, {set, way}; the row's low bits T[1:0] pick a sector inside the line and do not name a line"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
