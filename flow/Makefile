@@ -7,7 +7,7 @@ BANK_WORK := $(REPOSITORY)/build/tex_bank
 BANK_RESULTS := $(BANK_WORK)/results/asap7/tex_bank/base
 
 .PHONY: top-report bank-report cells bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-audit bank-clean \
-        bank-views bank-cts-views bank-final-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-clean
+        bank-eco bank-views bank-cts-views bank-final-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-clean
 
 # the approved list is derived from the installed kit at every build
 cells:
@@ -79,17 +79,39 @@ $(VIEWS)/tex_bank_fast.lib: $(BANK_RESULTS)/3_place.odb
 $(VIEWS)/tex_bank_typical.lib: $(BANK_RESULTS)/3_place.odb
 	$(VIEWS_MAKE) CORNERS=typical RUN_LOG_NAME_STEM=views_typical run
 
+# ECO round on the routed bank (flow/tex_bank/eco.tcl): the base variant's
+# final database and extraction in, the eco variant's 6_1_fill.odb out, which
+# the flow's final stage and GDS merge take as they stand. The bank is signed
+# off, and its final views are written, from the eco variant.
+BANK_ECO_RESULTS := $(BANK_WORK)/results/asap7/tex_bank/eco
+BANK_ECO_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(REPOSITORY)/flow/tex_bank/config.mk \
+  WORK_HOME=$(BANK_WORK) FLOW_VARIANT=eco NUM_CORES=6 DONT_USE_CELLS="$(DONT_USE)"
+
+bank-eco: $(BANK_ECO_RESULTS)/6_final.gds
+
+$(BANK_ECO_RESULTS)/6_1_fill.odb: $(BANK_RESULTS)/6_final.odb $(REPOSITORY)/flow/tex_bank/eco.tcl
+	mkdir -p $(BANK_ECO_RESULTS)
+	$(BANK_ECO_MAKE) CORNERS="slow typical fast" \
+	  ECO_IN_ODB=$(BANK_RESULTS)/6_final.odb ECO_IN_SPEF=$(BANK_RESULTS)/6_final.spef \
+	  ECO_CLOCK_SLEW=55 ECO_HOLD_MARGIN=10 \
+	  RUN_SCRIPT=$(REPOSITORY)/flow/tex_bank/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+
+$(BANK_ECO_RESULTS)/6_final.gds: $(BANK_ECO_RESULTS)/6_1_fill.odb
+	cp $(BANK_ECO_RESULTS)/6_1_fill.sdc $(BANK_ECO_RESULTS)/6_final.sdc
+	$(BANK_ECO_MAKE) do-6_report do-gds
+
 # views of the routed bank, with its clock tree, for the top's tree and sign-off
 FINAL_VIEWS := $(REPOSITORY)/build/tex_bank_final_views
 FINAL_VIEWS_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(REPOSITORY)/flow/tex_bank/config.mk \
   WORK_HOME=$(FINAL_VIEWS) FLOW_VARIANT=views NUM_CORES=$(NUM_CORES) \
   RUN_SCRIPT=$(REPOSITORY)/flow/cribyn_tex/bank_views.tcl \
-  BANK_ODB=$(BANK_RESULTS)/6_final.odb BANK_SPEF=$(BANK_RESULTS)/6_final.spef VIEWS_DIR=$(FINAL_VIEWS)
+  BANK_ODB=$(BANK_ECO_RESULTS)/6_final.odb BANK_SPEF=$(BANK_ECO_RESULTS)/6_final.spef VIEWS_DIR=$(FINAL_VIEWS)
 
 bank-final-views: $(FINAL_VIEWS)/tex_bank_slow.lib $(FINAL_VIEWS)/tex_bank_fast.lib $(FINAL_VIEWS)/tex_bank_typical.lib
 
-$(FINAL_VIEWS)/tex_bank_%.lib: $(BANK_RESULTS)/6_final.odb
+$(FINAL_VIEWS)/tex_bank_%.lib: $(BANK_ECO_RESULTS)/6_final.odb
 	$(FINAL_VIEWS_MAKE) CORNERS=$* RUN_LOG_NAME_STEM=views_$* run
 
 # views of the bank's built tree, before its repair, with placement
@@ -162,17 +184,22 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(CTS_VIEWS)/tex_bank_slow.
 	$(TOP_TREE_MAKE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" TNS_END_PERCENT=30 \
 	  BANK_INSERTION_PS=$(BANK_INSERTION_PS) do-cts
 
-top-grt: top-cts
-	$(TOP_TREE_MAKE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" do-grt
+# The global route is its own step, judged before the detailed route starts.
+top-grt: top-cts $(TOP_RESULTS)/5_1_grt.odb
 
-top-route: top-cts $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(REPOSITORY)/flow/cribyn_tex/pre_grt.tcl \
+  $(REPOSITORY)/flow/cribyn_tex/bank_route_abstract.tcl $(REPOSITORY)/flow/cribyn_tex/bank_route_liberty.tcl \
+  $(REPOSITORY)/flow/cribyn_tex/fastroute.tcl
+	$(TOP_TREE_MAKE) NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)" do-grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
-	$(TOP_TREE_MAKE) NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)" do-route
+top-route: top-grt $(TOP_RESULTS)/5_route.odb
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_TREE_MAKE) NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: top-route $(TOP_RESULTS)/6_final.gds
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(BANK_RESULTS)/6_final.gds
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(BANK_ECO_RESULTS)/6_final.gds
 	$(TOP_TREE_MAKE) NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
 
 # placed timing, size and vt mix, read from the flow's own environment

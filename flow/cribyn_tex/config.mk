@@ -13,7 +13,7 @@ BANK_VIEWS ?= $(REPOSITORY)/build/tex_bank_views
 BANK_LEF = $(BANK_VIEWS)/tex_bank.lef
 BANK_SLOW_LIB = $(BANK_VIEWS)/tex_bank_slow.lib
 BANK_FAST_LIB = $(BANK_VIEWS)/tex_bank_fast.lib
-BANK_GDS ?= $(REPOSITORY)/build/tex_bank/results/asap7/tex_bank/base/6_final.gds
+BANK_GDS ?= $(REPOSITORY)/build/tex_bank/results/asap7/tex_bank/eco/6_final.gds
 
 # synthesis, with tex_bank a black box from its Liberty
 BANK_SOURCES = $(REPOSITORY)/rtl/tex_bank.sv $(wildcard $(REPOSITORY)/rtl/bank_*.sv) \
@@ -49,7 +49,6 @@ export CORE_AREA = 2.160 2.160 270.000 302.400
 export TOP_WEST_STRIP = 25.164
 export TOP_SOUTH_STRIP = 8.640
 export TOP_CHANNEL = 12.0
-export TOP_RF_OFFSET = 10.0
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
@@ -88,7 +87,11 @@ export BANK_CLOCK_VIEW = $(BANK_SLOW_LIB)
 # Timing is repaired after the tree. The global route only measures it, so
 # that its overflow is judged on the placement that the tree left.
 export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/../common/scan_ports.tcl
+# The banks are routed over with their M5 obstruction held as the top's own
+# (bank_route_abstract.tcl), which gives the global router back the M6 tracks
+# over the banks; they take their own cell back after the detailed route.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_grt.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/bank_route_abstract_undo.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/clock_report.tcl
 # The east strip beside the register files overflowed by 2,166 after ten
 # rounds and was still falling. The route goes on to the detailed router
