@@ -6,6 +6,9 @@ export TERM := xterm
 export TMPDIR := /tmp
 
 BANK_RESULTS := $(BUILD)/tex_bank/results/asap7/tex_bank/base
+# the routed bank after its ECO round (flow/tex_bank/eco.tcl), for the checks
+# on final databases
+BANK_FINAL_RESULTS := $(BUILD)/tex_bank/results/asap7/tex_bank/eco
 TOP_RESULTS := $(BUILD)/cribyn_tex/results/asap7/cribyn_tex/base
 
 .PHONY: all lint sim bench function model bank-place bank top-place checks \
@@ -95,7 +98,7 @@ ci:
 
 # timing across the hierarchy, each mode at each corner
 FLAT_TIMING_RUN = sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl
-FLAT_TIMING_NETLISTS = -top_netlist $(TOP_RESULTS)/6_final.v -bank_netlist $(BANK_RESULTS)/6_final.v
+FLAT_TIMING_NETLISTS = -top_netlist $(TOP_RESULTS)/6_final.v -bank_netlist $(BANK_FINAL_RESULTS)/6_final.v
 
 flat-timing:
 	! FLAT_TIMING_ARGS="$(FLAT_TIMING_NETLISTS) -top_spef $(TOP_RESULTS)/6_final.spef \
@@ -103,7 +106,7 @@ flat-timing:
 	status=0; \
 	for mode in func shift; do for corner in slow fast typical; do \
 	  FLAT_TIMING_ARGS="$(FLAT_TIMING_NETLISTS) -top_spef $(TOP_RESULTS)/6_final.spef \
-	    -bank_spef $(BANK_RESULTS)/6_final.spef -sdc flow/cribyn_tex/$$mode.sdc -corner $$corner" \
+	    -bank_spef $(BANK_FINAL_RESULTS)/6_final.spef -sdc flow/cribyn_tex/$$mode.sdc -corner $$corner" \
 	    $(FLAT_TIMING_RUN) || status=1; \
 	done; done; exit $$status
 
@@ -115,13 +118,13 @@ tree_parasitics = $(if $(wildcard $(1)/6_final.odb),-spef $(1)/6_final.spef)
 
 clock-report:
 	mkdir -p $(BUILD)/checks/clock_report
-	SINK_ON_PORT_ARGS="$(call tree_database,$(BANK_RESULTS)) $(BUILD)/checks/clock_report/sink_on_port.odb" \
+	SINK_ON_PORT_ARGS="$(call tree_database,$(BANK_FINAL_RESULTS)) $(BUILD)/checks/clock_report/sink_on_port.odb" \
 	  openroad -no_init -no_splash -exit tests/cases/clock_sink_on_port.tcl
 	! CLOCK_REPORT_ARGS="-odb $(BUILD)/checks/clock_report/sink_on_port.odb -sdc flow/tex_bank/func.sdc \
 	  -corner slow -skew 100000" $(CLOCK_REPORT_RUN)
 	set -o pipefail; status=0; \
 	for corner in slow fast; do \
-	  CLOCK_REPORT_ARGS="-odb $(call tree_database,$(BANK_RESULTS)) $(call tree_parasitics,$(BANK_RESULTS)) \
+	  CLOCK_REPORT_ARGS="-odb $(call tree_database,$(BANK_FINAL_RESULTS)) $(call tree_parasitics,$(BANK_FINAL_RESULTS)) \
 	    -sdc flow/tex_bank/func.sdc -corner $$corner -skew $(CLOCK_SKEW)" \
 	    $(CLOCK_REPORT_RUN) | tee $(BUILD)/checks/clock_report/tex_bank_$$corner.log || status=1; \
 	  CLOCK_REPORT_ARGS="-odb $(call tree_database,$(TOP_RESULTS)) $(call tree_parasitics,$(TOP_RESULTS)) \
@@ -137,10 +140,10 @@ newest_database = $(lastword $(sort $(wildcard $(1)/[3-6]_*.odb)))
 
 utilization:
 	mkdir -p $(BUILD)/checks/utilization
-	UNPLACE_ARGS="$(call newest_database,$(BANK_RESULTS)) $(BUILD)/checks/utilization/unplaced.odb" \
+	UNPLACE_ARGS="$(call newest_database,$(BANK_FINAL_RESULTS)) $(BUILD)/checks/utilization/unplaced.odb" \
 	  openroad -no_init -no_splash -exit tests/cases/util_unplaced_cell.tcl
 	! UTILIZATION_ARGS="-odb $(BUILD)/checks/utilization/unplaced.odb -max 100" $(UTILIZATION_RUN)
-	UTILIZATION_ARGS="-odb $(call newest_database,$(BANK_RESULTS)) -max $(UTILIZATION_LIMIT)" $(UTILIZATION_RUN)
+	UTILIZATION_ARGS="-odb $(call newest_database,$(BANK_FINAL_RESULTS)) -max $(UTILIZATION_LIMIT)" $(UTILIZATION_RUN)
 	UTILIZATION_ARGS="-odb $(call newest_database,$(TOP_RESULTS)) -max $(UTILIZATION_LIMIT)" $(UTILIZATION_RUN)
 
 include mk/handoff.mk

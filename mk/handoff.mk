@@ -5,7 +5,8 @@ HANDOFF_CORNERS := slow fast typical
 HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 2
 
-level_results = $(BUILD)/$(1)/results/asap7/$(1)/base
+# the bank is taken after its ECO round (flow/tex_bank/eco.tcl)
+level_results = $(BUILD)/$(1)/results/asap7/$(1)/$(if $(filter tex_bank,$(1)),eco,base)
 
 .PHONY: handoff handoff-tex_bank handoff-cribyn_tex signoff scan-flush-final
 
@@ -82,6 +83,7 @@ handoff-tex_bank handoff-cribyn_tex: handoff-%: $(HANDOFF)/views.tcl
 # every level from its sources, the sign-off command, then the own checks
 signoff:
 	$(MAKE) -C flow bank-final
+	$(MAKE) -C flow bank-eco
 	$(MAKE) -C flow bank-final-views
 	$(MAKE) -C flow top-final
 	signoff run signoff/tex_bank.toml -j $(THREADS) --out $(BUILD)/signoff/tex_bank
