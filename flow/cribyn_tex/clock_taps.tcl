@@ -198,39 +198,30 @@ proc remove_taps {} {
   set ::tap_nets {}
 }
 
-# Delay buffers beside each pin make up what its tap leaves short. A target
-# may name the buffer: a bank pin, a load of 22.7 fF, takes BUFx12f, since
-# the newest buffer is the one that drives the pin. In top-cts-03 each pass
-# put in one BUFx4f for each 20 ps of the gap at once; they gave about 28 ps
-# each, and the bank pins came 66 to 150 ps past their target. Now a pass puts
-# in one buffer for each 30 ps of what is left, at least one, and the
-# parasitics are estimated between passes, so that the pins approach their
-# targets from below.
+# Delay buffers beside each pin make up what its tap leaves short, one for
+# each 20 ps, and the parasitics are estimated once a pass.
 proc pad_pins {targets} {
-  set pad_delay 30.0
+  set pad_delay 20.0
   set added 0
-  for {set pass 0} {$pass < 12} {incr pass} {
+  for {set pass 0} {$pass < 4} {incr pass} {
     set short {}
     foreach entry $targets {
-      lassign $entry iterm target cell
-      if {$cell eq ""} {
-        set cell BUFx4f_ASAP7_75t_R
-      }
+      lassign $entry iterm target
       set gap [expr {$target - [pin_arrival $iterm]}]
       if {$gap > 12.0} {
-        lappend short [list $iterm [expr {max(1, int(floor($gap / $pad_delay)))}] $cell]
+        lappend short [list $iterm [expr {max(1, int(round($gap / $pad_delay)))}]]
       }
     }
     if {[llength $short] == 0} {
       break
     }
     foreach entry $short {
-      lassign $entry iterm count cell
+      lassign $entry iterm count
       lassign [iterm_centre $iterm] x y
       for {set index 0} {$index < $count} {incr index} {
         set net [$iterm getNet]
         set name "clkpad_[incr ::tap_count]"
-        set pad [new_clock_cell $cell $name $x $y]
+        set pad [new_clock_cell BUFx4f_ASAP7_75t_R $name $x $y]
         set branch [new_clock_net "${name}_net"]
         $iterm disconnect
         [$pad findITerm A] connect $net

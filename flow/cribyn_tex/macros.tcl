@@ -56,18 +56,11 @@ set ram_x [expr {floor(($core_east - $ram_width) / $site_width) * $site_width}]
 set ram_y [expr {floor(($core_north - $ram_height) / $macro_step) * $macro_step}]
 place_macro -macro_name [$fill_ram getName] -location [list $ram_x $ram_y] -orientation R0
 
-# Lane-mask register files in one column against the east edge of the core,
-# centred on the horizontal channel, pins facing west into the east strip.
-# Standing 10 um east of the banks (top-route-01, top-route-02), the column
-# was a 71 um wall in the middle of the strip, across which M6 alone ran east
-# to west, and the global route's overflow lay over it and beside it (3,990 of
-# 4,078 at round 5 of top-route-02, x 220 to 240 um, y 120 to 180 um). At the
-# edge, the traffic between the banks and the strip's logic stays west of it,
-# and only the texel pins behind it cross it, on M6. A gap of two strap
-# pitches to the core's edge leaves those pins room for their vias.
+# Lane-mask register files in one column in the east strip, centred on the
+# horizontal channel, pins facing west towards the bank outputs.
 set register_files [instances_of fakeregfile_128x64 2]
 lassign [size_of [lindex $register_files 0]] rf_width rf_height
-set rf_x [expr {floor(($core_east - $rf_width - 2 * $macro_step) / $site_width) * $site_width}]
+set rf_x [expr {round(($array_east + $::env(TOP_RF_OFFSET)) / $site_width) * $site_width}]
 set channel_centre [expr {$south_y + $bank_height + $channel / 2.0}]
 set rf_y [expr {round(($channel_centre - $rf_height - $macro_step / 2) / $macro_step) * $macro_step}]
 foreach inst $register_files {

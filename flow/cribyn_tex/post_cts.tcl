@@ -124,7 +124,7 @@ estimate_parasitics -placement
 
 set targets [concat [lmap iterm $gate_pins delay $branch_delays {
   list $iterm [expr {$flop_arrival - $delay}]
-}] [lmap iterm $bank_pins {list $iterm [expr {$flop_arrival - $insertion}] BUFx12f_ASAP7_75t_R}]]
+}] [lmap iterm $bank_pins {list $iterm [expr {$flop_arrival - $insertion}]}]]
 set pads [pad_pins $targets]
 detailed_placement
 estimate_parasitics -placement
