@@ -186,8 +186,18 @@ Figures are the tool's own, from the run named. Placement runs use ideal clocks 
      - 0
      - 29,580
      - 59.5%
+   * - top-route-02
+     - cribyn_tex
+     - global route (banks routed over with their M5 obstruction held by the top)
+     - -309.0 (global-route parasitics, no repair)
+     - -336.9
+     - -195.9
+     - 0 after 18 rounds (4,078 at round 5)
+     - \-
+     - \-
+     - \-
 
 Function runs: ``bench-01`` (first bench run on the integrated RTL) and ``mutants-01`` (reference runs on the Yosys-read RTL). Own checks: ``checks-01`` (four-state reset check, scan shift through the placed top with its banks).
 
-.. Records: bank-place-01, bank-place-02, bank-route-01, bank-place-03, bank-cts-02, top-place-02, top-cts-01, top-place-01, bench-01, mutants-01, bank-cts-03, top-cts-02, bank-cts-04, bank-cts-05, top-cts-03, top-cts-04, bank-route-02, top-route-01, checks-01, signoff-bank-01.
+.. Records: bank-place-01, bank-place-02, bank-route-01, bank-place-03, bank-cts-02, top-place-02, top-cts-01, top-place-01, bench-01, mutants-01, bank-cts-03, top-cts-02, bank-cts-04, bank-cts-05, top-cts-03, top-cts-04, bank-route-02, top-route-01, checks-01, signoff-bank-01, top-route-02.
 

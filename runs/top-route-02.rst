@@ -83,16 +83,31 @@ and ``l2_fill_data``. The column of two register files is a 71 um wall in the
 middle of the 53 um east strip, across which all the traffic between the banks
 and the strip's logic must pass.
 
-Rounds took five to six minutes each. The run was left going as a fallback
-while the next floorplan was placed.
+Rounds took three to six minutes each. The overflow then fell to 134 at
+round 10 (``congestion-10.rpt``) and 3 at round 15, and the route ended with
+none after 18 rounds (``GRT-0096``, total overflow 0 on every layer; 68,997
+nets, 1,345,139 um, 47 minutes). Usage: M2 32.8%, M3 44.8%, M4 26.8%, M5
+41.2%, M6 22.2%, M7 23.3%.
 
-Fix that followed
------------------
+Timing at the end of the stage, with global-route parasitics and no repair
+(``SKIP_INCREMENTAL_REPAIR = 1``), from the stage log's clock report: setup
+-309.0 ps (TNS -336.9 ns), worst on the enables of the front end's skid and
+stage-1 clock gates; hold -195.9 ps, worst on the lane-mask register file's
+write data and replay scan inputs. The tree's spread grew against the same
+database with placement parasitics (end of top-cts-03): free flops 683 to 941
+ps (612 to 746 before), memories 788 to 945 ps (659 to 736). So the setup and
+hold misses at this stage are mostly the tree's skew under global-route
+parasitics, not the logic; the detailed route went ahead to get extracted
+figures.
 
-The register-file column moves against the east edge of the core, two strap
-pitches in from it, with its pins still facing west (``macros.tcl``;
-``TOP_RF_OFFSET`` is gone). The traffic between the banks and the strip then
-stays west of it; only the texel pins behind it cross it, on M5 and M6,
-which the register files leave free. The same run also changes the bank pins'
-delay padding (``clock_taps.tcl``, see top-cts-05). Run: top-cts-05, from the
-floorplan, as variant ``rf``.
+Trial stopped
+-------------
+
+Before the rounds above were seen, a floorplan with the register-file column
+against the core's east edge, and a bank-pin delay padding that approaches its
+target from below (BUFx12f at the bank pins, one buffer for each 30 ps left per
+pass), was started from the floorplan as variant ``rf`` (commit 06aba4a). Once
+the base route converged it was stopped during global placement, and both
+changes were taken back out (commit 3ae5853), so that the committed flow
+rebuilds the database that was routed. They stay candidates for the top's next
+floorplan and tree.
