@@ -88,7 +88,7 @@ BANK_ECO_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(REPOSITORY)/flow/tex_bank/config.mk \
   WORK_HOME=$(BANK_WORK) FLOW_VARIANT=eco NUM_CORES=6 DONT_USE_CELLS="$(DONT_USE)"
 
-bank-eco: $(BANK_ECO_RESULTS)/6_final.gds
+bank-eco: $(BANK_ECO2_RESULTS)/6_final.gds
 
 $(BANK_ECO_RESULTS)/6_1_fill.odb: $(BANK_RESULTS)/6_final.odb $(REPOSITORY)/flow/tex_bank/eco.tcl
 	mkdir -p $(BANK_ECO_RESULTS)
@@ -101,17 +101,34 @@ $(BANK_ECO_RESULTS)/6_final.gds: $(BANK_ECO_RESULTS)/6_1_fill.odb
 	cp $(BANK_ECO_RESULTS)/6_1_fill.sdc $(BANK_ECO_RESULTS)/6_final.sdc
 	$(BANK_ECO_MAKE) do-6_report do-gds
 
+# A second round on the first round's final database and extraction: repair
+# again with the routed parasitics, and route again the nets that the
+# router's remaining violations name (bank-eco-02).
+BANK_ECO2_RESULTS := $(BANK_WORK)/results/asap7/tex_bank/eco2
+BANK_ECO2_MAKE = $(subst FLOW_VARIANT=eco ,FLOW_VARIANT=eco2 ,$(BANK_ECO_MAKE))
+
+$(BANK_ECO2_RESULTS)/6_1_fill.odb: $(BANK_ECO_RESULTS)/6_final.gds $(REPOSITORY)/flow/tex_bank/eco.tcl
+	mkdir -p $(BANK_ECO2_RESULTS)
+	$(BANK_ECO2_MAKE) CORNERS="slow typical fast" \
+	  ECO_IN_ODB=$(BANK_ECO_RESULTS)/6_final.odb ECO_IN_SPEF=$(BANK_ECO_RESULTS)/6_final.spef \
+	  ECO_CLOCK_SLEW=55 ECO_HOLD_MARGIN=10 ECO_DRC_ROUNDS=3 \
+	  RUN_SCRIPT=$(REPOSITORY)/flow/tex_bank/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+
+$(BANK_ECO2_RESULTS)/6_final.gds: $(BANK_ECO2_RESULTS)/6_1_fill.odb
+	cp $(BANK_ECO2_RESULTS)/6_1_fill.sdc $(BANK_ECO2_RESULTS)/6_final.sdc
+	$(BANK_ECO2_MAKE) do-6_report do-gds
+
 # views of the routed bank, with its clock tree, for the top's tree and sign-off
 FINAL_VIEWS := $(REPOSITORY)/build/tex_bank_final_views
 FINAL_VIEWS_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(REPOSITORY)/flow/tex_bank/config.mk \
   WORK_HOME=$(FINAL_VIEWS) FLOW_VARIANT=views NUM_CORES=$(NUM_CORES) \
   RUN_SCRIPT=$(REPOSITORY)/flow/cribyn_tex/bank_views.tcl \
-  BANK_ODB=$(BANK_ECO_RESULTS)/6_final.odb BANK_SPEF=$(BANK_ECO_RESULTS)/6_final.spef VIEWS_DIR=$(FINAL_VIEWS)
+  BANK_ODB=$(BANK_ECO2_RESULTS)/6_final.odb BANK_SPEF=$(BANK_ECO2_RESULTS)/6_final.spef VIEWS_DIR=$(FINAL_VIEWS)
 
 bank-final-views: $(FINAL_VIEWS)/tex_bank_slow.lib $(FINAL_VIEWS)/tex_bank_fast.lib $(FINAL_VIEWS)/tex_bank_typical.lib
 
-$(FINAL_VIEWS)/tex_bank_%.lib: $(BANK_ECO_RESULTS)/6_final.odb
+$(FINAL_VIEWS)/tex_bank_%.lib: $(BANK_ECO2_RESULTS)/6_final.odb
 	$(FINAL_VIEWS_MAKE) CORNERS=$* RUN_LOG_NAME_STEM=views_$* run
 
 # views of the bank's built tree, before its repair, with placement
@@ -199,7 +216,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 
 top-final: top-route $(TOP_RESULTS)/6_final.gds
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(BANK_ECO_RESULTS)/6_final.gds
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(BANK_ECO2_RESULTS)/6_final.gds
 	$(TOP_TREE_MAKE) NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
 
 # placed timing, size and vt mix, read from the flow's own environment

@@ -14,6 +14,8 @@
 #    three corners.
 # 4. Only new and resized cells are legalised; every net whose pins changed or
 #    moved loses its wires and is routed again.
+# 5. With ECO_DRC_ROUNDS set, the nets named in the router's remaining
+#    violations are routed again, round by round (bank-eco-02).
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
@@ -187,6 +189,10 @@ repair_timing -setup -skip_pin_swap -repair_tns 100
 report_state "after setup repair"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
 report_state "after hold repair"
+# The hold buffers took setup at the slow corner from +1.7 to -29.1 ps in the
+# first round, so setup is repaired once more.
+repair_timing -setup -skip_pin_swap -repair_tns 100
+report_state "after the second setup repair"
 
 # 4. legalise only new and resized cells
 set changed {}
@@ -222,10 +228,45 @@ dict for {name pins} $after {
 puts "bank eco: $rerouted nets to route again"
 
 global_route -end_incremental
-set drt_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 \
-  -droute_end_iter 30]
+set drt_args [list -verbose 1 -droute_end_iter 30]
+set drc_rounds [expr {[info exists ::env(ECO_DRC_ROUNDS)] ? $::env(ECO_DRC_ROUNDS) : 0}]
+if {$drc_rounds > 0} {
+  lappend drt_args -output_drc $::env(REPORTS_DIR)/eco_drc.rpt
+}
 detailed_route {*}$drt_args
+
+# Violations that the router leaves (bank-eco-01 ended with two, one of them
+# a short on M2 that the LVS trace found): the nets that the report names lose
+# their wires and are routed again, up to ECO_DRC_ROUNDS times.
+for {set round 1} {$round <= $drc_rounds} {incr round} {
+  set channel [open $::env(REPORTS_DIR)/eco_drc.rpt r]
+  set report [read $channel]
+  close $channel
+  set names [lsort -unique [regexp -all -inline {net:\S+} $report]]
+  if {[llength $names] == 0} {
+    puts "bank eco: no router violation left before round $round"
+    break
+  }
+  global_route -start_incremental
+  set cleared 0
+  foreach name $names {
+    set net [$block findNet [string map {\\ ""} [string range $name 4 end]]]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "bank eco: router violations name [llength $names] nets; $cleared lose their wires (round $round)"
+  if {$cleared == 0} {
+    eco_fail "the router's violations name no net that could be routed again"
+  }
+  global_route -end_incremental
+  detailed_route {*}$drt_args
+}
 if {[check_antennas]} {
   repair_antennas
   detailed_route {*}$drt_args
