@@ -83,6 +83,11 @@ and ``l2_fill_data``. The column of two register files is a 71 um wall in the
 middle of the 53 um east strip, across which all the traffic between the banks
 and the strip's logic must pass.
 
+.. image:: top-route-02-congestion.png
+
+The picture (round 5; banks and macros blue, cells coloured by unit,
+overflowing gcells red) shows the overflow on the register-file column.
+
 Rounds took three to six minutes each. The overflow then fell to 134 at
 round 10 (``congestion-10.rpt``) and 3 at round 15, and the route ended with
 none after 18 rounds (``GRT-0096``, total overflow 0 on every layer; 68,997

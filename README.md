@@ -6,11 +6,11 @@ Cribyn-TEX is the texture L1 cache of one GPU streaming multiprocessor. It takes
 
 The picture is the placed top of run top-place-02: the four banks with the channels between them, the front end in the west strip, the miss and fill logic with the fill buffer at the north of the east strip, the return path and the two lane-mask register files below them. The placed bank is in `runs/bank-place-02.png`.
 
-**Status: not signed off.** The RTL, testbench and protocol models are in place, and the first full pass through both levels has started but not finished. The bank is routed with no router violation (bank-route-02) and has had its first whole sign-off run (signoff-bank-01): it fails on setup (-27.7 ps), hold (-24.9 ps), clock slew and port skew, unbuffered scan outputs and 18 unread inputs, while DRC, LVS, drop (0.48%), equivalence and gate simulation pass. The top has a repaired clock tree that misses setup by 126.8 ps on clock-gate enables and hold by 15.5 ps, with its bank clock pins arriving late (top-cts-03), and its global route still overflowed by 1,059 on M6 over the east banks after 25 rounds (top-route-01, picture below). No whole sign-off run has been made, and RTL freeze is not declared. Open items stand in `signoff/pending` and below.
+**Status: not signed off.** The RTL, testbench and protocol models are in place, and the first full pass through both levels is under way but not finished. The bank is routed, has had an ECO round, and has had its second whole sign-off run (signoff-bank-02): it fails on setup (-13.9 ps at SS, 17 endpoints), hold (-25.4 ps at FF, on scan inputs), register clock slew (130 ps on 67 pins) and port-register skew (80 ps), and on one M2 short that the router left, while DRC, drop (0.48%), equivalence, gate simulation, structure and electrical pass. A second ECO round for the short, hold and slew was running at the end of the session (bank-eco-02). The top's global route now converges with no overflow (top-route-02: the global router had been losing half of M6 over the banks to the bank abstract's M5 obstruction); its detailed route was still running, so the top has no routed database and no sign-off run. RTL freeze is not declared. Open items stand in `signoff/pending` and below.
 
-![cribyn_tex global route congestion at round 25, run top-route-01](runs/top-route-01-congestion.png)
+![cribyn_tex global route congestion at round 5, run top-route-02](runs/top-route-02-congestion.png)
 
-The picture is the top during its global route (round 25 of top-route-01): banks and macros blue, cells grey, overflowing global-route cells red, in rows across the two east banks and beside the two lane-mask register files.
+The picture is the top during its global route (round 5 of top-route-02, 4,078 overflow, banks and macros blue, cells coloured by unit, overflowing global-route cells red): with the banks' M5 obstruction held by the top, what is left lies on the column of the two lane-mask register files in the east strip, and the route ended with no overflow after 18 rounds. Round 25 of top-route-01, before the fix, is in `runs/top-route-01-congestion.png`.
 
 ## Targets and results
 
