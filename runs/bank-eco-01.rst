@@ -86,3 +86,18 @@ second setup pass was added for.
 726 cells were new or resized; only they were legalized (largest move 6.4
 um), and the 1,437 nets whose pins changed or moved lost their wires and were
 routed again (``global_route -start_incremental`` / ``-end_incremental``).
+
+The detailed route began with 6,312 violations after its first pass, came to
+318 after the third, 94 after the fifth, 15 after the eighth and 2 after the
+tenth, and ended after the 30th with those 2 (no antenna violation). The
+flow's final stage extracted the result and the GDS was merged; sign-off of
+that database is signoff-bank-02.
+
+Own checks on this database: ``scripts/cell_audit.tcl`` PASS (30,205 cells,
+0 off the list, SLVT 2.08%); ``scripts/utilization.tcl`` PASS (cells 4,312.7
+um2, macros 2,809.0 um2, 47.65% of the core beside the macros);
+``scripts/scan_flush.tcl`` on the final netlist PASS (8 chains of 562, 562,
+562, 561, 561, 561, 561, 561 flops, 2 min 44 s); ``scripts/clock_report.tcl``
+at the slow corner with the extraction: registers 260.1 to 493.0 ps, mean
+360.8 ps, the data macros at 342.8 and 372.0 ps, spread 232.9 ps early to
+late, FAIL against its 45 ps bound.

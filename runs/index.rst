@@ -196,8 +196,28 @@ Figures are the tool's own, from the run named. Placement runs use ideal clocks 
      - \-
      - \-
      - \-
+   * - bank-eco-01
+     - tex_bank
+     - ECO round on the routed bank, routed and final
+     - +0.3 (SS, base extraction)
+     - 0
+     - +10.1 (FF, base extraction)
+     - \-
+     - 2 (router)
+     - 30,205
+     - 60.0%
+   * - signoff-bank-02
+     - tex_bank
+     - whole sign-off run on bank-eco-01
+     - -13.9 (func SS)
+     - -0.06
+     - -25.4 (FF), -14.0 (TT)
+     - \-
+     - 0 (deck); 2 router violations
+     - 30,205
+     - 60.0%
 
 Function runs: ``bench-01`` (first bench run on the integrated RTL) and ``mutants-01`` (reference runs on the Yosys-read RTL). Own checks: ``checks-01`` (four-state reset check, scan shift through the placed top with its banks).
 
-.. Records: bank-place-01, bank-place-02, bank-route-01, bank-place-03, bank-cts-02, top-place-02, top-cts-01, top-place-01, bench-01, mutants-01, bank-cts-03, top-cts-02, bank-cts-04, bank-cts-05, top-cts-03, top-cts-04, bank-route-02, top-route-01, checks-01, signoff-bank-01, top-route-02.
+.. Records: bank-place-01, bank-place-02, bank-route-01, bank-place-03, bank-cts-02, top-place-02, top-cts-01, top-place-01, bench-01, mutants-01, bank-cts-03, top-cts-02, bank-cts-04, bank-cts-05, top-cts-03, top-cts-04, bank-route-02, top-route-01, checks-01, signoff-bank-01, top-route-02, bank-eco-01, signoff-bank-02.
 
