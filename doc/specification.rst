@@ -517,7 +517,7 @@ The banks stand on the site grid in x and on the M4 track grid in y, so that the
 
 The bank outline has since been derived from synthesis as 90.72 x 136.08 um (see Bank below). The second top placement (run top-place-02) uses a die of 272.16 x 304.56 um, an aspect ratio of 1.12, with the same channels and the strips widened to the grid.
 
-West bank outputs reach the east strip over the east banks on M6. Each west bank has 907 east-edge wires over a 136 um edge, about 6.7 per um against 15.6 M6 tracks per um, so they use about 43% of the M6 tracks over an east bank before the power vias are counted (estimate).
+West bank outputs reach the east strip over the east banks on M6. Each west bank has 907 east-edge wires over a 136 um edge, about 6.7 per um against 15.6 M6 tracks per um, so they use about 43% of the M6 tracks over an east bank before the power vias are counted (estimate). The global router of the installed OpenROAD took about half of the M6 tracks over any macro with an M5 obstruction as well (top-route-01, top-route-02), which the detailed router does not: the top therefore routes over the banks with a copy of the bank cell that has no M5 obstruction and holds that obstruction as its own (``flow/cribyn_tex/bank_route_abstract.tcl``), and gives the banks their own cell back after the detailed route. With it the top's global route ended with no overflow after 18 rounds (top-route-02).
 
 Pass-through bus
 ~~~~~~~~~~~~~~~~
@@ -718,4 +718,4 @@ The project's own checks cover what the sign-off command does not. Each has been
 RTL freeze
 ----------
 
-RTL freeze has not been declared. The first full pass has begun: the bank has a repaired clock tree and a global route with no overflow (runs bank-cts-05, bank-route-02), and the top a repaired clock tree (top-cts-03), but neither level has finished its detailed or global route, and no whole sign-off run exists. Freeze waits for that pass. One finding may call for an RTL change and is to be decided on the routed top: the top's setup misses after its tree end on the enables of the output-stage and skid clock gates (-126.8 ps), whose gates are clocked about 90 ps ahead of their flops, so registering those enables one cycle earlier is the candidate. Each level's core outline is held by a goal in its sign-off configuration (bank 88.56 x 133.92 um, top 267.84 x 300.24 um); at freeze the pin orders are fixed as well.
+RTL freeze has not been declared. The first full pass is under way: the bank is routed, has had an ECO round and two whole sign-off runs (signoff-bank-01, signoff-bank-02), and the top's global route converges with no overflow (top-route-02), but the top's detailed route had not ended when this was written, so the top has no routed database and no sign-off run. Freeze waits for that pass. No run of the pass has called for an RTL change in the bank; its remaining misses (scan-input hold, clock slew behind a few buffers, the port registers' early clocks, one router short) are layout work. One finding may call for an RTL change at the top and is to be decided on its routed timing: the top's setup misses end on the enables of clock gates whose gates are clocked ahead of their flops (-126.8 ps after the tree, top-cts-03, on the output-stage and skid gates; -309.0 ps at global route with global-route parasitics and no repair, top-route-02, on the front end's skid and stage-1 gates), so registering those enables one cycle earlier is the candidate. Each level's core outline is held by a goal in its sign-off configuration (bank 88.56 x 133.92 um, top 267.84 x 300.24 um); at freeze the pin orders are fixed as well.
