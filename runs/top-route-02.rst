@@ -116,3 +116,50 @@ the base route converged it was stopped during global placement, and both
 changes were taken back out (commit 3ae5853), so that the committed flow
 rebuilds the database that was routed. They stay candidates for the top's next
 floorplan and tree.
+
+Detailed route (not finished in the session)
+--------------------------------------------
+
+``make -C flow <results>/5_route.odb`` from ``5_1_grt.odb`` at eight threads
+(``detailed_route -droute_end_iter 64``). Violations and time after each
+iteration, from the stage's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - Minutes
+   * - 0
+     - 25,991
+     - 59
+   * - 1
+     - 6,726
+     - 77
+   * - 2
+     - 5,907
+     - 34
+   * - 3
+     - 1,356
+     - 20
+   * - 4
+     - 1,075
+     - 8
+   * - 5
+     - 1,009
+     - 5
+   * - 6
+     - 912
+     - 6
+   * - 7
+     - 907
+     - 6
+   * - 8
+     - 829
+     - 8
+
+It was still running when the session's results were written; the top has no
+routed database from this session. A detailed route of the bank (29,580
+cells) took 85 minutes at twelve threads (bank-route-02); the top's took
+three and a half hours at eight to reach iteration 8, so the next one should
+run at twelve or more threads.
