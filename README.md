@@ -19,22 +19,22 @@ The picture is the top during its global route (round 5 of top-route-02, 4,078 o
 | Throughput, all hits, no conflict | 1.0 cycle per quad | 1.000 | bench `+test=workload`, commit a6e9a4e, sign-off bench check |
 | Throughput, one conflict per quad | 2.0 cycles per quad | 1.977 | same |
 | Hit latency | at most 12 cycles | 10 | same |
-| tex_clk setup, SS 0.63 V 100 C, OCV 5%, 27 ps uncertainty | slack >= 0 | bank: -27.7 ps routed, 66 endpoints (sign-off); top: -11.5 ps placed, -126.8 ps after the tree | signoff-bank-01, top-cts-02/03 |
-| Hold, fast corner, 8 ps uncertainty | slack >= 0 | bank: -22.6 ps FF, -24.9 ps SS routed (sign-off), with 2,205 hold buffers; top: -15.5 ps after the tree (7,552 hold buffers) | signoff-bank-01, top-cts-03 |
-| Cell list, every level | 0 instances off the list | bank: 0 of 29,580 (final netlist); top: not run after placement | signoff-bank-01 (`scripts/cell_audit.tcl`) |
-| SLVT share | at most 25% | bank: 1.85% (final netlist); top: 0.06% placed | signoff-bank-01, top-place-02 |
+| tex_clk setup, SS 0.63 V 100 C, OCV 5%, 27 ps uncertainty | slack >= 0 | bank: -13.9 ps routed after one ECO round, 17 endpoints (sign-off; -27.7 ps before it); top: -126.8 ps after the tree, -309.0 ps at global route without repair | signoff-bank-02, signoff-bank-01, top-cts-03, top-route-02 |
+| Hold, fast corner, 8 ps uncertainty | slack >= 0 | bank: -25.4 ps FF, -14.0 ps TT, -2.9 ps SS routed after one ECO round, all on scan inputs (sign-off); top: -15.5 ps after the tree (7,552 hold buffers), -195.9 ps at global route without repair | signoff-bank-02, top-cts-03, top-route-02 |
+| Cell list, every level | 0 instances off the list | bank: 0 of 30,205 (final netlist after the ECO round); top: not run after placement | bank-eco-01 (`scripts/cell_audit.tcl`) |
+| SLVT share | at most 25% | bank: 2.08% (final netlist after the ECO round); top: 0.06% placed | bank-eco-01, top-place-02 |
 | Bank size | estimate 22,000, limit 44,000 | 23,585 synthesized, 29,580 cells after repair at global route | bank-place-02, bank-route-02 |
 | Top size | estimate 17,000, limit 34,000 | 46,936 synthesized, 65,513 cells after the tree (over the limit, open) | top-place-02, top-route-01 |
 | Partition outline | 1.5:1 at 54% | 90.72 x 136.08 um, 55% placed, 60% at global route | bank-cts-04, bank-route-02 |
 | Top outline | near-square, aspect at most 1.15, channels at most 12 um | 272.16 x 304.56 um (1.12), channels 11.988 um; 74% of the free core placed | top-place-02, top-cts-02 |
-| Static IR drop | 2.0% top, 1.0% bank | bank: 0.48% (3.37 mV) at 19.9 mW; top: not measured | signoff-bank-01 |
-| Global route overflow | zero | bank: 0 (9 rounds); top: 1,059 at round 25, not ended | bank-route-02, top-route-01 |
-| DRC, LVS | clean | bank: DRC 0 (36 windows drawn), LVS passes (metal traced; the kit has no LVS deck); top: not routed | signoff-bank-01 |
+| Static IR drop | 2.0% top, 1.0% bank | bank: 0.48% (3.37 mV) at 20.0 mW; top: not measured | signoff-bank-02 |
+| Global route overflow | zero | bank: 0 (9 rounds); top: 0 after 18 rounds | bank-route-02, top-route-02 |
+| DRC, LVS | clean | bank: DRC 0 (36 windows drawn); the router left 2 violations after the ECO round, and LVS (metal traced; the kit has no LVS deck) fails on the one short among them; top: detailed route not finished | signoff-bank-02, top-route-02 |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control; the survivor changes only a beat's return cycle after a fill | sign-off function run, commit 0814cf5 |
 | Coverage | 90% lines and branches | 99.8% lines, 99.7% branches | sign-off coverage check, commit 3508819; in CI |
 | Scan | eight balanced chains per level | bank 8 x 561/562 flops, flushed in simulation (placed); top 8 x 1,129/1,130 and the banks' 32 at its ports, all 40 flushed in simulation with the banks linked (placed netlists, 26,999 flops) | bank-place-03 (`make scan-flush`), top-place netlist of this session |
 
-Not yet run, because the top has no final database: `signoff run` on the top, flat timing, the clock report, the top's cell audit and final scan shift, the hand-off views and `make signoff` from a clean checkout. On the bank's final database the utilization report, cell audit and scan shift pass (signoff-bank-01). Each of the own checks has failed on its bad input in an earlier run (see the specification's list of checks); `make xcheck` passed on the RTL and failed on its bad input in this session.
+Not yet run, because the top has no final database: `signoff run` on the top, flat timing, the top's clock report on routed parasitics, the top's cell audit and final scan shift, the hand-off views and `make signoff` from a clean checkout. On the bank's database after its first ECO round the utilization report (47.65% of the core beside the macros), the cell audit and the scan shift of the final netlist pass, and the clock report fails its 45 ps bound (registers 260 to 493 ps at the slow corner); the top's utilization report on its global-route database passes (31.05% of the core beside the macros) (bank-eco-01, top-route-02). Each of the own checks has failed on its bad input in an earlier run (see the specification's list of checks).
 
 Placement and clock-tree figures use placement parasitics, global-route figures global-route parasitics; none is a sign-off figure. The data macros have a typical-only timing view, so every timing figure that includes them is an estimate.
 
