@@ -163,3 +163,9 @@ routed database from this session. A detailed route of the bank (29,580
 cells) took 85 minutes at twelve threads (bank-route-02); the top's took
 three and a half hours at eight to reach iteration 8, so the next one should
 run at twelve or more threads.
+
+``scripts/utilization.tcl`` on ``5_1_grt.odb`` (``-max 70``): die 272.160 x
+304.560 um, core 2.160 to 270.000 by 2.160 to 302.400 um (80,416.3 um2),
+cells 8,977.8 um2, macros 51,498.6 um2, 31.05% of the core beside the macros,
+PASS; 9,035 flops, 94 clock gates, 29,504 buffers, 26,712 logic cells, 8,078
+taps.
