@@ -216,8 +216,18 @@ Figures are the tool's own, from the run named. Placement runs use ideal clocks 
      - 0 (deck); 2 router violations
      - 30,205
      - 60.0%
+   * - bank-eco-02
+     - tex_bank
+     - second ECO round, routed to 1 violation, stopped before writing (script fault)
+     - +0.1 (SS, round 1 extraction)
+     - 0
+     - +10.2 (FF, round 1 extraction)
+     - \-
+     - 1 (router)
+     - \-
+     - \-
 
 Function runs: ``bench-01`` (first bench run on the integrated RTL) and ``mutants-01`` (reference runs on the Yosys-read RTL). Own checks: ``checks-01`` (four-state reset check, scan shift through the placed top with its banks).
 
-.. Records: bank-place-01, bank-place-02, bank-route-01, bank-place-03, bank-cts-02, top-place-02, top-cts-01, top-place-01, bench-01, mutants-01, bank-cts-03, top-cts-02, bank-cts-04, bank-cts-05, top-cts-03, top-cts-04, bank-route-02, top-route-01, checks-01, signoff-bank-01, top-route-02, bank-eco-01, signoff-bank-02.
+.. Records: bank-place-01, bank-place-02, bank-route-01, bank-place-03, bank-cts-02, top-place-02, top-cts-01, top-place-01, bench-01, mutants-01, bank-cts-03, top-cts-02, bank-cts-04, bank-cts-05, top-cts-03, top-cts-04, bank-route-02, top-route-01, checks-01, signoff-bank-01, top-route-02, bank-eco-01, signoff-bank-02, bank-eco-02.
 

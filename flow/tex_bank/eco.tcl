@@ -250,8 +250,13 @@ for {set round 1} {$round <= $drc_rounds} {incr round} {
   global_route -start_incremental
   set cleared 0
   foreach name $names {
-    set net [$block findNet [string map {\\ ""} [string range $name 4 end]]]
+    # the report writes a net as the database names it, escapes and all
+    set net [$block findNet [string range $name 4 end]]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} [string range $name 4 end]]]
+    }
     if {$net eq "NULL" || [$net isSpecial]} {
+      puts "bank eco: $name is no net that can be routed again"
       continue
     }
     set wire [$net getWire]
@@ -261,8 +266,12 @@ for {set round 1} {$round <= $drc_rounds} {incr round} {
     }
   }
   puts "bank eco: router violations name [llength $names] nets; $cleared lose their wires (round $round)"
+  # bank-eco-02 stopped here, unwritten, on a net name it could not find;
+  # what is left is now written and left to sign-off's routing check
   if {$cleared == 0} {
-    eco_fail "the router's violations name no net that could be routed again"
+    utl::warn FLW 971 "bank eco: the router's violations name no net that could be routed again; [llength $names] left"
+    global_route -end_incremental
+    break
   }
   global_route -end_incremental
   detailed_route {*}$drt_args
