@@ -158,8 +158,26 @@ iteration, from the stage's log:
      - 829
      - 8
 
-It was still running when the session's results were written; the top has no
-routed database from this session. A detailed route of the bank (29,580
+Iterations 9 to 13 ended with 769, 663, 627, 600 and 569 violations, about
+seven minutes each. It was still running when the session's results were
+written; the top has no routed database from this session.
+
+Where they are: the router's report after iteration 10
+(``5_route_drc.rpt-10.rpt``, 663 violations) puts 652 of them between x 220
+and 240 um and y 280 and 300 um, and the other 11 just north of that: the
+north-west corner of the fill buffer (``fakeram7_64x256`` at x 236.7 to 270.0
+um, y 254.9 to 301.7 um), beside the north edge. By type: 268 end-of-line
+keep-outs, 213 shorts, 61 end-of-line spacings, 60 cut spacings, 55 metal
+spacings; on M2 to M4 (505) more than M5 and above. The nets named are the
+fill path's (``u_miss.u_fill.arrive_data``, its clock leaf, and repair
+buffers' nets). The fill buffer has all of its 521 signal pins on M4 along its
+west edge, one on every other M4 track (0.0895 um apart), with a halo of 1.08
+um, and the L2 fill data comes down from the north edge into the same corner.
+So the route's remaining work is pin access into one macro, not the array.
+Candidates for the next floorplan: a wide keep-out on the fill buffer's pin
+side, the buffer moved south of the north edge's pins, and the L2 fill pins
+spread along the north edge; and the register-file column at the east edge
+(above). A detailed route of the bank (29,580
 cells) took 85 minutes at twelve threads (bank-route-02); the top's took
 three and a half hours at eight to reach iteration 8, so the next one should
 run at twelve or more threads.
