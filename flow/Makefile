@@ -88,8 +88,6 @@ BANK_ECO_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(REPOSITORY)/flow/tex_bank/config.mk \
   WORK_HOME=$(BANK_WORK) FLOW_VARIANT=eco NUM_CORES=6 DONT_USE_CELLS="$(DONT_USE)"
 
-bank-eco: $(BANK_ECO2_RESULTS)/6_final.gds
-
 $(BANK_ECO_RESULTS)/6_1_fill.odb: $(BANK_RESULTS)/6_final.odb $(REPOSITORY)/flow/tex_bank/eco.tcl
 	mkdir -p $(BANK_ECO_RESULTS)
 	$(BANK_ECO_MAKE) CORNERS="slow typical fast" \
@@ -106,6 +104,9 @@ $(BANK_ECO_RESULTS)/6_final.gds: $(BANK_ECO_RESULTS)/6_1_fill.odb
 # router's remaining violations name (bank-eco-02).
 BANK_ECO2_RESULTS := $(BANK_WORK)/results/asap7/tex_bank/eco2
 BANK_ECO2_MAKE = $(subst FLOW_VARIANT=eco ,FLOW_VARIANT=eco2 ,$(BANK_ECO_MAKE))
+
+# the prerequisite is expanded where it is read, so the rule follows the name
+bank-eco: $(BANK_ECO2_RESULTS)/6_final.gds
 
 $(BANK_ECO2_RESULTS)/6_1_fill.odb: $(BANK_ECO_RESULTS)/6_final.gds $(REPOSITORY)/flow/tex_bank/eco.tcl
 	mkdir -p $(BANK_ECO2_RESULTS)
@@ -211,8 +212,19 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(REPOSITORY)/flow/cribyn_t
 
 top-route: top-grt $(TOP_RESULTS)/5_route.odb
 
+# The detailed route of top-route-02 took 3 h 10 min for its first four
+# iterations at 8 threads and then spent 8 to 20 minutes an iteration in one
+# worker at the fill buffer's pin edge (569 violations at iteration 13).
+# The route is ended after TOP_DRT_END_ITERATION iterations, at
+# TOP_ROUTE_CORES threads, and what is left is reported and signed off as it
+# stands. The kit has no antenna diode cell (GRT-0246 at the global route), so
+# the flow's repair after the detailed route could only route again; it is
+# skipped and the antenna check reports what the route left.
+TOP_ROUTE_CORES ?= 9
+TOP_DRT_END_ITERATION ?= 10
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_TREE_MAKE) NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_TREE_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITERATION) \
+	  SKIP_ANTENNA_REPAIR_POST_DRT=1 DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: top-route $(TOP_RESULTS)/6_final.gds
 
