@@ -7,7 +7,7 @@ BANK_WORK := $(REPOSITORY)/build/tex_bank
 BANK_RESULTS := $(BANK_WORK)/results/asap7/tex_bank/base
 
 .PHONY: top-report bank-report cells bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-audit bank-clean \
-        bank-eco bank-views bank-cts-views bank-final-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-clean
+        bank-eco bank-views bank-cts-views bank-final-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-clean top-skew-split
 
 # the approved list is derived from the installed kit at every build
 cells:
@@ -230,6 +230,13 @@ top-final: top-route $(TOP_RESULTS)/6_final.gds
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(BANK_ECO2_RESULTS)/6_final.gds
 	$(TOP_TREE_MAKE) NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
+
+# each failing setup path split into clock skew and data path (a report; it
+# decides nothing), on the top's global-route database unless REPORT_DB names
+# another stage
+top-skew-split:
+	$(TOP_TREE_MAKE) NUM_CORES=1 DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(REPOSITORY)/flow/common/report_skew_split.tcl \
+	  RUN_LOG_NAME_STEM=skew_split run
 
 # placed timing, size and vt mix, read from the flow's own environment
 bank-report:
