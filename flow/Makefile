@@ -228,8 +228,13 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 
 top-final: top-route $(TOP_RESULTS)/6_final.gds
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(BANK_ECO2_RESULTS)/6_final.gds
-	$(TOP_TREE_MAKE) NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
+# The final stage (extraction, netlist, reports) needs only the routed top;
+# the GDS merge takes the bank's layout after its ECO rounds as well.
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+	$(TOP_TREE_MAKE) NUM_CORES=4 DONT_USE_CELLS="$(DONT_USE)" do-finish
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(BANK_ECO2_RESULTS)/6_final.gds
+	$(TOP_TREE_MAKE) NUM_CORES=4 DONT_USE_CELLS="$(DONT_USE)" do-gds
 
 # each failing setup path split into clock skew and data path (a report; it
 # decides nothing), on the top's global-route database unless REPORT_DB names
