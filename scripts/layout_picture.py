@@ -11,7 +11,7 @@ image = [[(255, 255, 255)] * width for _ in range(height)]
 
 # colours by unit, macros outlined
 palette = [(210, 90, 60), (60, 160, 80), (170, 80, 190), (60, 110, 200), (200, 160, 40), (40, 170, 170), (120, 120, 120)]
-fixed = {"blockage": (235, 228, 190), "macro": (150, 165, 215), "cell": (150, 150, 150), "flop": (90, 90, 90), "pin": (200, 0, 0)}
+fixed = {"blockage": (235, 228, 190), "macro": (150, 165, 215), "cell": (150, 150, 150), "flop": (90, 90, 90), "pin": (200, 0, 0), "drc": (0, 0, 0)}
 kinds = []
 for shape in shapes[1:]:
     if shape[0] not in fixed and shape[0] not in kinds:
@@ -32,7 +32,7 @@ def fill(box, rgb, outline=False):
                 row[x] = rgb
 
 
-order = ["blockage", "macro"] + sorted(kinds) + ["cell", "flop", "pin"]
+order = ["blockage", "macro"] + sorted(kinds) + ["cell", "flop", "pin", "drc"]
 for kind in order:
     for shape in shapes[1:]:
         if shape[0] == kind:

@@ -23,6 +23,9 @@ foreach inst [$block getInsts] {
     set kind macro
   } elseif {[$master isFiller] || [string match TAPCELL* [$master getName]]} {
     continue
+  } elseif {[string match hold* $name]} {
+    # the resizer's hold buffers, drawn as their own kind
+    set kind hold
   } elseif {[regexp {^(u_\w+)} $name -> unit]} {
     set kind $unit
   } elseif {[string match *DFF* [$master getName]] || [string match SDF* [$master getName]]} {
