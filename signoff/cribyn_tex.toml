@@ -47,9 +47,49 @@ reason = "scan flops and chains are put in after global placement"
 [[crossing]]
 scheme = "reset"
 from = ["tex_rst_n", "cfg_rst_n"]
-modes = ["func"]
 stages = 2
-reason = "each reset pin enters its own synchronizer, whose second stage closes the ports and whose third resets the logic"
+reason = "each reset pin enters its own synchronizer, whose second stage closes the ports and whose third resets the logic, in both modes"
+
+# The register port's four-phase handshake (Specification, register port):
+# the request and the acknowledge each enter a two-flop synchronizer in the
+# other domain, and the words beside them are held until the synchronized
+# request (tex_clk side) or acknowledge (cfg_clk side) takes them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_cfg_side.request", "u_regs.u_sequencer.ack"]
+reason = "request and acknowledge of the register port's handshake, each into tex_sync in the other domain (rtl/regs_sequencer.sv u_request_sync, rtl/regs_cfg_side.sv u_ack_sync)"
+
+# The cfg_clk flops close one of the top's scan chains behind a lockup latch
+# (flow/cribyn_tex/scan_stitch.tcl), so that chain's scan output comes from a
+# cfg_clk flop while the constraints time every scan output against tex_clk.
+# It carries no functional data, and the shift through it is simulated by
+# make scan-flush-final. Listed before the handshake's data, which the same
+# flop also carries.
+[[crossing]]
+scheme = "other"
+from = ["u_regs.u_cfg_side.request_wdata"]
+to = ["scan_out"]
+reason = "scan output of the chain whose tail is the cfg_clk flops; not functional, and its shift is simulated (scan_flush on the final netlist)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_cfg_side.request_write", "u_regs.u_cfg_side.request_addr", "u_regs.u_cfg_side.request_wdata"]
+to = ["u_regs.u_sequencer.op_write", "u_regs.u_sequencer.op_addr", "u_regs.u_sequencer.desc_wdata"]
+reason = "the request's words are held by the cfg_clk side until the acknowledge; the tex_clk side takes them only when the synchronized request is seen in IDLE (capture)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_sequencer.rdata"]
+to = ["u_regs.u_cfg_side.cfg_rdata"]
+reason = "the read word is written before the acknowledge rises and not again until the next request is seen; the cfg_clk side takes it on the first cycle of the synchronized acknowledge (rtl/regs_cfg_side.sv)"
+
+# The scan chain that passes from tex_clk to cfg_clk flops does so through a
+# latch (flow/cribyn_tex/scan_stitch.tcl), as the requirements ask of a chain
+# that mixes clocks.
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch of the scan chain that passes from the tex_clk flops to the cfg_clk flops, open while tex_clk is low"
 
 # scan ports carry no functional data; their delays in func only keep check_setup clean
 [[timing.port]]
