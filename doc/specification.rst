@@ -718,4 +718,14 @@ The project's own checks cover what the sign-off command does not. Each has been
 RTL freeze
 ----------
 
-RTL freeze has not been declared. The first full pass is under way: the bank is routed, has had an ECO round and two whole sign-off runs (signoff-bank-01, signoff-bank-02), and the top's global route converges with no overflow (top-route-02), but the top's detailed route had not ended when this was written, so the top has no routed database and no sign-off run. Freeze waits for that pass. No run of the pass has called for an RTL change in the bank; its remaining misses (scan-input hold, clock slew behind a few buffers, the port registers' early clocks, one router short) are layout work. One finding may call for an RTL change at the top and is to be decided on its routed timing: the top's setup misses end on the enables of clock gates whose gates are clocked ahead of their flops (-126.8 ps after the tree, top-cts-03, on the output-stage and skid gates; -309.0 ps at global route with global-route parasitics and no repair, top-route-02, on the front end's skid and stage-1 gates), so registering those enables one cycle earlier is the candidate. Each level's core outline is held by a goal in its sign-off configuration (bank 88.56 x 133.92 um, top 267.84 x 300.24 um); at freeze the pin orders are fixed as well.
+RTL freeze is declared, at commit of the first full pass (runs signoff-bank-03 and signoff-top-01). From here on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit and in the run record that shows it.
+
+The pass took both levels through scan, clock trees, routing, extraction, GDS and a whole sign-off run, and ran the own checks on the final databases. No run of it called for an RTL change:
+
+* The bank's remaining misses (setup -38.3 ps at SS on 25 endpoints after two ECO rounds, scan-input hold, clock slew behind a few buffers, the port registers' clock skew, one M2 spacing to a data macro) are layout work (signoff-bank-03, bank-eco-03).
+* The top's setup misses on the enables of clock gates, the candidate for an RTL change (register the enables one cycle earlier), were split into clock skew and data path on the global-route database (top-skew-01): 30 of the 38 failing enables would meet with their launch and capture clocks equal (mean skew -253.9 ps), and the worst of the other eight would miss by 39.6 ps. So those misses are the tree's, and the enables stay as they are.
+* The data pins that miss at global route do so on skew (mean -74.9 ps) and on nets that the stage does not repair (top-skew-01: in the worst miss-queue path one gate behind a 38 fF net takes 242.6 ps). After the tree's repair, with placement parasitics, the same logic missed by at most 126.8 ps, on gate enables (top-cts-03). Whether every data path meets once the routed top is repaired is not known: no ECO round has run on the top. A path that then still misses on its logic alone would be a reason for an RTL change.
+* The top's routed misses (signoff-top-01) are the same tree skew, hold buffers that it calls for, and the router's violations where those buffers crowd (top-route-03).
+* The top's crossings, read on its final netlist for the first time in signoff-top-01, are the register port's handshake as the specification describes it; they are now listed in the sign-off configuration and pass.
+
+Each level's core outline is held by a goal in its sign-off configuration (bank 88.56 x 133.92 um, top 267.84 x 300.24 um), and the pin orders of both levels are fixed at freeze (``flow/tex_bank/pins_*.txt``, ``flow/cribyn_tex/pins_*.txt``).

@@ -2,15 +2,11 @@
 
 Cribyn-TEX is the texture L1 cache of one GPU streaming multiprocessor. It takes one pixel quad per cycle from the sampler, fetches the 16 bilinear taps of the quad's four lanes from four cache banks, and returns the live lanes' texels to the filter in quad order. Misses go to L2 over a credit-based link, and a quad that misses is replayed from a lane-mask FIFO once its fills have arrived. The block is built in ASAP7 at 1.1 GHz on the yield-approved cell list, as a two-level hierarchy: the bank partition `tex_bank`, hardened once and placed four times (`u_bank0` to `u_bank3`), and the top `cribyn_tex`, which holds the front end, the replay and return path, the miss and fill logic, the register port and a two-stage pass-through bus.
 
-![cribyn_tex placed, run top-place-02](runs/top-place-02.png)
+![cribyn_tex routed, run top-route-03](runs/top-route-03.png)
 
-The picture is the placed top of run top-place-02: the four banks with the channels between them, the front end in the west strip, the miss and fill logic with the fill buffer at the north of the east strip, the return path and the two lane-mask register files below them. The placed bank is in `runs/bank-place-02.png`.
+The picture is the routed top of run top-route-03: the four banks with the channels between them, the front end in the west strip, the miss and fill logic with the fill buffer at the north of the east strip, the return path and the two lane-mask register files below them. The resizer's hold buffers are orange; the detailed router's 663 remaining violations (black) all lie in the wedge of hold buffers at the north end of the east strip, between the north-east bank and the fill buffer. The placed top is in `runs/top-place-02.png`, the placed bank in `runs/bank-place-02.png`.
 
-**Status: not signed off.** The RTL, testbench and protocol models are in place, and the first full pass through both levels is under way but not finished. The bank is routed, has had an ECO round, and has had its second whole sign-off run (signoff-bank-02): it fails on setup (-13.9 ps at SS, 17 endpoints), hold (-25.4 ps at FF, on scan inputs), register clock slew (130 ps on 67 pins) and port-register skew (80 ps), and on one M2 short that the router left, while DRC, drop (0.48%), equivalence, gate simulation, structure and electrical pass. A second ECO round for the short, hold and slew was running at the end of the session (bank-eco-02). The top's global route now converges with no overflow (top-route-02: the global router had been losing half of M6 over the banks to the bank abstract's M5 obstruction); its detailed route was still running, so the top has no routed database and no sign-off run. RTL freeze is not declared. Open items stand in `signoff/pending` and below.
-
-![cribyn_tex global route congestion at round 5, run top-route-02](runs/top-route-02-congestion.png)
-
-The picture is the top during its global route (round 5 of top-route-02, 4,078 overflow, banks and macros blue, cells coloured by unit, overflowing global-route cells red): with the banks' M5 obstruction held by the top, what is left lies on the column of the two lane-mask register files in the east strip, and the route ended with no overflow after 18 rounds. Round 25 of top-route-01, before the fix, is in `runs/top-route-01-congestion.png`.
+**Status: not signed off; first full pass done at both levels; RTL freeze declared.** Both levels have been routed, extracted, merged to GDS and put through a whole `signoff run` (signoff-bank-03, signoff-top-01), and the own checks have run on the final databases. Both fail. The bank, after two ECO rounds, misses setup by 38.3 ps at SS (25 endpoints) and hold by 20.3 ps at FF (scan inputs), its port registers' clock skew (98.9 ps against 45.5) and clock slew (73.7 ps on 28 pins), and keeps one M2 spacing violation to a data macro; DRC, LVS (metal trace), IR (0.48%), equivalence, gate simulation and electrical pass. The top's detailed route was ended after 11 iterations with 663 violations, all in one 9 x 10 um window packed to 96% with hold buffers (top-route-03), which also make 46 shorts in the metal trace; its routed timing, before any ECO round, misses setup by 349.1 ps and hold by 214.0 ps, both mostly the clock tree's skew (top-skew-01), and its drop is 2.39% against 2%. No run called for an RTL change (top-skew-01), so the RTL is frozen. Open items stand in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -19,22 +15,22 @@ The picture is the top during its global route (round 5 of top-route-02, 4,078 o
 | Throughput, all hits, no conflict | 1.0 cycle per quad | 1.000 | bench `+test=workload`, commit a6e9a4e, sign-off bench check |
 | Throughput, one conflict per quad | 2.0 cycles per quad | 1.977 | same |
 | Hit latency | at most 12 cycles | 10 | same |
-| tex_clk setup, SS 0.63 V 100 C, OCV 5%, 27 ps uncertainty | slack >= 0 | bank: -13.9 ps routed after one ECO round, 17 endpoints (sign-off; -27.7 ps before it); top: -126.8 ps after the tree, -309.0 ps at global route without repair | signoff-bank-02, signoff-bank-01, top-cts-03, top-route-02 |
-| Hold, fast corner, 8 ps uncertainty | slack >= 0 | bank: -25.4 ps FF, -14.0 ps TT, -2.9 ps SS routed after one ECO round, all on scan inputs (sign-off); top: -15.5 ps after the tree (7,552 hold buffers), -195.9 ps at global route without repair | signoff-bank-02, top-cts-03, top-route-02 |
-| Cell list, every level | 0 instances off the list | bank: 0 of 30,205 (final netlist after the ECO round); top: not run after placement | bank-eco-01 (`scripts/cell_audit.tcl`) |
-| SLVT share | at most 25% | bank: 2.08% (final netlist after the ECO round); top: 0.06% placed | bank-eco-01, top-place-02 |
-| Bank size | estimate 22,000, limit 44,000 | 23,585 synthesized, 29,580 cells after repair at global route | bank-place-02, bank-route-02 |
-| Top size | estimate 17,000, limit 34,000 | 46,936 synthesized, 65,513 cells after the tree (over the limit, open) | top-place-02, top-route-01 |
-| Partition outline | 1.5:1 at 54% | 90.72 x 136.08 um, 55% placed, 60% at global route | bank-cts-04, bank-route-02 |
-| Top outline | near-square, aspect at most 1.15, channels at most 12 um | 272.16 x 304.56 um (1.12), channels 11.988 um; 74% of the free core placed | top-place-02, top-cts-02 |
-| Static IR drop | 2.0% top, 1.0% bank | bank: 0.48% (3.37 mV) at 20.0 mW; top: not measured | signoff-bank-02 |
+| tex_clk setup, SS 0.63 V 100 C, OCV 5%, 27 ps uncertainty | slack >= 0 | bank: -38.3 ps func SS after two ECO rounds, 25 of 9,399 endpoints (TT +123.8, FF +205.7); top: -349.1 ps func SS routed before any ECO round, 2,991 of 20,258 endpoints, -384 ns in all (TT -51.1, FF +64.3); flat across the hierarchy: -366.1 ps at the slow corner | signoff-bank-03, signoff-top-01, `make flat-timing` |
+| Hold, fast corner, 8 ps uncertainty | slack >= 0 | bank: -20.3 ps FF, -13.4 ps TT, -2.3 ps SS, 55 endpoints, on scan inputs; top: -211.2 ps FF, -214.0 ps TT, -206.2 ps SS, on scan inputs, before any ECO round; flat: -211.2 ps at the fast corner | signoff-bank-03, signoff-top-01, `make flat-timing` |
+| Cell list, every level | 0 instances off the list | bank: 0 of 30,367; top: 0 of 65,513 (final netlists) | `scripts/cell_audit.tcl` on the final netlists of signoff-bank-03 and signoff-top-01 |
+| SLVT share | at most 25% | bank: 2.18%; top: 1.28% (final netlists) | `scripts/cell_audit.tcl` on the final netlists of signoff-bank-03 and signoff-top-01 |
+| Bank size | estimate 22,000, limit 44,000 | 23,585 synthesized; 22,121 logic cells in the final netlist, buffers and ties aside (sign-off size check) | bank-place-02, signoff-bank-03 |
+| Top size | estimate 17,000, limit 34,000 | 46,936 synthesized; 65,513 cells in the final netlist, 29,504 of them buffers (10,973 hold buffers) | top-place-02, top-route-03 |
+| Partition outline | 1.5:1 at 54% | 90.72 x 136.08 um (core 88.56 x 133.92 um), 60.2% utilisation routed; 47.87% of the core beside the macros (`scripts/utilization.tcl`) | signoff-bank-03 |
+| Top outline | near-square, aspect at most 1.15, channels at most 12 um | 272.16 x 304.56 um (1.12), core 267.84 x 300.24 um, channels 11.988 um; 31.05% of the core beside the macros routed (`scripts/utilization.tcl`) | top-place-02, top-route-03 |
+| Static IR drop | 2.0% top, 1.0% bank | bank: 0.48% (3.37 mV) at 20.0 mW; top: 2.16% VDD, 2.39% VSS (over) | signoff-bank-03, signoff-top-01 |
 | Global route overflow | zero | bank: 0 (9 rounds); top: 0 after 18 rounds | bank-route-02, top-route-02 |
-| DRC, LVS | clean | bank: DRC 0 (36 windows drawn); the router left 2 violations after the ECO round, and LVS (metal traced; the kit has no LVS deck) fails on the one short among them; top: detailed route not finished | signoff-bank-02, top-route-02 |
+| DRC, LVS | clean | bank: DRC 0, LVS (metal traced; the kit has no LVS deck) 0 shorts and 0 opens, and one M2 spacing that the router left; top: the router left 663 violations, and the metal trace finds 46 shorts | signoff-bank-03, signoff-top-01, top-route-03 |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control; the survivor changes only a beat's return cycle after a fill | sign-off function run, commit 0814cf5 |
 | Coverage | 90% lines and branches | 99.8% lines, 99.7% branches | sign-off coverage check, commit 3508819; in CI |
-| Scan | eight balanced chains per level | bank 8 x 561/562 flops, flushed in simulation (placed); top 8 x 1,129/1,130 and the banks' 32 at its ports, all 40 flushed in simulation with the banks linked (placed netlists, 26,999 flops) | bank-place-03 (`make scan-flush`), top-place netlist of this session |
+| Scan | eight balanced chains per level | bank 8 x 561/562 flops; top 8 x 1,129/1,130 and the banks' 32 at its ports; all 40 flushed in simulation through the final netlists, banks linked from theirs (26,999 flops) | `make scan-flush-final` on the final netlists of this pass |
 
-Not yet run, because the top has no final database: `signoff run` on the top, flat timing, the top's clock report on routed parasitics, the top's cell audit and final scan shift, the hand-off views and `make signoff` from a clean checkout. On the bank's database after its first ECO round the utilization report (47.65% of the core beside the macros), the cell audit and the scan shift of the final netlist pass, and the clock report fails its 45 ps bound (registers 260 to 493 ps at the slow corner); the top's utilization report on its global-route database passes (31.05% of the core beside the macros) (bank-eco-01, top-route-02). Each of the own checks has failed on its bad input in an earlier run (see the specification's list of checks).
+Own checks on the final databases of this pass (bank `eco2`, top `base`), each of which first failed on its bad input in the same run: `make flat-timing` (both levels' final netlists and SPEFs in OpenSTA) fails, setup func -366.1 ps slow, +11.1 ps fast, -82.7 ps typical, hold -206.2 / -211.2 / -214.0 ps, shift setup positive; `make clock-report` fails, bank registers 260.0 to 516.8 ps at slow (spread 256.8 ps), top registers 454.6 to 941.3 ps with the banks' registers 657.7 to 1,070.4 ps (spread 615.9 ps); `make scan-flush-final` passes, 8 bank chains and all 40 top chains; `scripts/cell_audit.tcl` and `scripts/utilization.tcl` pass on both levels; `make handoff` wrote both levels' GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode. Not run this pass: `make signoff` from a clean checkout (its stages ran one by one in this and earlier sessions, and their times are in the run records), and the four-state check (`make xcheck`, run in CI on the RTL).
 
 Placement and clock-tree figures use placement parasitics, global-route figures global-route parasitics; none is a sign-off figure. The data macros have a typical-only timing view, so every timing figure that includes them is an estimate.
 
