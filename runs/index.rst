@@ -226,8 +226,48 @@ Figures are the tool's own, from the run named. Placement runs use ideal clocks 
      - 1 (router)
      - \-
      - \-
+   * - top-route-03
+     - cribyn_tex
+     - detailed route ended after 11 iterations, fill, final stage, GDS
+     - -292.3 (final stage report, slow corner, before any ECO round)
+     - -381.6
+     - \-
+     - \-
+     - 663 (router)
+     - 65,513
+     - 31.05% of the core beside the macros
+   * - bank-eco-03
+     - tex_bank
+     - second ECO round run again and written, final stage and GDS
+     - +0.1 (SS, round 1 extraction)
+     - 0
+     - +10.2 (FF, round 1 extraction)
+     - \-
+     - 4 (router), 1 in sign-off's check
+     - 30,367
+     - 60.2%
+   * - signoff-bank-03
+     - tex_bank
+     - whole sign-off run on bank-eco-03
+     - -38.3 (func SS)
+     - -0.28
+     - -20.3 (FF), -13.4 (TT)
+     - \-
+     - 0 (deck); 1 router violation
+     - 30,367
+     - 60.2%
+   * - signoff-top-01
+     - cribyn_tex
+     - whole sign-off run on top-route-03
+     - -349.0 (func SS)
+     - -384
+     - -214.0 (TT), -211.2 (FF)
+     - \-
+     - 85 (deck, 174 windows); 663 router violations
+     - 65,513
+     - 75.2%
 
-Function runs: ``bench-01`` (first bench run on the integrated RTL) and ``mutants-01`` (reference runs on the Yosys-read RTL). Own checks: ``checks-01`` (four-state reset check, scan shift through the placed top with its banks).
+Function runs: ``bench-01`` (first bench run on the integrated RTL) and ``mutants-01`` (reference runs on the Yosys-read RTL). Own checks: ``checks-01`` (four-state reset check, scan shift through the placed top with its banks). Reports: ``top-skew-01`` (the top's global-route misses split into clock skew and data path).
 
-.. Records: bank-place-01, bank-place-02, bank-route-01, bank-place-03, bank-cts-02, top-place-02, top-cts-01, top-place-01, bench-01, mutants-01, bank-cts-03, top-cts-02, bank-cts-04, bank-cts-05, top-cts-03, top-cts-04, bank-route-02, top-route-01, checks-01, signoff-bank-01, top-route-02, bank-eco-01, signoff-bank-02, bank-eco-02.
+.. Records: bank-place-01, bank-place-02, bank-route-01, bank-place-03, bank-cts-02, top-place-02, top-cts-01, top-place-01, bench-01, mutants-01, bank-cts-03, top-cts-02, bank-cts-04, bank-cts-05, top-cts-03, top-cts-04, bank-route-02, top-route-01, checks-01, signoff-bank-01, top-route-02, bank-eco-01, signoff-bank-02, bank-eco-02, top-skew-01, top-route-03, bank-eco-03, signoff-bank-03, signoff-top-01.
 

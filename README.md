@@ -6,7 +6,7 @@ Cribyn-TEX is the texture L1 cache of one GPU streaming multiprocessor. It takes
 
 The picture is the routed top of run top-route-03: the four banks with the channels between them, the front end in the west strip, the miss and fill logic with the fill buffer at the north of the east strip, the return path and the two lane-mask register files below them. The resizer's hold buffers are orange; the detailed router's 663 remaining violations (black) all lie in the wedge of hold buffers at the north end of the east strip, between the north-east bank and the fill buffer. The placed top is in `runs/top-place-02.png`, the placed bank in `runs/bank-place-02.png`.
 
-**Status: not signed off; first full pass done at both levels; RTL freeze declared.** Both levels have been routed, extracted, merged to GDS and put through a whole `signoff run` (signoff-bank-03, signoff-top-01), and the own checks have run on the final databases. Both fail. The bank, after two ECO rounds, misses setup by 38.3 ps at SS (25 endpoints) and hold by 20.3 ps at FF (scan inputs), its port registers' clock skew (98.9 ps against 45.5) and clock slew (73.7 ps on 28 pins), and keeps one M2 spacing violation to a data macro; DRC, LVS (metal trace), IR (0.48%), equivalence, gate simulation and electrical pass. The top's detailed route was ended after 11 iterations with 663 violations, all in one 9 x 10 um window packed to 96% with hold buffers (top-route-03), which also make 46 shorts in the metal trace; its routed timing, before any ECO round, misses setup by 349.1 ps and hold by 214.0 ps, both mostly the clock tree's skew (top-skew-01), and its drop is 2.39% against 2%. No run called for an RTL change (top-skew-01), so the RTL is frozen. Open items stand in `signoff/pending` and below.
+**Status: not signed off; first full pass done at both levels; RTL freeze declared.** Both levels have been routed, extracted, merged to GDS and put through a whole `signoff run` (signoff-bank-03, signoff-top-01), and the own checks have run on the final databases. Both fail. The bank, after two ECO rounds, misses setup by 38.3 ps at SS (25 endpoints) and hold by 20.3 ps at FF (scan inputs), its port registers' clock skew (98.9 ps against 45.5) and clock slew (73.7 ps on 28 pins), and keeps one M2 spacing violation to a data macro; DRC, LVS (metal trace), IR (0.48%), equivalence, gate simulation and electrical pass. The top's detailed route was ended after 11 iterations with 663 violations, all in one 9 x 10 um window packed to 96% with hold buffers (top-route-03), which also make 46 shorts in the metal trace; its routed timing, before any ECO round, misses setup by 349.0 ps and hold by 214.0 ps, both mostly the clock tree's skew (top-skew-01), and its drop is 2.39% against 2%. No run called for an RTL change (top-skew-01), so the RTL is frozen. Open items stand in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -15,7 +15,7 @@ The picture is the routed top of run top-route-03: the four banks with the chann
 | Throughput, all hits, no conflict | 1.0 cycle per quad | 1.000 | bench `+test=workload`, commit a6e9a4e, sign-off bench check |
 | Throughput, one conflict per quad | 2.0 cycles per quad | 1.977 | same |
 | Hit latency | at most 12 cycles | 10 | same |
-| tex_clk setup, SS 0.63 V 100 C, OCV 5%, 27 ps uncertainty | slack >= 0 | bank: -38.3 ps func SS after two ECO rounds, 25 of 9,399 endpoints (TT +123.8, FF +205.7); top: -349.1 ps func SS routed before any ECO round, 2,991 of 20,258 endpoints, -384 ns in all (TT -51.1, FF +64.3); flat across the hierarchy: -366.1 ps at the slow corner | signoff-bank-03, signoff-top-01, `make flat-timing` |
+| tex_clk setup, SS 0.63 V 100 C, OCV 5%, 27 ps uncertainty | slack >= 0 | bank: -38.3 ps func SS after two ECO rounds, 25 of 9,399 endpoints (TT +123.8, FF +205.7); top: -349.0 ps func SS routed before any ECO round, 2,991 of 20,258 endpoints, -384 ns in all (TT -51.1, FF +64.3); flat across the hierarchy: -366.1 ps at the slow corner | signoff-bank-03, signoff-top-01, `make flat-timing` |
 | Hold, fast corner, 8 ps uncertainty | slack >= 0 | bank: -20.3 ps FF, -13.4 ps TT, -2.3 ps SS, 55 endpoints, on scan inputs; top: -211.2 ps FF, -214.0 ps TT, -206.2 ps SS, on scan inputs, before any ECO round; flat: -211.2 ps at the fast corner | signoff-bank-03, signoff-top-01, `make flat-timing` |
 | Cell list, every level | 0 instances off the list | bank: 0 of 30,367; top: 0 of 65,513 (final netlists) | `scripts/cell_audit.tcl` on the final netlists of signoff-bank-03 and signoff-top-01 |
 | SLVT share | at most 25% | bank: 2.18%; top: 1.28% (final netlists) | `scripts/cell_audit.tcl` on the final netlists of signoff-bank-03 and signoff-top-01 |
