@@ -49,9 +49,10 @@ The project needs the installed sign-off command `signoff`, which judges every l
 | `make -C flow bank-place`, `make -C flow bank-report` | bank synthesis to placement, and its placed timing |
 | `make -C flow bank-views top-place top-report` | the bank's timing views and abstract, the top through placement, and its placed timing |
 | `make -C flow bank-cts bank-route bank-final` | the bank's clock tree, route and final stage (GDS, netlist, SPEF) |
-| `make -C flow bank-eco` | the scripted ECO round on the routed bank (`flow/tex_bank/eco.tcl`: clock buffers on slow clock nets, scan-output port buffers, repair at three corners, incremental route), then its final stage and GDS, as the flow variant `eco`, which sign-off and the hand-off read |
+| `make -C flow bank-eco` | the scripted ECO round on the routed bank (`flow/tex_bank/eco.tcl`: clock buffers on slow clock nets, scan-output port buffers, repair at three corners, incremental route), then its final stage and GDS; a first round as the flow variant `eco` and a second, with routing again of the nets that the router's violations name, as `eco2`, which sign-off and the hand-off read |
 | `make -C flow bank-cts-views`, `bank-final-views` | the bank's views with its own tree, from its tree database or from the routed bank, one corner a session |
 | `make -C flow top-cts top-grt top-route top-final` | the top's clock tree (bank pins hung by the bank's insertion delay), global route, detailed route and final stage; the banks are routed over with their M5 obstruction held by the top (`flow/cribyn_tex/bank_route_abstract.tcl`) |
+| `make -C flow top-skew-split` | a report that splits each failing setup path of the top's global route into clock skew and data path (`flow/common/report_skew_split.tcl`) |
 | `make flat-timing clock-report utilization scan-flush-final` | the own checks on the final databases; the first three run their bad input first |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode, per level, into `build/handoff` |
 | `make signoff` | every level from its sources, `signoff run` on both levels, then the own checks |
