@@ -12,7 +12,7 @@ BANK_FINAL_RESULTS := $(BUILD)/tex_bank/results/asap7/tex_bank/eco
 TOP_RESULTS := $(BUILD)/cribyn_tex/results/asap7/cribyn_tex/base
 
 .PHONY: cell-audit-final all lint sim bench function model bank-place bank top-place checks \
-        xcheck scan-flush floorplan-check placed-check cell-audit early flow-ci ci \
+        xcheck late-select-equiv scan-flush floorplan-check placed-check cell-audit early flow-ci ci \
         flat-timing clock-report utilization feed-points
 
 all: lint bench
@@ -50,6 +50,12 @@ bank:
 xcheck:
 	scripts/xcheck.sh
 	! scripts/xcheck.sh -p tests/cases/xcheck_read_entry_no_reset.patch -o $(BUILD)/checks/xcheck_bad
+
+# the texel_ready decisions split by tex_late_select against the RTL before
+# the split, and once against a swapped select that must fail
+late-select-equiv:
+	scripts/late_select_equiv.sh $(BUILD)/checks/late_select
+	! scripts/late_select_equiv.sh tests/cases/late_select_bad/tex_replay_return.sv $(BUILD)/checks/late_select_bad
 
 scan-flush:
 	tclsh scripts/scan_flush.tcl -netlist tests/cases/scan_good_netlist.v -top scan_toy -chains 2 -work $(BUILD)/checks/scan_flush_good
@@ -94,7 +100,7 @@ cell-audit-final:
 	tclsh scripts/cell_audit.tcl -approved $(BUILD)/cells/approved.txt \
 	  tex_bank=$(BANK_FINAL_RESULTS)/6_final.v cribyn_tex=$(TOP_RESULTS)/6_final.v
 
-checks: xcheck scan-flush floorplan-check placed-check cell-audit
+checks: xcheck late-select-equiv scan-flush floorplan-check placed-check cell-audit
 
 # constraints and taps before routing
 early:

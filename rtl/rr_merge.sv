@@ -17,11 +17,10 @@ module rr_merge (
 
   input  logic          episode,
   input  logic [6:0]    head_seq,
-  input  logic          room,
 
   output logic [511:0]  merged_data,
-  output logic          take,
-  output logic          drop,
+  output logic          take_base,
+  output logic          live_due,
   output logic [3:0]    live_banks,
   output logic [3:0]    live_mask,
   output logic [3:0]    live_tag,
@@ -66,7 +65,8 @@ module rr_merge (
   assign live_tag = stage_tag[2];
   assign live_last = stage_last[2];
 
-  // take or drop at RT
+  // take or drop at RT; the output buffer's room, which texel_ready can
+  // change late in the cycle, is joined in tex_replay_return
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       bank_ready[bank] = res_valid[bank] & res_data[bank] & (res_seq[7*bank +: 7] == stage_seq[2]);
@@ -74,8 +74,8 @@ module rr_merge (
   end
 
   assign banks_ready = &(bank_ready | ~stage_banks[2]);
-  assign take = stage_valid[2] & ~episode & (stage_seq[2] == head_seq) & banks_ready & room;
-  assign drop = stage_valid[2] & ~episode & ~take;
+  assign live_due = stage_valid[2] & ~episode;
+  assign take_base = live_due & (stage_seq[2] == head_seq) & banks_ready;
 
   // four-bank merge, each bank drives zero on the taps it does not serve
   assign merged_data = tap_data[511:0] | tap_data[1023:512] | tap_data[1535:1024] | tap_data[2047:1536];

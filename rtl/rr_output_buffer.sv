@@ -5,12 +5,15 @@ module rr_output_buffer (
   input  logic         port_open,
 
   input  logic         write,
+  input  logic         write_base,
+  input  logic         write_term,
   input  logic         write_last,
   input  logic [511:0] write_data,
   input  logic [3:0]   write_live_mask,
   input  logic [3:0]   write_tag,
 
-  output logic         room,
+  output logic         room_free,
+  output logic         room_leaving,
   output logic         issue_room,
 
   output logic         texel_valid,
@@ -28,11 +31,20 @@ module rr_output_buffer (
   // bank-cycles is ORed in place until its last bank-cycle marks it valid
   for (genvar index = 0; index < 2; index++) begin : g_entry
     logic         entry_clk;
+    logic         entry_write;
     logic [519:0] beat;
+
+    // write & (write_entry == index), with texel_ready one cell from the gate
+    tex_late_select u_write (
+      .late (texel_ready),
+      .term (write_term & (write_entry == 1'(index))),
+      .base (write_base & (write_entry == 1'(index))),
+      .y    (entry_write)
+    );
 
     tex_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write & (write_entry == 1'(index))),
+      .enable      (entry_write),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -44,10 +56,12 @@ module rr_output_buffer (
   end
 
   // with both entries full the write entry is the one being read, so a beat
-  // leaving in this cycle frees it
+  // leaving in this cycle frees it: the room is room_free | (room_leaving &
+  // texel_ready), which the users join by tex_late_select
   assign texel_valid = valid[read_entry] & port_open;
   assign beat_done = texel_valid & texel_ready;
-  assign room = ~valid[write_entry] | beat_done;
+  assign room_free = ~valid[write_entry];
+  assign room_leaving = texel_valid;
   assign issue_room = ~valid[write_entry];
   assign texel_data = read_entry ? g_entry[1].beat : g_entry[0].beat;
 

@@ -7,7 +7,6 @@ module rr_replay (
   input  logic [7:0]   head,
   input  logic [7:0]   write_pointer,
   input  logic         rows_write,
-  input  logic         room,
   input  logic         issue_room,
   input  logic         fill_write,
 
@@ -28,7 +27,8 @@ module rr_replay (
   input  logic [27:0]  tap_seq,
   input  logic [7:0]   tap_status,
 
-  output logic         complete,
+  output logic         answer_ok,
+  input  logic         complete,
   output logic         fail,
   output logic [3:0]   answer_banks,
   output logic [31:0]  answer_rows,
@@ -127,7 +127,9 @@ module rr_replay (
   assign answer_valid = stage_valid[2];
   assign answer_data = &(bank_data | ~stage_banks[2]) & ~polluted;
   assign pending = |(bank_pending & stage_banks[2]);
-  assign complete = answer_valid & answer_data & room;
+  // the head's answer completes when answer_ok and the output buffer has
+  // room; tex_replay_return joins the two, since texel_ready is in the room
+  assign answer_ok = answer_valid & answer_data;
   assign fail = answer_valid & ~complete;
 
   assign answer_banks = stage_banks[2];

@@ -60,6 +60,8 @@ module tex_replay_return (
   logic         episode;
 
   logic [511:0] merged_data;
+  logic         take_base;
+  logic         live_due;
   logic         take;
   logic         drop;
   logic [3:0]   live_banks;
@@ -67,6 +69,7 @@ module tex_replay_return (
   logic [3:0]   live_tag;
   logic         live_last;
 
+  logic         answer_ok;
   logic         replay_complete;
   logic         replay_fail;
   logic [3:0]   answer_banks;
@@ -75,9 +78,12 @@ module tex_replay_return (
   logic [3:0]   answer_tag;
   logic         answer_last;
 
-  logic         room;
+  logic         room_free;
+  logic         room_leaving;
   logic         issue_room;
   logic         complete;
+  logic         complete_base;
+  logic         complete_term;
   logic [3:0]   complete_banks;
   logic [31:0]  complete_rows;
   logic [3:0]   complete_live_mask;
@@ -131,10 +137,9 @@ module tex_replay_return (
     .tap_data       (tap_data),
     .episode        (episode),
     .head_seq       (head[6:0]),
-    .room           (room),
     .merged_data    (merged_data),
-    .take           (take),
-    .drop           (drop),
+    .take_base      (take_base),
+    .live_due       (live_due),
     .live_banks     (live_banks),
     .live_mask      (live_mask),
     .live_tag       (live_tag),
@@ -150,7 +155,6 @@ module tex_replay_return (
     .head             (head),
     .write_pointer    (write_pointer),
     .rows_write       (rows_write),
-    .room             (room),
     .issue_room       (issue_room),
     .fill_write       (fill_write),
     .fifo_read        (fifo_read),
@@ -167,6 +171,7 @@ module tex_replay_return (
     .tap_replay       (tap_replay),
     .tap_seq          (tap_seq),
     .tap_status       (tap_status),
+    .answer_ok        (answer_ok),
     .complete         (replay_complete),
     .fail             (replay_fail),
     .answer_banks     (answer_banks),
@@ -176,8 +181,35 @@ module tex_replay_return (
     .answer_last      (answer_last)
   );
 
+  // Take, replay completion and completion need the output buffer's room,
+  // room_free | (room_leaving & texel_ready). Each joins texel_ready in its
+  // last cell (tex_late_select), since the input arrives late in the cycle.
+  tex_late_select u_take (
+    .late (texel_ready),
+    .term (take_base & room_leaving),
+    .base (take_base & room_free),
+    .y    (take)
+  );
+
+  tex_late_select u_replay_complete (
+    .late (texel_ready),
+    .term (answer_ok & room_leaving),
+    .base (answer_ok & room_free),
+    .y    (replay_complete)
+  );
+
   // completion, live outside an episode and by replay inside one
-  assign complete = take | replay_complete;
+  assign complete_base = (take_base | answer_ok) & room_free;
+  assign complete_term = (take_base | answer_ok) & room_leaving;
+
+  tex_late_select u_complete (
+    .late (texel_ready),
+    .term (complete_term),
+    .base (complete_base),
+    .y    (complete)
+  );
+
+  assign drop = live_due & ~take;
   assign complete_banks = episode ? answer_banks : live_banks;
   assign complete_rows = episode ? answer_rows : res_row;
   assign complete_live_mask = episode ? answer_live_mask : live_mask;
@@ -206,11 +238,14 @@ module tex_replay_return (
     .scan_en         (scan_en),
     .port_open       (port_open),
     .write           (complete),
+    .write_base      (complete_base),
+    .write_term      (complete_term),
     .write_last      (complete_last),
     .write_data      (merged_data),
     .write_live_mask (complete_live_mask),
     .write_tag       (complete_tag),
-    .room            (room),
+    .room_free       (room_free),
+    .room_leaving    (room_leaving),
     .issue_room      (issue_room),
     .texel_valid     (texel_valid),
     .texel_ready     (texel_ready),
