@@ -35,6 +35,7 @@ foreach row $rows {
   set end_pin [get_pins -quiet $end]
   if {$start_pin eq "" || $end_pin eq ""} {
     dict incr kinds port
+    puts [format "skew split: %-70s slack %7.1f port path from %s" $end $slack $start]
     continue
   }
   set launch [get_pins -quiet -of_objects [get_cells -of_objects $start_pin] -filter "name==CLK"]
@@ -50,6 +51,6 @@ foreach row $rows {
     incr meet
   }
   dict incr kinds [expr {[string match */ENA $end] ? "ena" : "d"}]
-  puts [format "skew split: %-70s slack %7.1f skew %7.1f zero-skew %7.1f" $end $slack $skew $zero]
+  puts [format "skew split: %-70s slack %7.1f skew %7.1f zero-skew %7.1f from %s" $end $slack $skew $zero $start]
 }
 puts "skew split: $stage, [llength $rows] failing endpoints; $timed register to register, of which $meet meet with equal clock arrivals; clock gate enables [dict get $kinds ena], data pins [dict get $kinds d], port paths [dict get $kinds port], other [dict get $kinds other]"

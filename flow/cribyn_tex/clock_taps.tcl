@@ -1,5 +1,13 @@
+# A cell's pin counts at the cell's centre; a block's pin at its own shapes,
+# since the centre of a bank is 45 um or more from its clock pin, and pads
+# put there were legalized outside the bank wherever room was (top-cts-07:
+# 28 to 55 ps a BUFx4f pad).
 proc iterm_centre {iterm} {
-  set box [[$iterm getInst] getBBox]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set box [$iterm getBBox]
+  } else {
+    set box [[$iterm getInst] getBBox]
+  }
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
@@ -173,39 +181,18 @@ proc build_taps {choices} {
   }
 }
 
-# Delay buffers beside each pin make up what its tap leaves short, one for
-# each 20 ps, and the parasitics are estimated once a pass.
-proc pad_pins {targets} {
-  set pad_delay 20.0
-  set added 0
-  for {set pass 0} {$pass < 4} {incr pass} {
-    set short {}
-    foreach entry $targets {
-      lassign $entry iterm target
-      set gap [expr {$target - [pin_arrival $iterm]}]
-      if {$gap > 12.0} {
-        lappend short [list $iterm [expr {max(1, int(round($gap / $pad_delay)))}]]
-      }
-    }
-    if {[llength $short] == 0} {
-      break
-    }
-    foreach entry $short {
-      lassign $entry iterm count
-      lassign [iterm_centre $iterm] x y
-      for {set index 0} {$index < $count} {incr index} {
-        set net [$iterm getNet]
-        set name "clkpad_[incr ::tap_count]"
-        set pad [new_clock_cell BUFx4f_ASAP7_75t_R $name $x $y]
-        set branch [new_clock_net "${name}_net"]
-        $iterm disconnect
-        [$pad findITerm A] connect $net
-        [$pad findITerm Y] connect $branch
-        $iterm connect $branch
-        incr added
-      }
-    }
-    estimate_parasitics -placement
+# Delay buffers beside a pin, in a chain ahead of it, make up what its tap
+# leaves short; the caller measures their step.
+proc pad_pin {iterm count} {
+  lassign [iterm_centre $iterm] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$iterm getNet]
+    set name "clkpad_[incr ::tap_count]"
+    set pad [new_clock_cell BUFx4f_ASAP7_75t_R $name $x $y]
+    set branch [new_clock_net "${name}_net"]
+    $iterm disconnect
+    [$pad findITerm A] connect $net
+    [$pad findITerm Y] connect $branch
+    $iterm connect $branch
   }
-  return $added
 }

@@ -43,48 +43,91 @@ build_taps [lmap iterm $bank_pins {
 }]
 set ::tap_cells {}
 set ::tap_nets {}
+
+# Port delays count from the built tree, so the constraints are read again,
+# and every arrival below is measured with them.
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
 detailed_placement
 estimate_parasitics -placement
-set flop_arrival [mean_arrival $registers]
-set bank_reach [tcl::mathfunc::max {*}[lmap iterm $bank_pins {pin_arrival $iterm}]]
-set port_taps [lmap iterm [$root getITerms] {
-  expr {[string match clktap_* [[$iterm getInst] getName]] ? $iterm : [continue]}
+
+# Each pass measures the flops' mean and each bank pin. A pin later than its
+# target (the flops' mean less the bank's insertion) takes buffers at the
+# tree's root, which delay every flop; a pin earlier than its target takes
+# delay buffers beside it, rounded down, since a pin that ends late costs
+# root buffers for every flop. The step of each kind of buffer is measured
+# from the pass that added it, a pad's for each pin: at a fixed 20 ps a pad,
+# the top's bank pins ended 51 to 128 ps late (top-cts-06), and a BUFx4f pad
+# measured 28 to 55 ps by pin, so that with one step for all pins the
+# overshoot took 4 more root buffers (top-cts-07).
+set root_loads [lmap iterm [$root getITerms] {
+  expr {[$iterm isInputSignal] && ![string match clktap_* [[$iterm getInst] getName]] ? $iterm : [continue]}
 }]
+set root_step 15.0
+set pad_steps [dict create]
+foreach iterm $bank_pins {
+  dict set pad_steps [iterm_name $iterm] 35.0
+}
 set count 0
-for {set pass 0} {$pass < 4 && [llength $port_taps] > 0} {incr pass} {
-  set root_delay [expr {$bank_reach + 40.0 - ($flop_arrival - $insertion)}]
-  if {$root_delay <= 0} {
+set pads 0
+for {set pass 0} {$pass < 10} {incr pass} {
+  set flop_arrival [mean_arrival $registers]
+  set target [expr {$flop_arrival - $insertion}]
+  set arrivals [lmap iterm $bank_pins {pin_arrival $iterm}]
+  set late [expr {[tcl::mathfunc::max {*}$arrivals] - $target}]
+  utl::info FLW 987 "pass $pass: flops at [format %.1f $flop_arrival] ps, bank pins\
+    [join [lmap value $arrivals {format %.1f $value}] {, }] against [format %.1f $target]"
+  if {$late > 10.0} {
+    set added [expr {int(ceil($late / $root_step))}]
+    for {set index 0} {$index < $added} {incr index} {
+      set buffer [new_clock_cell BUFx12f_ASAP7_75t_R "clkroot_$count" $root_x $root_y]
+      set net [new_clock_net "clkroot_${count}_net"]
+      foreach iterm $root_loads {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$buffer findITerm A] connect $root
+      [$buffer findITerm Y] connect $net
+      set root_loads [list [$buffer findITerm A]]
+      incr count
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set moved [expr {[mean_arrival $registers] - $flop_arrival}]
+    if {$moved > 1.0} {
+      set root_step [expr {$moved / $added}]
+    }
+    continue
+  }
+  set short {}
+  foreach iterm $bank_pins arrival $arrivals {
+    set step [dict get $pad_steps [iterm_name $iterm]]
+    set gap [expr {$target - $arrival}]
+    if {$gap > 0.75 * $step} {
+      lappend short [list $iterm $arrival [expr {max(1, int(floor($gap / $step)))}]]
+    }
+  }
+  if {[llength $short] == 0} {
     break
   }
-  for {set index 0} {$index < int(ceil($root_delay / 20.0))} {incr index} {
-    set buffer [new_clock_cell BUFx12f_ASAP7_75t_R "clkroot_$count" $root_x $root_y]
-    set net [new_clock_net "clkroot_${count}_net"]
-    foreach iterm $root_loads {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    [$buffer findITerm A] connect $root
-    [$buffer findITerm Y] connect $net
-    set root_loads [list [$buffer findITerm A]]
-    incr count
+  foreach entry $short {
+    lassign $entry iterm arrival added
+    pad_pin $iterm $added
+    incr pads $added
   }
   detailed_placement
   estimate_parasitics -placement
-  set flop_arrival [mean_arrival $registers]
+  foreach entry $short {
+    lassign $entry iterm arrival added
+    set step [expr {([pin_arrival $iterm] - $arrival) / $added}]
+    dict set pad_steps [iterm_name $iterm] [expr {max(5.0, $step)}]
+  }
 }
 if {$count > 0} {
   utl::info FLW 985 "$count buffers at the tree root for the bank insertion"
 }
-
-# Port delays count from the built tree, so the constraints are read again.
-set ::clock_tree_built 1
-source $::env(TOP_SDC)
-estimate_parasitics -placement
-
+set flop_arrival [mean_arrival $registers]
 set targets [lmap iterm $bank_pins {list $iterm [expr {$flop_arrival - $insertion}]}]
-set pads [pad_pins $targets]
-detailed_placement
-estimate_parasitics -placement
 
 set late 0
 foreach entry $targets {
