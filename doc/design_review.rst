@@ -109,5 +109,10 @@ The last column names the runs that cover each case. The ``+test=`` runs are tho
      - medium
      - A started operation completes without an acknowledge once its request has fallen, and a new request is captured only after it has finished and the request has been seen low.
      - ``+test=reset`` (a cfg_clk reset during an invalidate held up by slow fills, then a descriptor write).
+   * - L1
+     - After placement, the ``texel_ready`` input (external delay 360 ps) reached the return path's completion 13 cells deep, since synthesis treats an input like a register output, and missed at ``rel_row`` by 190.7 ps (run top-place-05); after the tree it missed the output buffer's clock-gate enables by 273.7 ps before repair and 82.5 ps after (run top-cts-07, 104 endpoints).
+     - high
+     - The take, the replay completion, the completion and the two clock-gate enables are split into the part without the input and the part with it, joined with the input in one instantiated AO21 (``tex_late_select``; Specification, Live path). The function is unchanged. A review of the change (one reviewer, who had no part in it) derived each new expression from the old one, ran the equivalence check with six mutants of its own, and found that the check relies on net names; the check now requires the clock gates' enables and the register files' inputs among its compared points.
+     - ``make late-select-equiv`` (8,237 points proven against the RTL before the split; a swapped select fails it). ``make bench`` (11 of 11). Timing: top-place-06 and the top's tree after it.
 
 Later changes to the architecture are reviewed the same way and added to this table.

@@ -29,7 +29,7 @@ Names
    * - Register port
      - ``tex_reg_port`` (cfg_clk side, request and acknowledge crossing, register decode, invalidate sequencing, quads-in-flight counter)
    * - Wrappers
-     - ``tex_sram_256x128``, ``tex_rf_128x64``, ``tex_sram_64x256``, ``tex_clock_gate``, ``tex_sync``, ``tex_reset_sync``
+     - ``tex_sram_256x128``, ``tex_rf_128x64``, ``tex_sram_64x256``, ``tex_clock_gate``, ``tex_late_select``, ``tex_sync``, ``tex_reset_sync``
    * - Clocks
      - ``tex_clk``, ``cfg_clk`` (the SDC clock name equals the port name)
    * - Resets
@@ -306,6 +306,8 @@ Top flops carry each bank-cycle's sequence number, banks used, live mask, quad t
 * the output buffer can take the result in this cycle.
 
 The output buffer can take a result when its write entry is free or when the beat in it leaves on the texel port in the same cycle. ``texel_ready`` is part of this decision, so a one-cycle drop of ``texel_ready`` inside a hit stream is absorbed without replay. Otherwise the live result is dropped and a replay episode starts.
+
+``texel_ready`` arrives late in the cycle (its external delay is 360 ps of the 909 ps period, Cribyn-TEX interface, Ports). The live take, the replay engine's completion of the head, the completion that advances the head and sends ``rel_``, and the two output-buffer entries' clock-gate enables are each split into the part that holds with the write entry free and the part that needs the beat to leave, and the two meet with ``texel_ready`` in one AO21 cell (``tex_late_select``), instantiated like the clock gate so that synthesis keeps it. The drop and the replay engine's failure are one gate after the take and the completion, and the head's increment and the release registers follow the completion. Before the split, synthesis had put the input 13 cells deep (run top-place-05). ``make late-select-equiv`` proves the split unit equivalent to the unit before it.
 
 The head pointer is the oldest bank-cycle that has not completed. Completing a bank-cycle, live or by replay, ORs its taps into the beat accumulator, pushes the beat to the texel port if the bank-cycle is the last of its quad, sends ``rel_`` for each of its rows and advances the head. The accumulator is the write entry of the two-entry output buffer itself. A quad of several bank-cycles is ORed in place, and its last bank-cycle marks the entry valid.
 

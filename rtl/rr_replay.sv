@@ -27,8 +27,11 @@ module rr_replay (
   input  logic [27:0]  tap_seq,
   input  logic [7:0]   tap_status,
 
+  // the head's answer, and its completion as joined with the output
+  // buffer's room in tex_replay_return
   output logic         answer_ok,
   input  logic         complete,
+
   output logic         fail,
   output logic [3:0]   answer_banks,
   output logic [31:0]  answer_rows,

@@ -4,6 +4,10 @@
 # split (tests/cases/late_select_gold, the RTL of commit 22576ce). Registers
 # are matched by name and every matched point is proven by equiv_simple, so
 # the proof is inductive over all cycles; any unproven point fails the check.
+# It holds only where the compared nets keep their names: the clock gates'
+# enables and the register files' inputs are required among the matched
+# points, and the clock gate is modelled as GCLK = CLK & (ENA | SE), so the
+# enable's timing against the clock is left to static timing.
 # Usage: scripts/late_select_equiv.sh [replacement tex_replay_return.sv] work_dir
 set -euo pipefail
 new_return=rtl/tex_replay_return.sv
@@ -42,6 +46,18 @@ if ! timeout 900 yosys -s "$work/equiv.ys" > "$work/equiv.log" 2>&1; then
   echo "late-select-equiv: FAIL ($work/equiv.log)"
   exit 1
 fi
+# Points are matched by name, so a clock gate's enable or a register file
+# input that lost its name would not be compared at all: each must be among
+# the matched points (a finding of the change's review).
+for point in u_output.g_entry[0].u_gate.u_icg.ENA u_output.g_entry[1].u_gate.u_icg.ENA \
+  u_replay.u_issue_gate.u_icg.ENA \
+  u_fifo.u_dispatch.write u_fifo.u_dispatch.write_addr u_fifo.u_dispatch.wdata u_fifo.u_dispatch.read u_fifo.u_dispatch.read_addr \
+  u_fifo.u_rows.write u_fifo.u_rows.write_addr u_fifo.u_rows.wdata u_fifo.u_rows.read u_fifo.u_rows.read_addr; do
+  if ! grep -qF -- "-> $point" "$work/equiv.log"; then
+    echo "late-select-equiv: FAIL, $point is not a compared point"
+    exit 1
+  fi
+done
 grep -E "equiv cells in equiv|are proven" "$work/equiv.log"
 if ! grep -q "Equivalence successfully proven" "$work/equiv.log"; then
   echo "late-select-equiv: FAIL, no proof line in $work/equiv.log"

@@ -188,6 +188,9 @@ proc pad_pin {iterm count} {
   for {set index 0} {$index < $count} {incr index} {
     set net [$iterm getNet]
     set name "clkpad_[incr ::tap_count]"
+    while {[[ord::get_db_block] findInst $name] ne "NULL"} {
+      set name "clkpad_[incr ::tap_count]"
+    }
     set pad [new_clock_cell BUFx4f_ASAP7_75t_R $name $x $y]
     set branch [new_clock_net "${name}_net"]
     $iterm disconnect
@@ -195,4 +198,117 @@ proc pad_pin {iterm count} {
     [$pad findITerm Y] connect $branch
     $iterm connect $branch
   }
+}
+
+# Clock children of a net: each buffer (A to Y) and clock gate (CLK to GCLK)
+# that it drives, as {input iterm, output net}.
+proc clock_children {net} {
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match BUF* $master] && $pin eq "A"} {
+      set out [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+      set out [[$inst findITerm GCLK] getNet]
+    } else {
+      continue
+    }
+    if {$out ne "NULL"} {
+      lappend children [list $iterm $out]
+    }
+  }
+  return $children
+}
+
+# register and memory clock pins at and below a net
+proc clock_sinks_below {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {([string match *DF* [$master getName]] && $pin eq "CLK") ||
+        ([$master isBlock] && $pin in {clk rclk wclk})} {
+      lappend sinks $iterm
+    }
+  }
+  foreach child [clock_children $net] {
+    lappend sinks {*}[clock_sinks_below [lindex $child 1]]
+  }
+  return $sinks
+}
+
+# The subtrees of at most size sinks that hang from the larger ones, each as
+# {input iterm of its root cell, its sinks}.
+proc clock_subtrees {net size} {
+  set subtrees {}
+  foreach child [clock_children $net] {
+    lassign $child iterm out
+    set sinks [clock_sinks_below $out]
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    if {[llength $sinks] <= $size} {
+      lappend subtrees [list $iterm $sinks]
+    } else {
+      lappend subtrees {*}[clock_subtrees $out $size]
+    }
+  }
+  return $subtrees
+}
+
+# The tree builder's own balance left the top's flops 757 to 904 ps apart at
+# the same depth, by wire alone (top-cts-07). The subtrees of at most size
+# sinks are brought up to the quantile of their mean arrivals at the start:
+# an earlier one gets delay buffers ahead of its root cell, rounded down by
+# its own measured step, in up to three passes. A later one is left: hung
+# one buffer higher in the tree, such subtrees came 60 to 120 ps later
+# still, since the higher net's buffer then drove their long wire too.
+proc balance_subtrees {root size quantile} {
+  set subtrees [clock_subtrees $root $size]
+  set steps [dict create]
+  set added 0
+  set target ""
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set means {}
+    foreach subtree $subtrees {
+      lappend means [mean_arrival [lindex $subtree 1]]
+    }
+    set sorted [lsort -real $means]
+    if {$target eq ""} {
+      set target [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
+    }
+    utl::info FLW 988 "balance pass $pass: [llength $subtrees] subtrees, means\
+      [format %.1f [lindex $sorted 0]] to [format %.1f [lindex $sorted end]] ps, target [format %.1f $target]"
+    set padded {}
+    foreach subtree $subtrees mean $means {
+      set iterm [lindex $subtree 0]
+      set key [iterm_name $iterm]
+      set step [expr {[dict exists $steps $key] ? [dict get $steps $key] : 18.0}]
+      set count [expr {int(floor(($target - $mean) / $step))}]
+      if {$count > 0} {
+        pad_pin $iterm $count
+        incr added $count
+        lappend padded [list $subtree $mean $count]
+      }
+    }
+    if {[llength $padded] == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    foreach entry $padded {
+      lassign $entry subtree mean count
+      set change [expr {[mean_arrival [lindex $subtree 1]] - $mean}]
+      dict set steps [iterm_name [lindex $subtree 0]] [expr {max(5.0, $change / $count)}]
+    }
+  }
+  return $added
 }

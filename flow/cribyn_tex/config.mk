@@ -85,6 +85,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx12f_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+# Subtrees of at most CLOCK_BALANCE_SINKS sinks brought up to the quantile of
+# their mean arrivals by delay buffers (balance_subtrees); 0 leaves the
+# builder's balance. On top-cts-07's tree, 40 sinks and 0.9 took the
+# registers from 755-904 ps to 786-904 ps for 1,819 buffers and 63 ps more
+# mean insertion (a scratch analysis), too little for its cost, so it is off.
+export CLOCK_BALANCE_SINKS ?= 0
+export CLOCK_BALANCE_QUANTILE ?= 0.9
 export TOP_SDC = $(TOP_FLOW)/flow.sdc
 # Bank clock pins lead the top's flops by the routed bank's insertion delay.
 # Left empty, it is read from the bank view's clock tree path.

@@ -23,6 +23,12 @@ set insertion [bank_insertion]
 set block [ord::get_db_block]
 set root [$block findNet tex_clk]
 estimate_parasitics -placement
+if {[info exists ::env(CLOCK_BALANCE_SINKS)] && $::env(CLOCK_BALANCE_SINKS) > 0} {
+  set balance_pads [balance_subtrees $root $::env(CLOCK_BALANCE_SINKS) $::env(CLOCK_BALANCE_QUANTILE)]
+  utl::info FLW 989 "$balance_pads delay buffers ahead of subtrees of at most $::env(CLOCK_BALANCE_SINKS) sinks"
+  detailed_placement
+  estimate_parasitics -placement
+}
 set registers [tree_sinks $root]
 set flop_arrival [mean_arrival $registers]
 
