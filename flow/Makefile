@@ -7,7 +7,7 @@ BANK_WORK := $(REPOSITORY)/build/tex_bank
 BANK_RESULTS := $(BANK_WORK)/results/asap7/tex_bank/base
 
 .PHONY: top-report bank-report cells bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-audit bank-clean \
-        bank-eco bank-views bank-cts-views bank-final-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-clean top-skew-split
+        bank-eco bank-views bank-cts-views bank-final-views top-synth top-floorplan top-place top-cts top-cts-repair top-grt top-route top-final top-clean top-skew-split
 
 # the approved list is derived from the installed kit at every build
 cells:
@@ -226,6 +226,12 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_TREE_INPUTS)
 	test -n "$(BANK_INSERTION_PS)"
 	$(TOP_TREE_MAKE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" TNS_END_PERCENT=30 \
 	  BANK_INSERTION_PS=$(BANK_INSERTION_PS) do-cts
+	$(TOP_TREE_MAKE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" TNS_END_PERCENT=30 \
+	  RUN_SCRIPT=$(REPOSITORY)/flow/cribyn_tex/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair run
+
+# the repair alone, on the tree as built (4_1_cts.odb), when only the repair
+# changed
+top-cts-repair:
 	$(TOP_TREE_MAKE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" TNS_END_PERCENT=30 \
 	  RUN_SCRIPT=$(REPOSITORY)/flow/cribyn_tex/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair run
 

@@ -6,6 +6,34 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+
+# The repair's threshold-voltage swap took the tree's buffers and gates to
+# SLVT where paths through them missed, and the gated flops then came 150 ps
+# before the free ones (top-cts-08: 92 of the tree's cells swapped, the
+# gated flops' mean from 725.7 to 574.0 ps). The tree's buffers are held for
+# the repairs, after their supplies are joined, and stay held in the
+# database for the later stages. The clock gates cannot be held, since the
+# repair must buffer their enables (RSZ-3006), so their other thresholds
+# are barred instead.
+set_dont_use [get_lib_cells {ICG*_ASAP7_75t_SL ICG*_ASAP7_75t_L}]
+global_connect
+set held 0
+foreach clock_net [list [[ord::get_db_block] findNet tex_clk] [[ord::get_db_block] findNet cfg_clk]] {
+  set pending [list $clock_net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach child [clock_children $net] {
+      set inst [[lindex $child 0] getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        incr held
+      }
+      lappend pending [lindex $child 1]
+    }
+  }
+}
+utl::info FLW 991 "$held clock tree buffers held"
 estimate_parasitics -placement
 
 # The cloned gates' enable and scan_en branches run far from their old
