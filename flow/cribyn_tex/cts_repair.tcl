@@ -43,11 +43,34 @@ repair_design_helper
 detailed_placement
 estimate_parasitics -placement
 
+repair_timing_helper -setup
+
+# The hold repair put one BUFx2 at the root of scan_en's buffer tree, whose
+# 307 ps slew then cost every scan enable 300 ps of setup (top-cts-08: -182
+# ps at the south edge). The nets of that tree that drive buffers are held
+# for the hold repair, which then pads scan_en at its leaves.
+set scan_trunk {}
+set pending [list [[ord::get_db_block] findNet scan_en]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set buffers [lmap child [clock_children $net] {lindex $child 1}]
+  if {[llength $buffers] > 0 && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend scan_trunk $net
+  }
+  lappend pending {*}$buffers
+}
+utl::info FLW 992 "[llength $scan_trunk] scan_en trunk nets held for the hold repair"
+
 # The kit's hold buffers are barred by the platform's pattern for small
-# cells, which is kept elsewhere, and are freed here for the repair alone.
+# cells, which is kept elsewhere, and are freed here for the hold repair.
 unset_dont_use [get_lib_cells */HB*]
-repair_timing_helper
+repair_timing_helper -hold
 set_dont_use [get_lib_cells */HB*]
+foreach net $scan_trunk {
+  $net setDoNotTouch 0
+}
 
 # A few hold buffers at the bank pins found no site within the default
 # window, so the legalizer may move cells further.
