@@ -149,13 +149,28 @@ module fe_dispatch (
     end
   end
 
-  // bank-cycle counter, dispatch pointer and dispatch register
-  // The gate also opens in reset, which clears the two counters.
+  // bank-cycle counter and sequence number, which advance only when a
+  // bank-cycle is dispatched; their gate also opens in reset, which clears
+  // them.
+  logic count_clk;
+
+  tex_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (fire | rst),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  // The dispatch register loads whenever stage 4 holds a quad, dispatched or
+  // not: every user takes its fields only with disp_valid or disp_banks,
+  // which follow fire. Its gate's enable is then a register output. Gated by
+  // fire, the enable reached the gate's 41 copies beside the 326 dispatch
+  // registers 184 ps late with equal clocks (run top-cts-08).
   logic dispatch_clk;
 
   tex_clock_gate u_dispatch_gate (
     .clk         (clk),
-    .enable      (fire | rst),
+    .enable      (valid),
     .test_enable (scan_en),
     .gated_clk   (dispatch_clk)
   );
@@ -170,7 +185,7 @@ module fe_dispatch (
     end
   end
 
-  always_ff @(posedge dispatch_clk) begin
+  always_ff @(posedge count_clk) begin
     if (rst) begin
       bank_cycle <= 4'b0001;
       sequence_number <= 7'd0;
