@@ -114,5 +114,10 @@ The last column names the runs that cover each case. The ``+test=`` runs are tho
      - high
      - The take, the replay completion, the completion and the two clock-gate enables are split into the part without the input and the part with it, joined with the input in one instantiated AO21 (``tex_late_select``; Specification, Live path). The function is unchanged. A review of the change (one reviewer, who had no part in it) derived each new expression from the old one, ran the equivalence check with six mutants of its own, and found that the check relies on net names; the check now requires the clock gates' enables and the register files' inputs among its compared points.
      - ``make late-select-equiv`` (8,237 points proven against the RTL before the split; a swapped select fails it). ``make bench`` (11 of 11). Timing: top-place-06 and the top's tree after it.
+   * - L2
+     - After the tree, the dispatch register's clock-gate enable (``fire``, from FE4's registered state, to the gate's 41 copies beside the 326 dispatch registers) missed by 264.9 ps, 184 ps of it with equal clocks, mostly in wire (run top-cts-08).
+     - high
+     - The dispatch register's gate opens whenever FE4 holds a quad, on FE4's registered valid; the bank-cycle counter and the sequence number get their own gate on ``fire`` (Specification, Clock plan and Flow control). A review of the change (one reviewer, who had no part in it) traced every user of the dispatch fields to ``disp_valid`` or ``disp_banks``, found the port traces of all seven bench tests byte-identical before and after, saw the bench fail on a mutant that puts the counters back on the new gate and on a mutant that reads ``disp_seq`` without its qualifier, and asked for the Flow control sentence that now states the rule. Open: the register is clocked in stalled cycles too, whose power is not estimated, and no run after the change has measured the enable.
+     - ``make bench`` (11 of 11), ``make xcheck``, the review's trace comparison. Timing: top-place-07 and the top's tree after it.
 
 Later changes to the architecture are reviewed the same way and added to this table.

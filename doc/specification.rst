@@ -364,7 +364,7 @@ There is no global stall. A bank-cycle is dispatched only when all of the follow
 
 ``room_rr`` is a register. It is high while fewer than 127 bank-cycles are dispatched and not completed and the record assembler holds fewer than 7 entries, which leaves room for the bank-cycle being dispatched and the one being decided. The completion and the record write of the current cycle are left out of it, to keep ``texel_ready`` off the dispatch path.
 
-The front end stalls as a whole and does not collapse bubbles. Two hold signals come from registered state. While FE5 cannot dispatch, or has more bank-cycles of its pass to issue, FE1 to FE4 and the skid buffer hold. A quad split into per-lane passes stays in FE3 until its last pass has left, and FE1, FE2 and the skid buffer hold meanwhile. ``quad_ready`` is a register behind the two-entry skid buffer, ANDed with the port-open signal of the tex_clk reset synchronizer, with no combinational path from the hold signals. ``disp_banks`` is zero while ``disp_valid`` is 0, and ``disp_set`` and ``disp_tile`` carry values on banks that the bank-cycle does not use.
+The front end stalls as a whole and does not collapse bubbles. Two hold signals come from registered state. While FE5 cannot dispatch, or has more bank-cycles of its pass to issue, FE1 to FE4 and the skid buffer hold. A quad split into per-lane passes stays in FE3 until its last pass has left, and FE1, FE2 and the skid buffer hold meanwhile. ``quad_ready`` is a register behind the two-entry skid buffer, ANDed with the port-open signal of the tex_clk reset synchronizer, with no combinational path from the hold signals. ``disp_banks`` is zero while ``disp_valid`` is 0, and ``disp_set`` and ``disp_tile`` carry values on banks that the bank-cycle does not use. The other dispatch fields change while ``disp_valid`` is 0 (the dispatch register loads whenever FE4 holds a quad), and are unknown after reset until the first quad reaches FE4, so every user reads them only with ``disp_valid`` or ``disp_banks``.
 
 When ``texel_ready`` is low, the two-entry output buffer absorbs the results already on their way. A longer stall drops live results into replay, and the FIFO fills until dispatch stops.
 
@@ -573,7 +573,7 @@ In the bank, one buffer for each region takes ``tex_clk`` from the pin to the we
 
 At the top, the tree builder grows one tree for the flops and clock gates of each clock, from the same cells, with clock wires on M5 to M7. Each clock gate is copied for every group of at most 24 flops within 40 um. The banks' clock pins are fed from the clock port through branches of their own, with delay buffers beside each pin, so that they arrive ahead of the top's mean flop arrival by the bank's insertion delay, and buffers at the tree's root delay the top's flops where the banks need more time. The register files and the fill buffer are hung on the nearest register leaf. The figures of the top's tree are given in its run records (top-cts-05 and later).
 
-Clock gates sit on the descriptor entries, the front-end stage registers, each tag line, the BK2 register group, the lookup queue entries, the wide bank and return registers, the output buffer entries and the fill path. All flops are scan flops. The top has 40 chains:
+Clock gates sit on the descriptor entries, the front-end stage registers, each tag line, the BK2 register group, the lookup queue entries, the wide bank and return registers, the output buffer entries and the fill path. The dispatch register's gate opens whenever stage 4 holds a quad, whether or not it is dispatched, since its users read it only with ``disp_valid`` or ``disp_banks``; its enable is thus a register output, where ``fire`` had reached the gate's 41 copies 184 ps late with equal clocks (run top-cts-08). The bank-cycle counter and the sequence number, which advance only on ``fire``, have a gate of their own. All flops are scan flops. The top has 40 chains:
 
 .. list-table::
    :header-rows: 1
