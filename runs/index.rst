@@ -406,8 +406,28 @@ Figures are the tool's own, from the run named. Placement runs use ideal clocks 
      - \-
      - \-
      - \-
+   * - top-place-07
+     - cribyn_tex
+     - synthesis with the dispatch gate on FE4's valid, floorplan, placement and its repair
+     - +0.59 (after the placement repair)
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - 74% (with banks and macros)
+   * - top-cts-09
+     - cribyn_tex
+     - tree on top-place-07, repair of 30% of the misses with the tree's buffers and scan_en's trunk held (trial on the bank's tree views)
+     - -147.8 (u_bank2/lkp_valid; 42 endpoints)
+     - -1.2
+     - -135.8 on scan enables (43 hold buffers)
+     - \-
+     - \-
+     - \-
+     - \-
 
 Function runs: ``bench-01`` (first bench run on the integrated RTL) and ``mutants-01`` (reference runs on the Yosys-read RTL). Own checks: ``checks-01`` (four-state reset check, scan shift through the placed top with its banks). Reports: ``top-skew-01`` (the top's global-route misses split into clock skew and data path).
 
-.. Records: bank-place-01, bank-place-02, bank-route-01, bank-place-03, bank-cts-02, top-place-02, top-cts-01, top-place-01, bench-01, mutants-01, bank-cts-03, top-cts-02, bank-cts-04, bank-cts-05, top-cts-03, top-cts-04, bank-route-02, top-route-01, checks-01, signoff-bank-01, top-route-02, bank-eco-01, signoff-bank-02, bank-eco-02, top-skew-01, top-route-03, bank-eco-03, signoff-bank-03, signoff-top-01, bank-cts-06, top-cts-05, bank-cts-07, top-place-04, top-ir-01, top-cts-06, top-grt-04, bank-route-03, synth-01, bank-cts-08, top-cts-07, top-cts-08.
+.. Records: bank-place-01, bank-place-02, bank-route-01, bank-place-03, bank-cts-02, top-place-02, top-cts-01, top-place-01, bench-01, mutants-01, bank-cts-03, top-cts-02, bank-cts-04, bank-cts-05, top-cts-03, top-cts-04, bank-route-02, top-route-01, checks-01, signoff-bank-01, top-route-02, bank-eco-01, signoff-bank-02, bank-eco-02, top-skew-01, top-route-03, bank-eco-03, signoff-bank-03, signoff-top-01, bank-cts-06, top-cts-05, bank-cts-07, top-place-04, top-ir-01, top-cts-06, top-grt-04, bank-route-03, synth-01, bank-cts-08, top-cts-07, top-cts-08, top-cts-09.
 

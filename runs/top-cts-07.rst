@@ -28,3 +28,5 @@ Findings:
 * A subtree balance by delay buffers, tried in a scratch analysis of this tree (40 sinks a subtree, to the 90th percentile of the subtrees' means), narrowed all registers from 755-904 to 786-904 ps for 1,819 buffers and 63 ps more mean insertion; hanging late subtrees one buffer higher made them 60 to 120 ps later still. Neither is used.
 
 The texel_ready misses are addressed in the RTL (design review row L1); the tree's spread at one depth is open.
+
+Correction (found while reading top-cts-09): the skew split of this record estimated the clock wires at the platform's 51 ohm/um, while the tree and its repair estimate them on M5 and M6; its counts and its skew overstate what the flow saw. The split now uses the flow's estimate.

@@ -33,3 +33,5 @@ The skew split on the repaired database (2,000 paths reported, the limit): 606 r
 * The miss request queue: 162 register-to-register misses.
 
 Open: none of these is fixed at its cause yet; the tree's own spread (682 to 838 ps for free flops) is unchanged from the builder's.
+
+Correction (found while reading top-cts-09): the skew splits of this record estimated the clock wires at the platform's 51 ohm/um, while the tree and its repair estimate them on M5 and M6; their counts (2,000 and 1,371 endpoints) and the share of skew overstate what the flow saw. The repair's own figures above are the flow's. The split now uses the flow's estimate.

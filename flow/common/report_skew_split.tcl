@@ -16,6 +16,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {
+  # the clock wires as the top's tree and repair estimate them; without
+  # this the platform's 51 ohm/um gave the clocks more skew than the flow
+  # saw (the splits of top-cts-07 and top-cts-08)
+  if {[info exists ::env(TOP_FLOW)]} {
+    set_wire_rc -clock -layers {M5 M6}
+  }
   estimate_parasitics -placement
 }
 set count [expr {[info exists ::env(REPORT_PATHS)] ? $::env(REPORT_PATHS) : 2000}]
