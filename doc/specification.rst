@@ -782,6 +782,7 @@ The pass took both levels through scan, clock trees, routing, extraction, GDS an
 * The top's setup misses on the enables of clock gates, the candidate for an RTL change (register the enables one cycle earlier), were split into clock skew and data path on the global-route database (top-skew-01): 30 of the 38 failing enables would meet with their launch and capture clocks equal (mean skew -253.9 ps), and the worst of the other eight would miss by 39.6 ps. So those misses are the tree's, and the enables stay as they are.
 * The data pins that miss at global route do so on skew (mean -74.9 ps) and on nets that the stage does not repair (top-skew-01: in the worst miss-queue path one gate behind a 38 fF net takes 242.6 ps). After the tree's repair, with placement parasitics, the same logic missed by at most 126.8 ps, on gate enables (top-cts-03). Whether every data path meets once the routed top is repaired is not known: no ECO round has run on the top. A path that then still misses on its logic alone would be a reason for an RTL change.
 * On the second pass's tree, read at the global route (top-grt-04), the skew on failing paths fell to 32 ps on average, and 923 register paths miss by more than 100 ps with equal clock arrivals, 790 of them in the miss request queue (140 to 150 ps, before any repair at that stage and after a repair of 30% of the misses at the tree). The input ``texel_ready``, which enables the output buffer's clock gates, misses by 295.6 ps. A full repair and placement of the miss logic near its ports come first. What still misses after them is a reason for an RTL change (per-bank request queues, or the gate enable registered a cycle earlier), which needs a review, a row in the design review and a bench case.
+* Two RTL changes followed from the second pass's trees, each with its reason, review and row in the design review: the ``texel_ready`` decisions of the return path meet the input in their last cell (row L1; the input was 13 cells deep and missed the output buffer's gate enables by 273.7 ps before repair, top-cts-07), and the dispatch register's gate opens on FE4's registered valid (row L2; ``fire`` reached the gate's copies 184 ps late with equal clocks, top-cts-08). After both, the top's tree with a repair of 30% of the misses reads -147.8 ps on 42 endpoints with placement parasitics (top-cts-09), against -232.6 ps on 410. The miss request queue no longer appears among the worst paths there; the worst are inputs into clock-gate enables (``quad_valid``, ``l2_fill_valid``) and top outputs into the banks.
 * The top's routed misses (signoff-top-01) are the same tree skew, hold buffers that it calls for, and the router's violations where those buffers crowd (top-route-03).
 * The top's crossings, read on its final netlist for the first time in signoff-top-01, are the register port's handshake as the specification describes it; they are now listed in the sign-off configuration and pass.
 
