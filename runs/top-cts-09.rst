@@ -22,3 +22,7 @@ The skew split on the repaired database, now with the flow's clock wire estimate
 Hold is -135.8 ps (TNS -12.7 ns) after 43 hold buffers, on scan enables: with scan_en's trunk held, the hold repair pads only its leaves, and stopped short of these. scan_en is held constant by case analysis in both sign-off modes, so these misses are the flow's own constraint (flow.sdc gives scan_en its own timing so that its tree is built); they are open.
 
 The global route of this database follows (top-grt-05).
+
+.. image:: top-cts-09.png
+
+The picture (``runs/top-cts-09.png``) is this run's repaired tree database, drawn by ``scripts/layout_shapes.tcl`` and ``scripts/layout_picture.py`` at 2 pixels a micron: the four banks and the five memories outlined in blue, the channels between the banks (placement blockage) in sand, one colour for each top unit (front end along the west edge, miss and fill logic and the return path in the east strip), hold buffers in their own colour.
