@@ -6,7 +6,7 @@ Cribyn-TEX is the texture L1 cache of one GPU streaming multiprocessor. It takes
 
 The picture is the routed top of run top-route-03: the four banks with the channels between them, the front end in the west strip, the miss and fill logic with the fill buffer at the north of the east strip, the return path and the two lane-mask register files below them. The resizer's hold buffers are orange; the detailed router's 663 remaining violations (black) all lie in the wedge of hold buffers at the north end of the east strip, between the north-east bank and the fill buffer. The placed top is in `runs/top-place-02.png`, the placed bank in `runs/bank-place-02.png`.
 
-**Status: not signed off.** The first full pass routed both levels and judged them with whole `signoff run`s (signoff-bank-03, signoff-top-01), and both failed, mostly on their clock trees and the hold buffers that the trees called for. The second pass rebuilt both levels from synthesis with clock trees to the clock plan of the specification (registers kept on their clock gates, gate subtrees moved in front of the gates) and a stronger top power grid. Its bank tree keeps the port registers within -20.6/+37.6 ps of their mean at SS against the 45.5 ps bar with 470 hold buffers instead of 1,247 (bank-cts-07, bank-route-03, placement parasitics), and its top tree needs 3,813 hold buffers instead of 7,731 but spreads its flops over 284 ps at the global route (top-cts-06, top-grt-04). That pass was synthesized with a flop map that stores inverted state, which sign-off's RTL comparison cannot match (synth-01), so its databases serve as trials and the map is withdrawn. No level of the second pass has a routed sign-off run; the figures of the targets table are the first pass's unless a row names a run of the second. Open items stand in `signoff/pending` and at the end of this page.
+**Status: not signed off.** The first full pass routed both levels and judged them with whole `signoff run`s (signoff-bank-03, signoff-top-01), and both failed, mostly on their clock trees and the hold buffers that the trees called for. The second pass rebuilds both levels from synthesis with clock trees to the clock plan of the specification. Its bank keeps the port registers within -30.8/+31.9 ps of their mean at SS with 11 hold buffers after its tree (bank-cts-08, placement parasitics) and met setup at the global route after repair (+0.30 ps, bank-route-05), but its detailed route is slow (25,229 violations after the first iteration, 8,160 after the third, about 48 minutes an iteration at 10 threads) and had not ended when this page was written. The top, after two RTL changes that put late inputs and a gate enable one cell from their registers (design review rows L1 and L2), reads -147.8 ps on 42 endpoints after its tree and a repair of 30% of the misses, with its bank pins within 11 ps of their target (top-cts-09, on the bank's tree views, placement parasitics). No level of the second pass has a routed sign-off run; the figures of the targets table are the first pass's unless a row names a run of the second. Open items stand in `signoff/pending` and at the end of this page.
 
 ## Targets and results
 
@@ -27,8 +27,8 @@ The picture is the routed top of run top-route-03: the four banks with the chann
 | Static IR drop | 2.0% top, 1.0% bank | bank: 0.48% (3.37 mV) at 20.0 mW; top: 2.16% VDD, 2.39% VSS (over) on the first pass's grid, 1.36% and 1.41% with the new grid in a scratch analysis of the same routed top, not yet through the flow or sign-off | signoff-bank-03, signoff-top-01, top-ir-01 |
 | Global route overflow | zero | bank: 0 (9 rounds); top: 0 after 18 rounds | bank-route-02, top-route-02 |
 | DRC, LVS | clean | bank: DRC 0, LVS (metal traced; the kit has no LVS deck) 0 shorts and 0 opens, and one M2 spacing that the router left; top: the router left 663 violations, and the metal trace finds 46 shorts | signoff-bank-03, signoff-top-01, top-route-03 |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control; the survivor changes only a beat's return cycle after a fill | sign-off function run, commit 0814cf5 |
-| Coverage | 90% lines and branches | 99.8% lines, 99.7% branches | sign-off coverage check, commit 3508819; in CI |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control; the survivor (`retry` stuck at 0 in the replay engine's wake-up flag) changes only a beat's return cycle after a fill | sign-off function run function-02, RTL of commit ff580a2 |
+| Coverage | 90% lines and branches | 99.77% lines (867 of 869), 99.67% branches (299 of 300) | sign-off coverage check, function-02, RTL of commit ff580a2; in CI |
 | Scan | eight balanced chains per level | bank 8 x 561/562 flops; top 8 x 1,129/1,130 and the banks' 32 at its ports; all 40 flushed in simulation through the final netlists, banks linked from theirs (26,999 flops) | `make scan-flush-final` on the final netlists of this pass |
 
 Own checks on the final databases of the first pass (bank after its second ECO round, top `base`), each of which first failed on its bad input in the same run: `make flat-timing` (both levels' final netlists and SPEFs in OpenSTA) fails, setup func -366.1 ps slow, +11.1 ps fast, -82.7 ps typical, hold -206.2 / -211.2 / -214.0 ps, shift setup positive; `make clock-report` fails, bank registers 260.0 to 516.8 ps at slow (spread 256.8 ps), top registers 454.6 to 941.3 ps with the banks' registers 657.7 to 1,070.4 ps (spread 615.9 ps); `make scan-flush-final` passes, 8 bank chains and all 40 top chains; `scripts/cell_audit.tcl` and `scripts/utilization.tcl` pass on both levels; `make handoff` wrote both levels' GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode. Not run this pass: `make signoff` from a clean checkout (its stages ran one by one in this and earlier sessions, and their times are in the run records), and the four-state check (`make xcheck`, run in CI on the RTL).
@@ -55,6 +55,7 @@ The project needs the installed sign-off command `signoff`, which judges every l
 | `make -C flow top-cts top-grt top-route top-final` | the top's clock tree (bank pins hung by the bank's insertion delay), global route, detailed route and final stage; the banks are routed over with their M5 obstruction held by the top (`flow/cribyn_tex/bank_route_abstract.tcl`) |
 | `make -C flow top-skew-split` | a report that splits each failing setup path of the top's global route into clock skew and data path (`flow/common/report_skew_split.tcl`) |
 | `make flat-timing clock-report utilization scan-flush-final cell-audit-final` | the own checks on the final databases; all but the scan flush run their bad input first (the scan flush meets its bad input in CI, `make scan-flush`) |
+| `make late-select-equiv` | proves the return path with its `texel_ready` decisions split (`tex_late_select`) equivalent to the RTL before the split, and fails on a swapped select |
 | `make floorplan-check` | pin sides and pin order, keep-outs, chains and routing layers of the placed bank against its settings and pin-order files; fails first on a database with two pins swapped |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode, per level, into `build/handoff` |
 | `make signoff` | every level from its sources, `signoff run` on both levels, then the own checks |
@@ -66,8 +67,8 @@ The project needs the installed sign-off command `signoff`, which judges every l
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; wrappers `tex_sram_256x128`, `tex_rf_128x64`, `tex_sram_64x256`, `tex_clock_gate`, `tex_sync`, `tex_reset_sync` |
-| `sim/` | own simulation models of the three macros and the clock gate |
+| `rtl/` | SystemVerilog, one module per file; wrappers `tex_sram_256x128`, `tex_rf_128x64`, `tex_sram_64x256`, `tex_clock_gate`, `tex_late_select`, `tex_sync`, `tex_reset_sync` |
+| `sim/` | own simulation models of the three macros, the clock gate and the AO21 of `tex_late_select` |
 | `tb/` | the self-checking testbench and the reference model |
 | `model/` | Murphi models of the miss, fill and replay messages and of the lookup pipeline |
 | `flow/` | ORFS configurations, constraints by mode and the floorplan, pin, power-grid, scan and repair scripts, per level |
@@ -79,10 +80,9 @@ The project needs the installed sign-off command `signoff`, which judges every l
 
 ## Closed and open
 
-Closed: the function on the RTL (bench, coverage, mutants), and in the first pass's sign-off runs the equivalence and gate simulation of that pass's netlists, the cell list and SLVT share, the outlines, and the bank's DRC, metal trace and drop. The second pass's netlists stored inverted state (synth-01) and fail sign-off's RTL comparison; the map is withdrawn, and the next synthesis keeps the RTL's polarity. Open, each with its figure in `signoff/pending` and the run records:
+Closed: the function on the RTL (bench, coverage, mutants), and in the first pass's sign-off runs the equivalence and gate simulation of that pass's netlists, the cell list and SLVT share, the outlines, and the bank's DRC, metal trace and drop. A trial synthesis that stored inverted state failed sign-off's RTL comparison (synth-01) and was withdrawn; the second pass keeps the RTL's polarity. Open, each with its figure in `signoff/pending` and the run records:
 
-- Both levels' timing and clock skew. This pass's trees hold the bank's port registers within the bar at placement parasitics, but the top's tree spreads its flops over 284 ps at the global route, and its bank branches miss their target by 51 to 128 ps (top-cts-06, top-grt-04).
-- The top's logic-only misses in the miss request queue (140 to 150 ps with equal clock arrivals) and the `texel_ready` gate enables (top-grt-04): a full repair and placement first, then an RTL change with a review if they still miss.
-- The bank's route, ECO stage and whole sign-off run. The second pass's bank was stopped in its detailed route (23,188 violations after the first iteration, bank-route-03) when the flop map was withdrawn, and both levels are being built again from synthesis, the bank with its rows cut 4.32 um from the data macros' pin edges against the first pass's M2 spacing error there.
+- Both levels' timing and clock skew. The bank's tree holds its port registers within the bar at placement parasitics (bank-cts-08); the top's registers span 676 to 846 ps at one depth of the builder's tree (top-cts-09), against the plan's 91 ps, and a subtree balance by delay buffers narrowed that too little for its cost (top-cts-07). The top's remaining setup misses after its tree are inputs into clock-gate enables (`quad_valid`, `l2_fill_valid`, -121.5 and -106.1 ps) and top outputs into the banks (-147.8 ps), and its hold misses are on scan enables (-135.8 ps), whose trunk the hold repair may no longer buffer (top-cts-09).
+- The bank's route, ECO stage and whole sign-off run: the detailed route of bank-route-05 was in its fourth iteration (4,406 violations at 90% of the third) when this page was written, and a chain of the final stage, the ECO stage, the final views and the bank's sign-off run waits for it. Its violations are mostly at M2 and M3 (end-of-line keep-out, spacing, shorts); why this bank routes about five times slower than the first pass's has not been established.
 - The top's detailed route, DRC, metal trace and drop on this pass's grid (1.36% and 1.41% in a scratch analysis, top-ir-01). Sign-off's drop analysis of the top takes the banks at 0 W; with their own power the new grid would read 2.79% and 2.93% (top-ir-01), which no check judges.
 - The top laid out on the routed bank's views (the Makefile now does so by default; the second pass's top tree used the bank's tree views), the floorplan check on the top, hand-off views from a closing run, and a clean `make signoff` with release 1.0.
