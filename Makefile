@@ -52,10 +52,15 @@ xcheck:
 	! scripts/xcheck.sh -p tests/cases/xcheck_read_entry_no_reset.patch -o $(BUILD)/checks/xcheck_bad
 
 # the texel_ready decisions split by tex_late_select against the RTL before
-# the split, and once against a swapped select that must fail
+# the split, and once against the RTL with the completion's base and term
+# swapped (written here by sed), which must fail
 late-select-equiv:
 	scripts/late_select_equiv.sh $(BUILD)/checks/late_select
-	! scripts/late_select_equiv.sh tests/cases/late_select_bad/tex_replay_return.sv $(BUILD)/checks/late_select_bad
+	mkdir -p $(BUILD)/checks/late_select_bad
+	sed -e 's/    .term (complete_term),/    .term (complete_base),/' -e 's/    .base (complete_base),/    .base (complete_term),/' \
+	  rtl/tex_replay_return.sv > $(BUILD)/checks/late_select_bad/tex_replay_return.sv
+	! cmp -s rtl/tex_replay_return.sv $(BUILD)/checks/late_select_bad/tex_replay_return.sv
+	! scripts/late_select_equiv.sh $(BUILD)/checks/late_select_bad/tex_replay_return.sv $(BUILD)/checks/late_select_bad
 
 scan-flush:
 	tclsh scripts/scan_flush.tcl -netlist tests/cases/scan_good_netlist.v -top scan_toy -chains 2 -work $(BUILD)/checks/scan_flush_good
