@@ -467,7 +467,7 @@ Each item below stands in the sign-off pending list or comes from the project's 
      - 44,166 logic cells in the final netlist against 34,000 planned, within the 51,000 of the size check
      - signoff-top-01
    * - second pass
-     - The second pass, which replaces the first pass's figures once it is signed off, has no routed level yet. Its bank met setup at the global route after repair (+0.30 ps) and was in its detailed route (3,062 violations after four iterations); its top reads -147.8 ps on 42 endpoints and -135.8 ps of hold on scan enables after its tree with placement parasitics, on the bank's tree views. Two RTL changes inside the top (design review rows L1 and L2) change no port behaviour.
+     - The second pass, which replaces the first pass's figures once it is signed off, has no routed level yet. Its bank met setup at the global route after repair (+0.30 ps) and left its detailed route unfinished (972 violations in its last iteration); its top reads -147.8 ps on 42 endpoints and -135.8 ps of hold on scan enables after its tree with placement parasitics, on the bank's tree views. Two RTL changes inside the top (design review rows L1 and L2) change no port behaviour.
      - bank-route-05, top-cts-09
    * - hand-off
      - No netlist with supply pins is written. No view of a release exists, because the closing ``make signoff`` from a clean checkout has not been run.

@@ -1,4 +1,4 @@
-bank-route-05: the rebuilt bank's global and detailed route (in progress at the stop)
+bank-route-05: the rebuilt bank's global and detailed route (ended unfinished by the stop)
 =====================================================================================
 
 ``make -C flow bank-route BANK_ROUTE_CORES=10`` on bank-cts-08 (the bank synthesized in the RTL's polarity, placed with the pin-edge keep-out, tree and repair). Started at the beginning of the session; a chain waits behind it for the final stage, the ECO stage, the final views and the bank's whole sign-off run.
@@ -22,6 +22,9 @@ Detailed route (10 threads), violations after each iteration::
     iteration 1    8,641   (48 min)
     iteration 2    8,160   (49 min)
     iteration 3    3,062
-    iteration 4    2,721 at 50%
+    iteration 4    1,833
+    iteration 5    1,406
+    iteration 6    1,154
+    iteration 7      972 at 90%, ended by the stop
 
 Iteration 0's violations were mostly on M2 and M3: end-of-line keep-out 5,367 on M2, metal spacing 3,623 on M3, shorts 2,649 on M2. The first pass's bank routed at about 23 minutes an iteration at four threads (bank-route-02); why this one is about five times slower is not established. Candidates, not verified: about 405 clock-gate copies and 831 gate front buffers among the cells, and the clock nets held to M4 and M5, which lifts every clock pin's via stack through M2 and M3.

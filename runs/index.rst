@@ -428,7 +428,7 @@ Figures are the tool's own, from the run named. Placement runs use ideal clocks 
      - \-
    * - bank-route-05
      - tex_bank
-     - global route with repair; detailed route in progress at the stop (2,721 violations at 50% of iteration 4)
+     - global route with repair; detailed route ended unfinished by the stop (972 violations at 90% of its last iteration)
      - +0.30 after the global route's repair (-45.9 after its nets were routed again)
      - 0 after the repair
      - +10.1 (117 hold buffers)

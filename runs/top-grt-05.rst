@@ -22,3 +22,5 @@ Overflow is 0. With the clock nets routed, all registers span 686 to 881 ps (195
 Setup is -412.2 ps, on scan enables: the repair at the tree held scan_en's trunk for its hold repair, and nothing repairs it at this stage. The skew split on this database (global-route parasitics, 2,000 paths reported, the limit): 1,320 register to register, only 51 of which meet with equal clocks, so at this stage the misses are logic and wire, not skew; 861 of them in the miss request queue (mean -63.0 ps, worst -104.5 ps, from the miss result into the queue's address entries), 234 in the miss slot table, 115 in the output buffer; 659 from or to ports: 267 ``texel_data`` outputs from the output buffer's read pointer (worst -123.4 ps), scan_en 178, lsu_in 85, and the inputs into clock-gate enables (quad_valid -205.7 ps into the quads-in-flight count and -171.9 ps into the skid buffer's gates, l2_fill_valid -169.6 ps into the fill path's arrival gates). Hold is -97.7 ps on a scan enable.
 
 This stage left the repair to the detailed route's ECO; with 1,320 register paths failing on logic and wire, a detailed route of this database is not started (the issue's bar is setup within about 5% of the period).
+
+A repair on this database, as a scratch analysis outside the flow (``repair_timing -setup -repair_tns 50`` with global-route parasitics, the tree's buffers held, 4 threads, about 100 minutes; its result was not written back): setup from -407.0 ps and -165.5 ns to -43.5 ps and -10.7 ns, 594 endpoints below zero afterwards, of which 356 are the pass-through bus's first stage (lsu_stage1, from lsu_in), 78 the fill path, 71 the front end; the miss request queue keeps 6. So the queue's misses at this stage are the stage's missing repair, not a reason for an RTL change; the pass-through inputs are open.
