@@ -60,7 +60,7 @@ $(BANK_RESULTS)/4_cts.odb: $(BANK_RESULTS)/3_place.odb
 BANK_ROUTE_CORES ?= 12
 bank-route: bank-cts $(BANK_RESULTS)/5_route.odb
 
-$(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb
+$(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb $(REPOSITORY)/flow/tex_bank/pre_grt.tcl
 	$(BANK_MAKE) NUM_CORES=$(BANK_ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" TNS_END_PERCENT=30 do-grt
 
 $(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_1_grt.odb
@@ -236,12 +236,14 @@ top-cts-repair:
 	  RUN_SCRIPT=$(REPOSITORY)/flow/cribyn_tex/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair run
 
 # The global route is its own step, judged before the detailed route starts.
+# The repair at this stage (grt_repair.tcl) takes the worst 30% of the misses.
+TOP_GRT_CORES ?= 8
 top-grt: top-cts $(TOP_RESULTS)/5_1_grt.odb
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(REPOSITORY)/flow/cribyn_tex/pre_grt.tcl \
   $(REPOSITORY)/flow/cribyn_tex/bank_route_abstract.tcl $(REPOSITORY)/flow/cribyn_tex/bank_route_liberty.tcl \
-  $(REPOSITORY)/flow/cribyn_tex/fastroute.tcl
-	$(TOP_TREE_MAKE) NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)" do-grt
+  $(REPOSITORY)/flow/cribyn_tex/fastroute.tcl $(REPOSITORY)/flow/cribyn_tex/grt_repair.tcl
+	$(TOP_TREE_MAKE) NUM_CORES=$(TOP_GRT_CORES) DONT_USE_CELLS="$(DONT_USE)" TNS_END_PERCENT=30 do-grt
 
 top-route: top-grt $(TOP_RESULTS)/5_route.odb
 

@@ -312,3 +312,28 @@ proc balance_subtrees {root size quantile} {
   }
   return $added
 }
+
+# The nets of scan_en's buffer tree that drive buffers, held (dont_touch) so
+# that a hold repair pads scan_en at its leaves and not at its trunk; the
+# held nets are returned for scan_trunk_release.
+proc scan_trunk_hold {} {
+  set held {}
+  set pending [list [[ord::get_db_block] findNet scan_en]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set buffers [lmap child [clock_children $net] {lindex $child 1}]
+    if {[llength $buffers] > 0 && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+    lappend pending {*}$buffers
+  }
+  return $held
+}
+
+proc scan_trunk_release {nets} {
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+}

@@ -99,15 +99,16 @@ export BANK_INSERTION_PS ?=
 export BANK_CLOCK_VIEW = $(BANK_SLOW_LIB)
 
 # global route
-# Timing is repaired after the tree. The global route only measures it, so
-# that its overflow is judged on the placement that the tree left.
+# The flow's own repair at this stage repairs setup and hold in one call,
+# which pads scan_en's trunk; it is off, and post_grt.tcl repairs setup, then
+# hold with that trunk held (grt_repair.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 # The banks are routed over with their M5 obstruction held as the top's own
 # (bank_route_abstract.tcl), which gives the global router back the M6 tracks
 # over the banks; they take their own cell back after the detailed route.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_grt.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/bank_route_abstract_undo.tcl
-export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/clock_report.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
 # The east strip beside the register files overflowed by 2,166 after ten
 # rounds and was still falling. The route goes on to the detailed router
 # with what is left, and the overflow is reported.

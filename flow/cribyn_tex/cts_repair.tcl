@@ -49,18 +49,7 @@ repair_timing_helper -setup
 # 307 ps slew then cost every scan enable 300 ps of setup (top-cts-08: -182
 # ps at the south edge). The nets of that tree that drive buffers are held
 # for the hold repair, which then pads scan_en at its leaves.
-set scan_trunk {}
-set pending [list [[ord::get_db_block] findNet scan_en]]
-while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set buffers [lmap child [clock_children $net] {lindex $child 1}]
-  if {[llength $buffers] > 0 && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend scan_trunk $net
-  }
-  lappend pending {*}$buffers
-}
+set scan_trunk [scan_trunk_hold]
 utl::info FLW 992 "[llength $scan_trunk] scan_en trunk nets held for the hold repair"
 
 # The kit's hold buffers are barred by the platform's pattern for small
@@ -68,9 +57,7 @@ utl::info FLW 992 "[llength $scan_trunk] scan_en trunk nets held for the hold re
 unset_dont_use [get_lib_cells */HB*]
 repair_timing_helper -hold
 set_dont_use [get_lib_cells */HB*]
-foreach net $scan_trunk {
-  $net setDoNotTouch 0
-}
+scan_trunk_release $scan_trunk
 
 # A few hold buffers at the bank pins found no site within the default
 # window, so the legalizer may move cells further.

@@ -1,7 +1,20 @@
 source $::env(BANK_FLOW)/../common/scan_ports.tcl
 
-# the layers that the clock tree was built for
+# the layers that the clock tree was built for (the platform's default,
+# M4 to the bank's top layer, is the same pair)
 set_routing_layers -clock M4-M5
+
+# The detailed route of bank-route-05 took 30 to 48 minutes an iteration at
+# 10 threads, and its violations were on the cell layers: after iteration 0,
+# 5,367 M2 end-of-line keep-outs, 3,623 M3 spacings and 2,649 M2 shorts,
+# while the global route had used 45% of M2 and 57% of M3 against 37% of M4
+# and 34% of M5 at the platform's flat 0.25. M2 and M3 carry the pin access
+# of every cell, so the global route keeps more of their tracks free and
+# sends through routes up to M4 and M5. Set here, not in the floorplan's
+# global-route settings, so that placement does not see it.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M5 0.20
 
 # The repair after the global route stops (RSZ-3006) where it would buffer a
 # net that feeds a dont_touch cell, so the split buffers are freed for it.

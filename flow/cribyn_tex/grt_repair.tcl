@@ -1,0 +1,38 @@
+# Repair at the global route, with its parasitics (POST_GLOBAL_ROUTE_TCL).
+# The flow's own incremental repair (off: SKIP_INCREMENTAL_REPAIR) repairs
+# setup and hold in one call, whose hold step pads scan_en at the root of its
+# buffer tree (top-cts-08: a BUFx2 there, 307 ps of slew). Here, as after the
+# tree (cts_repair.tcl), setup is repaired first and hold second, with
+# scan_en's trunk held for the hold step. Without any repair at this stage,
+# top-grt-05 read -412.2 ps; a scratch repair of half the misses on that
+# database took it to -43.5 ps.
+source $::env(TOP_FLOW)/clock_taps.tcl
+set_dont_use [get_lib_cells {ICG*_ASAP7_75t_SL ICG*_ASAP7_75t_L}]
+
+proc grt_reroute {report} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report
+  global_connect
+  estimate_parasitics -global_routing
+}
+
+estimate_parasitics -global_routing
+utl::info FLW 981 "global route before repair: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+
+repair_design_helper
+grt_reroute congestion_post_repair_design.rpt
+
+repair_timing_helper -setup
+grt_reroute congestion_post_repair_setup.rpt
+
+set scan_trunk [scan_trunk_hold]
+utl::info FLW 982 "[llength $scan_trunk] scan_en trunk nets held for the hold repair"
+unset_dont_use [get_lib_cells */HB*]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells */HB*]
+scan_trunk_release $scan_trunk
+grt_reroute congestion_post_repair_hold.rpt
+
+utl::info FLW 983 "global route after repair: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+report_tns
