@@ -27,4 +27,6 @@ Detailed route (10 threads), violations after each iteration::
     iteration 6    1,154
     iteration 7      972 at 90%, ended by the stop
 
-Iteration 0's violations were mostly on M2 and M3: end-of-line keep-out 5,367 on M2, metal spacing 3,623 on M3, shorts 2,649 on M2. The first pass's bank routed at about 23 minutes an iteration at four threads (bank-route-02); why this one is about five times slower is not established. Candidates, not verified: about 405 clock-gate copies and 831 gate front buffers among the cells, and the clock nets held to M4 and M5, which lifts every clock pin's via stack through M2 and M3.
+Iteration 0's violations were mostly on M2 and M3: end-of-line keep-out 5,367 on M2, metal spacing 3,623 on M3, shorts 2,649 on M2. The first pass's bank routed at about 23 minutes an iteration at four threads (bank-route-02); why this one is about five times slower is not established. Candidates, not verified: about 405 clock-gate copies and 831 gate front buffers among the cells (a third candidate, the clock nets held to M4 and M5, is withdrawn below).
+
+Correction (read after this run): the clock layers M4 and M5 are not new in this pass. The platform's default clock layers run from M4 (its MIN_CLK_ROUTING_LAYER) to the bank's top layer, M5, so the first pass's bank routed its clock on the same pair; that candidate is withdrawn. The next route (rebuild-01's bank) keeps more of M2 and M3 free at the global route (``flow/tex_bank/pre_grt.tcl``).

@@ -22,4 +22,8 @@ The build folder of the earlier sessions was not on this machine, so both levels
      - 43 min 37 s
      - -1.23 ps after the placement repair (top-place-07: +0.59 ps)
 
-The bank's tree and repair came out line for line as in bank-cts-08, so that run's clock figures stand for this database. The top's placement differs from top-place-07 by 1.8 ps of worst slack after its repair.
+   * - ``make -C flow top-cts NUM_CORES=4 TOP_TREE_VIEWS=build/tex_bank_cts_views BANK_INSERTION_PS=409``
+     - 26 min 15 s
+     - the lines of top-cts-09: after the setup repair -147.835 ps on 42 endpoints (``u_bank2/lkp_valid``), after the hold repair -135.824 ps on a scan enable (RSZ-0064, 43 hold buffers); free flops 677.6 to 831.9 ps (mean 745.6), gated flops 676.2 to 846.2, bank pins 325.7 to 337.0
+
+The bank's tree and repair came out line for line as in bank-cts-08, so that run's clock figures stand for this database; the top's tree and repair likewise reproduced top-cts-09. The top's placement differs from top-place-07 by 1.8 ps of worst slack after its repair.
