@@ -13,4 +13,11 @@ The first global route did not end without overflow. The router's congestion rep
     after iteration   5    10    15    20    25
     cells           337   165   160   148   145   (104 vertical at 25)
 
-The router also took the non-default rule off clock nets to reduce congestion (GRT-0273 on ``bk2_clk_east`` and others). The cells lie in the column between the data macros. The run was stopped about 40 minutes in, before any repair, as not converging. The vertical layer M3 is the one that ran short, so the next route keeps M2 at 0.45 and M4-M5 at 0.20 and returns M3 to the platform's 0.25. That route started before this record was written and has no result here.
+The router also took the non-default rule off clock nets to reduce congestion (GRT-0273 on ``bk2_clk_east`` and others). The cells lie in the column between the data macros. The run was stopped about 40 minutes in, before any repair, as not converging. The vertical layer M3 is the one that ran short, so the next route keeps M2 at 0.45 and M4-M5 at 0.20 and returns M3 to the platform's 0.25. That route's first global route ended with no overflow in 237 s (10 threads)::
+
+    M2   173627   89767  51.70%  0 / 0 / 0
+    M3   328233  194831  59.36%  0 / 0 / 0
+    M4   255214  111340  43.63%  0 / 0 / 0
+    M5   243566   90027  36.96%  0 / 0 / 0
+
+Against bank-route-05 (flat 0.25), M2 carries 89,767 instead of 110,223 and M4 111,340 instead of 92,326. Its repair (985 endpoints failing setup before it, the worst 30% repaired) and its detailed route were still running at this landing; whether the detailed route is faster is not known.
