@@ -12,7 +12,7 @@ BANK_FINAL_RESULTS := $(BUILD)/tex_bank/results/asap7/tex_bank/eco
 TOP_RESULTS := $(BUILD)/cribyn_tex/results/asap7/cribyn_tex/base
 
 .PHONY: cell-audit-final all lint sim bench function model bank-place bank top-place checks \
-        xcheck late-select-equiv scan-flush floorplan-check placed-check cell-audit early flow-ci ci \
+        xcheck late-select-equiv scan-flush floorplan-check floorplan-check-top placed-check cell-audit early flow-ci ci \
         flat-timing clock-report utilization feed-points
 
 all: lint bench
@@ -81,6 +81,24 @@ floorplan-check:
 	! FLOORPLAN_CHECK_ARGS="-odb $(BANK_RESULTS)/3_place.odb -config tests/cases/floorplan_bad_config.mk \
 	  -pins {west flow/tex_bank/pins_west.txt east flow/tex_bank/pins_east.txt} -chains 8 -max_layer M5 \
 	  -macro_master fakeram_256x128" openroad -no_init -no_splash -exit scripts/floorplan_check.tcl
+
+# The top's pins against its pin-order files, on its newest placed or final
+# database; the bad input swaps two neighbouring pass-through outputs.
+TOP_FLOORPLAN_CHECK_ARGS = -config flow/cribyn_tex/config.mk \
+  -pins {west flow/cribyn_tex/pins_west.txt east flow/cribyn_tex/pins_east.txt \
+    north flow/cribyn_tex/pins_north_control.txt north flow/cribyn_tex/pins_north_link.txt \
+    north flow/cribyn_tex/pins_north_pass.txt south flow/cribyn_tex/pins_south.txt} \
+  -same_x {lsu_in lsu_out} -chains 40 -max_layer M7 -max_power_layer M9 \
+  -aspect 1.121 -aspect_tolerance 1 -utilization none -halo {1.08 1.08}
+
+floorplan-check-top:
+	mkdir -p $(BUILD)/checks/floorplan_top
+	SWAP_PINS_ARGS="$(call newest_database,$(TOP_RESULTS)) $(BUILD)/checks/floorplan_top/swapped.odb lsu_out[7] lsu_out[8]" \
+	  openroad -no_init -no_splash -exit tests/cases/floorplan_swap_pins.tcl
+	! FLOORPLAN_CHECK_ARGS="-odb $(BUILD)/checks/floorplan_top/swapped.odb -area_odb $(TOP_RESULTS)/2_1_floorplan.odb \
+	  $(TOP_FLOORPLAN_CHECK_ARGS)" openroad -no_init -no_splash -exit scripts/floorplan_check.tcl
+	FLOORPLAN_CHECK_ARGS="-odb $(call newest_database,$(TOP_RESULTS)) -area_odb $(TOP_RESULTS)/2_1_floorplan.odb \
+	  $(TOP_FLOORPLAN_CHECK_ARGS)" openroad -no_init -no_splash -exit scripts/floorplan_check.tcl
 
 placed-check:
 	PLACED_CHECK_ODB=$(BANK_RESULTS)/3_place.odb openroad -no_init -no_splash -exit scripts/placed_check.tcl

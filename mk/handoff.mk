@@ -90,7 +90,7 @@ signoff:
 	signoff run signoff/cribyn_tex.toml -j $(THREADS) --out $(BUILD)/signoff/cribyn_tex
 	$(MAKE) xcheck
 	$(MAKE) scan-flush-final
-	$(MAKE) flat-timing clock-report utilization cell-audit-final
+	$(MAKE) flat-timing clock-report utilization cell-audit-final floorplan-check-top
 
 # a shift through every chain of both final netlists: the bank's eight, then
 # the top's forty, with the banks linked from their own netlist

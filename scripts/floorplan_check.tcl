@@ -163,6 +163,7 @@ array set option {
   -odb "" -area_odb "" -config "" -pins "" -chains 8 -max_layer M5
   -aspect 1.5 -aspect_tolerance 2 -utilization 54 -utilization_tolerance 3
   -macro_master "" -north_margin 5.0 -centre_tolerance 0.5 -halo ""
+  -max_power_layer "" -same_x ""
 }
 foreach {name value} $arguments {
   if {![info exists option($name)]} {
@@ -223,9 +224,17 @@ if {$core_area <= 0} {
   abort "$option(-area_odb) has no core area"
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-report "starting utilization" [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-  $utilization $cell_area $macro_area $core_area] \
-  [expr {abs($utilization - $option(-utilization)) <= $option(-utilization_tolerance)}]
+set utilization_text [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+  $utilization $cell_area $macro_area $core_area]
+# A level whose specification gives no starting utilization (the top's
+# outline is fixed by its banks and channels) passes -utilization none, and
+# the figure is printed, not judged.
+if {$option(-utilization) eq "none"} {
+  puts "floorplan_check: starting utilization: $utilization_text, for information (no target)"
+} else {
+  report "starting utilization" $utilization_text \
+    [expr {abs($utilization - $option(-utilization)) <= $option(-utilization_tolerance)}]
+}
 
 set synth_odb [file join [file dirname $option(-area_odb)] 1_synth.odb]
 if {[file exists $synth_odb]} {
@@ -381,6 +390,33 @@ foreach bterm [$block getBTerms] {
 }
 report "ports in no pin order file" [llength $unlisted] [expr {[llength $unlisted] == 0}]
 
+# Pairs of buses whose bit i stand at the same x on their edges (-same_x
+# {first second}: the pass-through bus runs straight north, each lsu_out[i]
+# over its lsu_in[i]).
+foreach {first second} $option(-same_x) {
+  set pairs 0
+  set apart {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp "^${first}\\\[(\\d+)\\\]\$" [$bterm getName] -> bit]} {
+      continue
+    }
+    set partner [$block findBTerm "$second\[$bit\]"]
+    if {$partner eq "NULL" || [llength [$bterm getBPins]] == 0 || [llength [$partner getBPins]] == 0} {
+      lappend apart "$second\[$bit\] missing"
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set other [[lindex [$partner getBPins] 0] getBBox]
+    if {[$box xMin] + [$box xMax] != [$other xMin] + [$other xMax]} {
+      lappend apart "$second\[$bit\]"
+    }
+    incr pairs
+  }
+  report "$second at the x of $first" \
+    "$pairs pairs, [llength $apart] apart[expr {[llength $apart] > 0 ? " ([join [lrange $apart 0 4] {, }])" : ""}]" \
+    [expr {$pairs > 0 && [llength $apart] == 0}]
+}
+
 # scan chains
 # A chain counts when its scan_in reaches a cell and its scan_out is driven by
 # a cell other than a tie cell.
@@ -428,16 +464,31 @@ dict for {name value} $settings {
     report "setting $name" $value [expr {$number >= 0 && $number <= $limit}]
   }
 }
+# Supply pins are held to -max_power_layer: a top is fed from above its
+# routing layers, a partition is joined at its own top layer.
+if {$option(-max_power_layer) eq ""} {
+  set option(-max_power_layer) $option(-max_layer)
+}
+set power_limit [layer_number $option(-max_power_layer)]
+if {$power_limit < 0} {
+  abort "bad -max_power_layer $option(-max_power_layer)"
+}
 set high_pins 0
+set high_power_pins 0
 foreach bterm [$block getBTerms] {
+  set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      if {[layer_number [[$box getTechLayer] getName]] > $limit} {
+      set number [layer_number [[$box getTechLayer] getName]]
+      if {$supply && $number > $power_limit} {
+        incr high_power_pins
+      } elseif {!$supply && $number > $limit} {
         incr high_pins
       }
     }
   }
 }
-report "pins above $option(-max_layer)" $high_pins [expr {$high_pins == 0}]
+report "signal pins above $option(-max_layer)" $high_pins [expr {$high_pins == 0}]
+report "supply pins above $option(-max_power_layer)" $high_power_pins [expr {$high_power_pins == 0}]
 
 finish

@@ -90,20 +90,23 @@ place_row $west_pins M4 west [expr {$core_north - 20.0}] [expr {$core_south + 20
 set east_pins [read_pin_order $flow/pins_east.txt]
 place_row $east_pins M4 east [expr {$fill_ram_south - 2.0}] [expr {$core_south + 2.0}]
 
-# Pass-through bus on M7, bit 0 westmost. lsu_out[i] stands at the x of
-# lsu_in[i], so each bit runs straight north over the banks. The bus keeps to
-# the width of the bank array, because M7 over the strips is needed by their
-# own logic and M7 over the banks is free.
+# Pass-through bus on M7, bit 0 westmost: lsu_in on the south edge in the
+# order of pins_south.txt, lsu_out on the north edge in the order of
+# pins_north_pass.txt, the i-th pin of the second at the x of the i-th of the
+# first, so that each bit runs straight north over the banks. The bus keeps
+# to the width of the bank array, because M7 over the strips is needed by
+# their own logic and M7 over the banks is free.
 set bank [[ord::get_db] findMaster tex_bank]
 set array_west [expr {round($::env(TOP_WEST_STRIP) / 0.054) * 0.054}]
 set array_east [expr {$array_west + 2 * [$bank getWidth] / 1000.0 + $::env(TOP_CHANNEL)}]
 set lsu_in [read_pin_order $flow/pins_south.txt]
 set lsu_x [place_row $lsu_in M7 south [expr {$array_west + 1.0}] [expr {$array_east - 1.0}]]
-set lsu_out {}
-foreach pin $lsu_in x $lsu_x {
-  set partner [string map {lsu_in lsu_out} $pin]
-  place_pin -pin_name $partner -layer M7 -location [list $x $die_north] -pin_size {0.032 0.256} -force_to_die_boundary
-  lappend lsu_out $partner
+set lsu_out [read_pin_order $flow/pins_north_pass.txt]
+if {[llength $lsu_out] != [llength $lsu_in]} {
+  utl::error FLW 935 "pins_north_pass.txt lists [llength $lsu_out] pins, pins_south.txt [llength $lsu_in]"
+}
+foreach pin $lsu_out x $lsu_x {
+  place_pin -pin_name $pin -layer M7 -location [list $x $die_north] -pin_size {0.032 0.256} -force_to_die_boundary
 }
 
 # clocks, resets and scan on the west half of the north edge

@@ -1,12 +1,17 @@
-# usage: SWAP_PINS_ARGS="INPUT.odb OUTPUT.odb" openroad -no_init -exit tests/cases/floorplan_swap_pins.tcl
-lassign $env(SWAP_PINS_ARGS) input output
+# usage: SWAP_PINS_ARGS="INPUT.odb OUTPUT.odb [PIN PIN]" openroad -no_init -exit tests/cases/floorplan_swap_pins.tcl
+lassign $env(SWAP_PINS_ARGS) input output first second
+if {$first eq ""} {
+  set first {lkp_set[4]}
+  set second {lkp_set[3]}
+}
 read_db $input
 set block [ord::get_db_block]
 
-# swap the places of two neighbouring lookup set bits on the west edge
+# swap the places of two pins, by default two neighbouring lookup set bits on
+# the bank's west edge
 set pins {}
 set shapes {}
-foreach name {lkp_set[4] lkp_set[3]} {
+foreach name [list $first $second] {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
     exit 1
