@@ -52,8 +52,16 @@ The positions below are those of the databases that signoff-top-01 and signoff-b
      - 544
      - x 26.192 um (``lsu_in[0]``) to 217.616 um (``lsu_in[543]``)
      - 0.353 um
+   * - ``pins_north_pass.txt``
+     - north
+     - M7
+     - 544
+     - x 26.192 um (``lsu_out[0]``) to 217.616 um (``lsu_out[543]``)
+     - 0.353 um
 
-``lsu_out[i]`` has no file of its own. The pin script of the top places it on the north edge on M7 at the x of ``lsu_in[i]``, so ``pins_south.txt`` fixes both ends of the bus. The texel pins keep south of the fill buffer, and the quad pins keep 20 um from the core's north and south edges.
+The pin script of the top places the i-th pin of ``pins_north_pass.txt`` on the north edge at the x of the i-th pin of ``pins_south.txt``, so that each bit of the pass-through bus runs straight north; the two files must list the same number of pins (the script stops with FLW-0935 otherwise). The texel pins keep south of the fill buffer, and the quad pins keep 20 um from the core's north and south edges.
+
+The floorplan check (``scripts/floorplan_check.tcl``) holds the placed pins to these files: ``make floorplan-check`` on the placed bank (in CI) and ``make floorplan-check-top`` on the top's newest database (in ``make signoff`` on the final one). Each first runs on a database with two neighbouring pins swapped (``lkp_set[4]`` and ``lkp_set[3]`` of the bank, ``lsu_out[7]`` and ``lsu_out[8]`` of the top) and must fail there. On the top it also checks that each ``lsu_out[i]`` stands at the x of ``lsu_in[i]``, that no port is outside the files, the 40 chains, and signal pins up to M7 and supply pins up to M9; the top has no starting-utilization target, so that figure is printed only. On this session's top placement (top-place-08, ``4_cts.odb``) the check passes and fails on its bad input as it should.
 
 .. list-table:: ``tex_bank`` pins
    :header-rows: 1
