@@ -6,7 +6,7 @@ Cribyn-TEX is the texture L1 cache of one GPU streaming multiprocessor. It takes
 
 The picture is the routed top of run top-route-03: the four banks with the channels between them, the front end in the west strip, the miss and fill logic with the fill buffer at the north of the east strip, the return path and the two lane-mask register files below them. The resizer's hold buffers are orange; the detailed router's 663 remaining violations (black) all lie in the wedge of hold buffers at the north end of the east strip, between the north-east bank and the fill buffer. The placed top is in `runs/top-place-02.png`, the placed bank in `runs/bank-place-02.png`.
 
-**Status: not signed off.** The first full pass routed both levels and judged them with whole `signoff run`s (signoff-bank-03, signoff-top-01), and both failed, mostly on their clock trees and the hold buffers that the trees called for. The second pass rebuilds both levels from synthesis with clock trees to the clock plan of the specification. Its bank keeps the port registers within -30.8/+31.9 ps of their mean at SS with 11 hold buffers after its tree (bank-cts-08, placement parasitics) and met setup at the global route after repair (+0.30 ps, bank-route-05), but its detailed route is slow (25,229 violations after the first iteration, 8,160 after the third, about 48 minutes an iteration at 10 threads) and was ended unfinished by the session's stop (972 violations in its last iteration). The top, after two RTL changes that put late inputs and a gate enable one cell from their registers (design review rows L1 and L2), reads -147.8 ps on 42 endpoints after its tree and a repair of 30% of the misses, with its bank pins within 11 ps of their target (top-cts-09, on the bank's tree views, placement parasitics). On a new machine both levels were rebuilt from the committed files through their trees, with the same repair figures (rebuild-01). A global route of the bank with M2 and M3 kept freer for the detailed router overflowed and was stopped (bank-grt-06); a second one, with only M2 and the upper layers changed, and the top's global route with its new repair (`flow/cribyn_tex/grt_repair.tcl`) were running at the last landing and have no recorded result. No level of the second pass has a routed sign-off run; the figures of the targets table are the first pass's unless a row names a run of the second. Open items stand in `signoff/pending` and at the end of this page.
+**Status: not signed off.** The first full pass routed both levels and judged them with whole `signoff run`s (signoff-bank-03, signoff-top-01), and both failed, mostly on their clock trees and the hold buffers that the trees called for. The second pass rebuilds both levels from synthesis with clock trees to the clock plan of the specification; no level of it has a routed sign-off run yet, so the figures of the targets table are the first pass's unless a row names a run of the second. Its bank keeps the port registers within -30.8/+31.9 ps of their mean at SS after its tree (bank-cts-08, placement parasitics) and all its registers within -34.9/+41.5 ps of their mean at the global route (bank-route-06, a scratch analysis with global-route parasitics); its global route meets setup after repair (+0.70 ps, -67.4 ps once the repaired nets are routed again), but its detailed route converges slowly (22,129 violations after the first iteration, 450 after the ninth, 2 h 17 min at 10 threads, bank-route-06), so its final stage, ECO stage and sign-off run have not been made in this pass. The top, on the bank's tree views, now places the flops that drive the banks' lookup pins by those pins, which took its global route from -250.5 to -86.8 ps after repair (TNS -27.7 to -8.6 ns, failing endpoints 984 to 516; top-grt-06, top-grt-07); what remains is mostly port paths into the pass-through's first stage, `texel_ready` and `l2_fill_data` inputs, and register paths whose clocks are apart. Both levels were rebuilt from the committed files on new machines twice with the same figures (rebuild-01, rebuild-02). Open items stand in `signoff/pending` and at the end of this page.
 
 ## Targets and results
 
@@ -57,6 +57,7 @@ The project needs the installed sign-off command `signoff`, which judges every l
 | `make flat-timing clock-report utilization scan-flush-final cell-audit-final` | the own checks on the final databases; all but the scan flush run their bad input first (the scan flush meets its bad input in CI, `make scan-flush`) |
 | `make late-select-equiv` | proves the return path with its `texel_ready` decisions split (`tex_late_select`) equivalent to the RTL before the split, and fails on a swapped select |
 | `make floorplan-check` | pin sides and pin order, keep-outs, chains and routing layers of the placed bank against its settings and pin-order files; fails first on a database with two pins swapped |
+| `make floorplan-check-top` | the same for the top on its newest database: its six pin-order files, each `lsu_out[i]` at the x of `lsu_in[i]`, 40 chains, signal pins to M7 and supply pins to M9; fails first on two swapped pass-through outputs |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode, per level, into `build/handoff` |
 | `make signoff` | every level from its sources, `signoff run` on both levels, then the own checks |
 | `make feed-points` | regenerates the top's feed points (`signoff/cribyn_tex.feed.toml`) from its floorplan |
@@ -82,8 +83,9 @@ The project needs the installed sign-off command `signoff`, which judges every l
 
 Closed: the function on the RTL (bench, coverage, mutants), and in the first pass's sign-off runs the equivalence and gate simulation of that pass's netlists, the cell list and SLVT share, the outlines, and the bank's DRC, metal trace and drop. A trial synthesis that stored inverted state failed sign-off's RTL comparison (synth-01) and was withdrawn; the second pass keeps the RTL's polarity. Open, each with its figure in `signoff/pending` and the run records:
 
-- The top's hold repair ends at -135.8 ps on scan enables (RSZ-0064, top-cts-09 and rebuild-01). Not verified: the failing scan enables may hang on nets of scan_en's tree that also drive buffers, which the repair holds, so that no pad can go in front of them.
-- Both levels' timing and clock skew. The bank's tree holds its port registers within the bar at placement parasitics (bank-cts-08); the top's registers span 676 to 846 ps at one depth of the builder's tree (top-cts-09), against the plan's 91 ps, and a subtree balance by delay buffers narrowed that too little for its cost (top-cts-07). The top's remaining setup misses after its tree are inputs into clock-gate enables (`quad_valid`, `l2_fill_valid`, -121.5 and -106.1 ps) and top outputs into the banks (-147.8 ps), and its hold misses are on scan enables (-135.8 ps), whose trunk the hold repair may no longer buffer (top-cts-09).
-- The bank's route, ECO stage and whole sign-off run: the detailed route of bank-route-05 was ended unfinished by the session's stop (972 violations in its last iteration); the final stage, the ECO stage, the final views and the bank's sign-off run follow it. Its violations are mostly at M2 and M3 (end-of-line keep-out, spacing, shorts); why this bank routes about five times slower than the first pass's has not been established (the clock layers, M4 and M5, are the platform's default and were the same in the first pass). The global route now keeps more of M2 free; at 0.35 on M3 as well it did not converge (bank-grt-06), and the route with M2 alone has no result yet.
+- The top's hold repair ends on scan enables (-135.8 ps after the tree in top-cts-09, -80.0 ps at the global route in top-grt-07). These are the flow's own constraint (scan_en is held constant in both sign-off modes). Not verified: the failing enables may hang on nets of scan_en's tree that also drive buffers, which the repair holds, so that no pad can go in front of them.
+- The top's clock tree: its registers span 694 to 879 ps after the tree and 686 to 891 ps at the global route (top-cts-10, top-grt-07) against the plan's 91 ps, with the flops of the west strip's gated groups and of the pass-through's south row late and the channels early. The top's flops must be clocked as late as the banks' own registers (about 409 ps of bank tree behind about 336 ps of top distribution), so about 750 ps of tree carries the 5% derates on every port path: on the pass-through's first stage the input's reference arrives 105 ps apart between the setup and the hold check, and the hold pads put in for the fast corner (three HB4xp67, 365 ps at SS) then miss setup (top-grt-07). The bank's insertion delay is the first lever; at the global route it reads 482 ps (bank-route-06).
+- The top's setup at the global route, -86.8 ps on 516 endpoints (top-grt-07): the moved bank-input flops' own inputs (`disp_set`, clocked early in the channel), `texel_ready` into the output buffer's control, `l2_fill_data`, `disp_valid` into the miss logic's room counters across the die, and the front end's own stages. 1,804 hold buffers went in after that run's tree, mostly, as far as read, on the short nets from the moved flops into the bank pins; no breakdown by net was made.
+- The bank's detailed route converges at about 13% fewer violations an iteration after its fifth (bank-route-06): not finished in this session, so the bank's final stage, ECO stage, final views and whole sign-off run wait for it. Candidates for the next route, not tried: a fifth routing layer for the bank (the top then gives up M6 over the banks), or fewer clock-gate copies (405 in the bank).
 - The top's detailed route, DRC, metal trace and drop on this pass's grid (1.36% and 1.41% in a scratch analysis, top-ir-01). Sign-off's drop analysis of the top takes the banks at 0 W; with their own power the new grid would read 2.79% and 2.93% (top-ir-01), which no check judges.
-- The top laid out on the routed bank's views (the Makefile now does so by default; the second pass's top tree used the bank's tree views), the floorplan check on the top, hand-off views from a closing run, and a clean `make signoff` with release 1.0.
+- The top laid out on the routed bank's views (the Makefile does so by default; this pass's top runs used the bank's tree views), hand-off views from a closing run, and a clean `make signoff` with release 1.0. The floorplan check now runs on the top too (`make floorplan-check-top`, in `make signoff`) and passes on top-place-08's tree database.
