@@ -174,8 +174,23 @@ top-synth: cells bank-views
 top-floorplan: top-synth
 	$(TOP_MAKE) DONT_USE_CELLS="$(DONT_USE)" floorplan
 
+# The flow's own make redoes a stage when its input database is newer, not
+# when a hook script changed, so the placement's hooks are hashed: a change
+# removes the placed databases from global placement on, and the flow then
+# places again.
+TOP_PLACE_HOOKS = $(addprefix $(REPOSITORY)/flow/cribyn_tex/,post_global_place.tcl pass_through.tcl \
+  bank_inputs.tcl scan_stitch.tcl place_repair.tcl)
+TOP_BASE_RESULTS := $(TOP_WORK)/results/asap7/cribyn_tex/base
+
 top-place: top-floorplan
+	sum=$$(cat $(TOP_PLACE_HOOKS) | sha1sum | cut -c1-40); \
+	if [ -f $(TOP_BASE_RESULTS)/3_3_place_gp.odb ] && [ "$$(cat $(TOP_WORK)/place_hooks.sha1 2>/dev/null)" != "$$sum" ]; then \
+	  echo "placement hooks changed: the top is placed again"; \
+	  rm -f $(TOP_BASE_RESULTS)/3_3_place_gp.odb $(TOP_BASE_RESULTS)/3_4_place_resized.odb \
+	    $(TOP_BASE_RESULTS)/3_5_place_dp.odb $(TOP_BASE_RESULTS)/3_place.odb $(TOP_BASE_RESULTS)/3_place.sdc; \
+	fi
 	$(TOP_MAKE) DONT_USE_CELLS="$(DONT_USE)" place
+	cat $(TOP_PLACE_HOOKS) | sha1sum | cut -c1-40 > $(TOP_WORK)/place_hooks.sha1
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=$(TOP_WORK)/place_small.png \
 	  openroad -gui -no_splash $(REPOSITORY)/flow/cribyn_tex/picture.tcl
 
