@@ -67,3 +67,5 @@ Not started: the detailed route (setup -86.8 ps against the bar of about 45 ps).
 .. image:: top-grt-07.png
 
 The picture is this run's global-route database, drawn as top-cts-09's (``scripts/layout_shapes.tcl``, ``scripts/layout_picture.py``, 2 pixels a micron).
+
+top-place-09: after the pass-through output order moved into its own pin-order file (commit cc3e2f1, ``flow/cribyn_tex/pins_north_pass.txt``), the top was floorplanned and placed again (``make -C flow top-place``, 6 threads, about 15 min). The placement repair's lines are top-place-08's (``+0.022 ps`` on ``texel_data[51]``, 695 resized, 64 buffers, ``tns max -31.28``), so the refactor moved no pin.
