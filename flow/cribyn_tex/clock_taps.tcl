@@ -152,7 +152,7 @@ proc build_taps {choices} {
       lassign [lindex $group 0 3] net arrival net_x net_y
       lassign [centre_of_items $group] x y
       set name "clktap_[incr ::tap_count]"
-      set tap [new_clock_cell BUFx12f_ASAP7_75t_R $name $net_x $net_y]
+      set tap [new_clock_cell BUFx12f_ASAP7_75t_L $name $net_x $net_y]
       [$tap findITerm A] connect $net
       set branch [new_clock_net "${name}_net"]
       lappend ::tap_cells $tap
@@ -162,7 +162,7 @@ proc build_taps {choices} {
       set repeaters [expr {$distance / $::repeater_span}]
       for {set index 1} {$index <= $repeaters} {incr index} {
         set share [expr {double($index) / ($repeaters + 1)}]
-        set repeater [new_clock_cell BUFx12f_ASAP7_75t_R "${name}_$index" \
+        set repeater [new_clock_cell BUFx12f_ASAP7_75t_L "${name}_$index" \
           [expr {$net_x + $share * ($x - $net_x)}] [expr {$net_y + $share * ($y - $net_y)}]]
         [$repeater findITerm A] connect $branch
         set branch [new_clock_net "${name}_${index}_net"]
@@ -191,7 +191,7 @@ proc pad_pin {iterm count} {
     while {[[ord::get_db_block] findInst $name] ne "NULL"} {
       set name "clkpad_[incr ::tap_count]"
     }
-    set pad [new_clock_cell BUFx4f_ASAP7_75t_R $name $x $y]
+    set pad [new_clock_cell BUFx4f_ASAP7_75t_L $name $x $y]
     set branch [new_clock_net "${name}_net"]
     $iterm disconnect
     [$pad findITerm A] connect $net

@@ -78,11 +78,13 @@ export TNS_END_PERCENT = 100
 # clock tree
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export CLOCK_GATE_SINKS = 24
-export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_R
+# The tree's cells are LVT, as in the bank: the tree's insertion delay, with
+# the 5% derates on it, is what the port paths miss by (top-grt-07).
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 # BUFx24 alone, the tree builder's choice, costs 30 ps a stage unloaded at SS
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -buf_list {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -root_buf BUFx12f_ASAP7_75t_R
+  -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 # Subtrees of at most CLOCK_BALANCE_SINKS sinks brought up to the quantile of

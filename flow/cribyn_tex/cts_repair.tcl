@@ -14,8 +14,8 @@ set_propagated_clock [all_clocks]
 # the repairs, after their supplies are joined, and stay held in the
 # database for the later stages. The clock gates cannot be held, since the
 # repair must buffer their enables (RSZ-3006), so their other thresholds
-# are barred instead.
-set_dont_use [get_lib_cells {ICG*_ASAP7_75t_SL ICG*_ASAP7_75t_L}]
+# are barred instead (the gates are LVT, CLOCK_GATE_CELL).
+set_dont_use [get_lib_cells {ICG*_ASAP7_75t_SL ICG*_ASAP7_75t_R}]
 global_connect
 set held 0
 foreach clock_net [list [[ord::get_db_block] findNet tex_clk] [[ord::get_db_block] findNet cfg_clk]] {

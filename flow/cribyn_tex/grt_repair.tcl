@@ -7,7 +7,7 @@
 # top-grt-05 read -412.2 ps; a scratch repair of half the misses on that
 # database took it to -43.5 ps.
 source $::env(TOP_FLOW)/clock_taps.tcl
-set_dont_use [get_lib_cells {ICG*_ASAP7_75t_SL ICG*_ASAP7_75t_L}]
+set_dont_use [get_lib_cells {ICG*_ASAP7_75t_SL ICG*_ASAP7_75t_R}]
 
 proc grt_reroute {report} {
   global_route -start_incremental

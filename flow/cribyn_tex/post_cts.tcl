@@ -1,7 +1,7 @@
 source $::env(TOP_FLOW)/clock_taps.tcl
 source $::env(TOP_FLOW)/memory_clocks.tcl
 source $::env(TOP_FLOW)/../common/gate_subtrees.tcl
-lift_gate_subtrees $::env(CLOCK_GATE_SINKS) BUFx4f_ASAP7_75t_R
+lift_gate_subtrees $::env(CLOCK_GATE_SINKS) BUFx4f_ASAP7_75t_L
 detailed_placement
 
 # The routed bank clocks its flops this long after its pin. An empty
@@ -86,7 +86,7 @@ for {set pass 0} {$pass < 10} {incr pass} {
   if {$late > 10.0} {
     set added [expr {int(ceil($late / $root_step))}]
     for {set index 0} {$index < $added} {incr index} {
-      set buffer [new_clock_cell BUFx12f_ASAP7_75t_R "clkroot_$count" $root_x $root_y]
+      set buffer [new_clock_cell BUFx12f_ASAP7_75t_L "clkroot_$count" $root_x $root_y]
       set net [new_clock_net "clkroot_${count}_net"]
       foreach iterm $root_loads {
         $iterm disconnect

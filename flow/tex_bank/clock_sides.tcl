@@ -5,7 +5,7 @@ source $::env(BANK_FLOW)/sides.tcl
 # gets a buffer for each column at its foot and one for the band, and the tree
 # builder then grows a subtree below each of them.
 
-set ::clock_buffer_master BUFx12f_ASAP7_75t_R
+set ::clock_buffer_master BUFx12f_ASAP7_75t_L
 
 proc term_y {term} {
   set box [$term getBBox]

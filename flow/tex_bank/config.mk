@@ -55,11 +55,14 @@ export TNS_END_PERCENT = 100
 # clock tree
 export PRE_CTS_TCL = $(BANK_FLOW)/pre_cts.tcl
 export CLOCK_GATE_SINKS = 12
-export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_R
+# The tree's cells are LVT: every picosecond of the bank's insertion delay is
+# carried by the top's tree with OCV on it, and the RVT tree of the second
+# pass measured 446.8 to 523.2 ps at the global route (bank-route-06).
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 # BUFx24 alone, the tree builder's choice, costs 30 ps a stage unloaded at SS
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -buf_list {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -root_buf BUFx12f_ASAP7_75t_R
+  -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BANK_FLOW)/post_cts.tcl
 

@@ -94,7 +94,7 @@ foreach inst [$block getInsts] {
 # slow corner, which lies above the typical corner's that the limit is on, so
 # the test picks at least the nets over the limit.
 set limit [expr {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne "" ? $::env(ECO_CLOCK_SLEW) : 1e9}]
-set clock_buffer BUFx12f_ASAP7_75t_R
+set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_nets [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
   set slew [get_property $pin slew_max]

@@ -2,7 +2,7 @@ source $::env(BANK_FLOW)/clock_sides.tcl
 source $::env(BANK_FLOW)/clock_wires.tcl
 source $::env(BANK_FLOW)/../common/gate_subtrees.tcl
 hang_macro_clocks
-lift_gate_subtrees $::env(CLOCK_GATE_SINKS) BUFx4f_ASAP7_75t_R
+lift_gate_subtrees $::env(CLOCK_GATE_SINKS) BUFx4f_ASAP7_75t_L
 detailed_placement
 
 # The built tree before repair. The top's tree is built against views of
