@@ -30,5 +30,12 @@ Detailed route (10 threads), violations and wall time of each iteration::
     iteration 6      596   10 min 49 s
     iteration 7      516   11 min 13 s
     iteration 8      450   14 min 20 s
+    iteration 9      322
+    iteration 10     119
+    iteration 11      71
+    iteration 12      30
+    iteration 13      24 at 50% of the iteration, 20:31 UTC 2026-12-22
 
-Against bank-route-05 (25,229, 8,641, 8,160, 3,062, 1,833, 1,406, 1,154 after iterations 0 to 6, at 33 to 49 minutes an iteration on the earlier machine) each iteration ends with 10 to 57% fewer violations. After iteration 8 they were mostly M3 spacing (97), M4 end-of-line keep-out (60), M3 keep-out (43), M2 spacing (36) and shorts on M2 to M4 (81); the later iterations run on about three of the ten threads. At this rate (about 13% fewer an iteration) the route does not reach zero within this session, and the final stage, the ECO stage and the bank's whole sign-off run that wait behind it were not run.
+(Iterations 9 to 13: the router's lines as read during the run; their wall times were not kept.)
+
+Against bank-route-05 (25,229, 8,641, 8,160, 3,062, 1,833, 1,406, 1,154 after iterations 0 to 6, at 33 to 49 minutes an iteration on the earlier machine) each iteration ends with 10 to 57% fewer violations. After iteration 8 they were mostly M3 spacing (97), M4 end-of-line keep-out (60), M3 keep-out (43), M2 spacing (36) and shorts on M2 to M4 (81); the later iterations run on about three of the ten threads. The route was ended during iteration 13, at about 3 h 30 min, by a restart of the machine, with 24 violations at the iteration's midpoint; the database was lost with the machine's cache. The final stage, the ECO stage and the bank's whole sign-off run that wait behind it were not run. The route converges, but about half of its time goes to the last few hundred violations on three of the ten threads.
