@@ -569,9 +569,9 @@ Clock plan
 
 Both clocks enter the top at the north edge, west of its centre (``pins_north_control.txt``), and ``tex_clk`` enters each bank at the middle of its west edge. The skew targets follow from the period. The registers on port paths must stay within 45.5 ps (5% of 909 ps) of their mean arrival at every corner, which is the sign-off bar, and the plan holds every register of a level to the same band, so that its spread is at most 91 ps early to late. Register clock pins must see at most 60 ps of slew at TT.
 
-In the bank, one buffer for each region takes ``tex_clk`` from the pin to the west column, the east column and the south band, because the data macros leave no horizontal track between the columns and a clock net must not cross them. The tree builder grows each region's tree from BUFx4f to BUFx12f cells, with clock wires estimated and routed on M4 and M5. Each clock gate of the RTL is copied beside every group of at most 12 of its registers (about 405 gates in all), and its registers stay on it while the tree is built, so that the builder balances each copy by the shallow subtree below it. The data macros leave the tree while it is built and are hung on the nearest register leaf of their column. The insertion delay is 415 ps on average at SS after the tree (bank-cts-07, placement parasitics), of which about 55 ps is the pin's driving cell.
+In the bank, one buffer for each region takes ``tex_clk`` from the pin to the west column, the east column and the south band, because the data macros leave no horizontal track between the columns and a clock net must not cross them. The tree builder grows each region's tree from BUFx4f to BUFx12f cells, with clock wires estimated and routed on M4 and M5. The tree's buffers and clock gates are LVT at both levels: every picosecond of the bank's insertion delay is carried by the top's tree, and the derates on that tree are what the top's port paths miss by. Each clock gate of the RTL is copied beside every group of at most 12 of its registers (about 405 gates in all), and its registers stay on it while the tree is built, so that the builder balances each copy by the shallow subtree below it. The data macros leave the tree while it is built and are hung on the nearest register leaf of their column. The insertion delay at SS is 371.7 ps on average at the global route with the LVT tree (bank-route-07, global-route parasitics), against 481.7 ps with the RVT tree of bank-route-06; the routed figure, which the top's tree is balanced against, comes from the bank's clock report on its final database.
 
-At the top, the tree builder grows one tree for the flops and clock gates of each clock, from the same cells, with clock wires on M5 to M7. Each clock gate is copied for every group of at most 24 flops within 40 um. The banks' clock pins are fed from the clock port through branches of their own, with delay buffers beside each pin, so that they arrive ahead of the top's mean flop arrival by the bank's insertion delay, and buffers at the tree's root delay the top's flops where the banks need more time. The register files and the fill buffer are hung on the nearest register leaf. The figures of the top's tree are given in its run records (top-cts-05 and later).
+At the top, the tree builder grows one tree for the flops and clock gates of each clock, from the same cells, with clock wires on M5 to M7. Each clock gate is copied for every group of at most 24 flops within 40 um. The banks' clock pins are fed from the clock port through branches of their own, with delay buffers beside each pin, so that they arrive ahead of the top's mean flop arrival by the bank's insertion delay, and buffers at the tree's root delay the top's flops where the banks need more time. The register files and the fill buffer are hung on the nearest register leaf. The figures of the top's tree are given in its run records (top-cts-05 and later); with LVT trees its flops arrive 594 to 718 ps after the clock pin at the global route (top-grt-09).
 
 Clock gates sit on the descriptor entries, the front-end stage registers, each tag line, the BK2 register group, the lookup queue entries, the wide bank and return registers, the output buffer entries and the fill path. The dispatch register's gate opens whenever stage 4 holds a quad, whether or not it is dispatched, since its users read it only with ``disp_valid`` or ``disp_banks``; its enable is thus a register output, where ``fire`` had reached the gate's 41 copies 184 ps late with equal clocks (run top-cts-08). The bank-cycle counter and the sequence number, which advance only on ``fire``, have a gate of their own. All flops are scan flops. The top has 40 chains:
 
