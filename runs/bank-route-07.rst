@@ -39,6 +39,9 @@ Detailed route (10 threads), violations and wall time of each iteration, from th
     iteration 11     110   14 min 13 s      (71)
     iteration 12      64   11 min 47 s      (30)
     iteration 13      38   16 min 38 s      (24 at the midpoint)
-DRT_TAIL_PLACEHOLDER
+    iteration 14      34
+    iteration 15      34
+
+The route was still running in iteration 16 at this landing and ends with the session: no routed bank database, final stage, ECO stage or sign-off run of it exists.
 
 The LVT tree changes nothing in the route's pace: each iteration's count is within 10% of bank-route-06's up to iteration 9, and the route takes about 3 h 40 min to iteration 13 at 10 threads, where the sign-off command's notes for this kit (``signoff help closing``) give about 40 minutes to GDS for 21,000 to 35,000 cells on 8 cores, half of it in detailed routing. What sets this bank apart is its routing stack: signals run on M2 to M5 only (``MAX_ROUTING_LAYER = M5``), so that the top can route over the banks on M6 and M7, and the last iterations spend 12 to 17 minutes each on a few dozen violations on about three of the ten threads. A bank with M6 for its own signals, and the top's crossing of the banks on M7 (and M8 beside the power straps, if needed), is the candidate for the next route; it changes the bank's abstract and the top's routing and was not tried.

@@ -6,7 +6,7 @@ Cribyn-TEX is the texture L1 cache of one GPU streaming multiprocessor. It takes
 
 The picture is the routed top of run top-route-03: the four banks with the channels between them, the front end in the west strip, the miss and fill logic with the fill buffer at the north of the east strip, the return path and the two lane-mask register files below them. The resizer's hold buffers are orange; the detailed router's 663 remaining violations (black) all lie in the wedge of hold buffers at the north end of the east strip, between the north-east bank and the fill buffer. The placed top is in `runs/top-place-02.png`, the placed bank in `runs/bank-place-02.png`.
 
-**Status: not signed off.** The first full pass routed both levels and judged them with whole `signoff run`s (signoff-bank-03, signoff-top-01), and both failed, mostly on their clock trees and the hold buffers that the trees called for. The second pass rebuilds both levels from synthesis with clock trees to the clock plan of the specification; no level of it has a whole sign-off run yet, so the figures of the targets table are the first pass's unless a row names a run of the second. Since bank-cts-09 and top-grt-09 both levels' trees are built of LVT buffers and clock gates: the bank's registers then read 325 to 454 ps at the global route, mean 371.7 ps (bank-route-07; about 110 ps less than the RVT tree of bank-route-06), and the top, on the bank's tree views, needs 21 hold buffers after its tree instead of 1,804 and reads -52.6 ps after the repair at its global route (TNS -2.65 ns, 264 failing endpoints; top-grt-07 with RVT trees: -86.8 ps, -8.6 ns, 516), its flops at 594 to 718 ps. The worst top path is `texel_ready` into the per-bank `rel_row` copies, which the placer put by the bank pins at the south end of the channel, about 250 um from the input's late select. BANK_STATUS_PLACEHOLDER TOP_ROUTE_PLACEHOLDER Both levels were rebuilt from the committed files on new machines three times with the same placement figures (rebuild-01, rebuild-02, bank-cts-09/top-grt-09). Open items stand in `signoff/pending` and at the end of this page.
+**Status: not signed off.** The first full pass routed both levels and judged them with whole `signoff run`s (signoff-bank-03, signoff-top-01), and both failed, mostly on their clock trees and the hold buffers that the trees called for. The second pass rebuilds both levels from synthesis with clock trees to the clock plan of the specification; no level of it has a whole sign-off run yet, so the figures of the targets table are the first pass's unless a row names a run of the second. Since bank-cts-09 and top-grt-09 both levels' trees are built of LVT buffers and clock gates: the bank's registers then read 325 to 454 ps at the global route, mean 371.7 ps (bank-route-07; about 110 ps less than the RVT tree of bank-route-06), and the top, on the bank's tree views, needs 21 hold buffers after its tree instead of 1,804 and reads -52.6 ps after the repair at its global route (TNS -2.65 ns, 264 failing endpoints; top-grt-07 with RVT trees: -86.8 ps, -8.6 ns, 516), its flops at 594 to 718 ps. The worst top path is `texel_ready` into the per-bank `rel_row` copies, which the placer put by the bank pins at the south end of the channel, about 250 um from the input's late select. The bank's detailed route keeps bank-route-06's slow pace (38 violations after 3 h 40 min at 10 threads, 34 after iteration 15; bank-route-07), so its final stage, ECO stage and sign-off run have still not been made in this pass. The top routed in 3 h 46 min at 5 threads to 11 router violations (top-route-04; 663 in the first pass), and sign-off's timing checks on it, with the bank's tree views and no ECO stage, read setup -109.1 ps at SS (1,021 endpoints; TT and FF pass), hold -10.4 ps in func, port-register skew 68.6 ps against 45.5 and 267 pins over the slew limit. Both levels were rebuilt from the committed files on new machines three times with the same placement figures (rebuild-01, rebuild-02, bank-cts-09/top-grt-09). Open items stand in `signoff/pending` and at the end of this page.
 
 ## Targets and results
 
@@ -86,6 +86,6 @@ Closed: the function on the RTL (bench, coverage, mutants), and in the first pas
 - The top's hold repair ends on scan enables (-81.2 ps after the tree in top-cts-11, -60.4 ps at the global route in top-grt-09). These are the flow's own constraint (scan_en is held constant in both sign-off modes). Not verified: the failing enables may hang on nets of scan_en's tree that also drive buffers, which the repair holds, so that no pad can go in front of them.
 - The top's clock tree: with LVT trees its flops span 572 to 722 ps after the tree and 594 to 718 ps at the global route (top-cts-11, top-grt-09) against the plan's 91 ps; with RVT trees it was 686 to 891 ps (top-grt-07). The top's flops must be clocked as late as the banks' own registers, so the tree's derates fall on every port path: the pass-through's first stage still carries three HB4xp67 hold pads for the fast corner and misses setup by up to 33.7 ps (top-grt-09).
 - The top's setup at the global route, -52.6 ps on 264 endpoints (top-grt-09): `texel_ready` into the per-bank `rel_row` copies at the south end of the channel (-52.6 ps), the front end's `stage2_active[0]` into `stage3_sum` (-42.4 ps, 12 to 29 ps of it skew), `lsu_in` (-33.7 ps), `l2_fill_data` (-24.5 ps). The top has no ECO stage of its own yet.
-- The bank's detailed route converges at about 13% fewer violations an iteration after its fifth (bank-route-06): not finished in this session, so the bank's final stage, ECO stage, final views and whole sign-off run wait for it. Candidates for the next route, not tried: a fifth routing layer for the bank (the top then gives up M6 over the banks), or fewer clock-gate copies (405 in the bank).
-- The top's detailed route, DRC, metal trace and drop on this pass's grid (1.36% and 1.41% in a scratch analysis, top-ir-01). Sign-off's drop analysis of the top takes the banks at 0 W; with their own power the new grid would read 2.79% and 2.93% (top-ir-01), which no check judges.
+- The bank's detailed route takes 3 h 40 min at 10 threads to reach a few dozen violations (bank-route-06, bank-route-07), so its final stage, ECO stage, final views and whole sign-off run wait for it. The candidate cause is its routing stack of M2 to M5 only; M6 in the bank (the top then crosses the banks on M7) was not tried.
+- The top's routed timing without an ECO stage (top-route-04: setup -109.1 ps at SS, 267 slew pins, 11 router violations), its DRC, metal trace and drop on this pass's grid (1.36% and 1.41% in a scratch analysis, top-ir-01). Sign-off's drop analysis of the top takes the banks at 0 W; with their own power the new grid would read 2.79% and 2.93% (top-ir-01), which no check judges.
 - The top laid out on the routed bank's views (the Makefile does so by default; this pass's top runs used the bank's tree views), hand-off views from a closing run, and a clean `make signoff` with release 1.0. The floorplan check now runs on the top too (`make floorplan-check-top`, in `make signoff`) and passes on top-place-08's tree database.
