@@ -475,7 +475,7 @@ Each item below stands in the sign-off pending list or comes from the project's 
      - 44,166 logic cells in the final netlist against 34,000 planned, within the 51,000 of the size check
      - signoff-top-01
    * - second pass
-     - The second pass, which replaces the first pass's figures once it is signed off, has no routed level yet. Its bank met setup at the global route after repair (+0.30 ps) and left its detailed route unfinished (972 violations in its last iteration); its top reads -147.8 ps on 42 endpoints and -135.8 ps of hold on scan enables after its tree with placement parasitics, on the bank's tree views. Two RTL changes inside the top (design review rows L1 and L2) change no port behaviour.
+     - The second pass, which replaces the first pass's figures once it is signed off, builds both levels' clock trees of LVT cells. Its bank has no routed database yet: its detailed route reached 34 violations after 15 iterations at 10 threads and was not finished (bank-route-07). Its top, routed on the bank's tree views without an ECO stage, reads in sign-off's timing checks setup -109.1 ps at SS (TT and FF pass), hold -10.4 ps in func, port-register skew 68.6 ps and 267 pins over the slew limit, with 11 router violations left (top-route-04). Two RTL changes inside the top (design review rows L1 and L2) change no port behaviour.
      - bank-route-05, top-cts-09
    * - hand-off
      - No netlist with supply pins is written. No view of a release exists, because the closing ``make signoff`` from a clean checkout has not been run.
