@@ -50,3 +50,7 @@ Final stage: ``make -C flow build/cribyn_tex/results/asap7/cribyn_tex/base/6_fin
             fail slew/func/TT: 101.41 ps (at most 60), u_front.u_dispatch.disp_banks[3]$_SDFF_PN0_/CLK; 13 of 9036 pins over
 
 Setup in func passes at TT and FF; at SS it is -109.1 ps against -349.0 ps in signoff-top-01, and hold in func -10.4 ps on 4 endpoints against -211.2 ps. The worst setup path is the one of top-grt-09 (``rel_row``), now from the replay's ``stage_seq``. Port-register skew is 68.6 ps against 219.0 ps; the pass-through's output row (``lsu_out``) is the late end. The top has no ECO stage yet, and these figures are on the bank's tree views, not the routed bank's.
+
+.. image:: top-route-04.png
+
+The picture is this run's final database (``6_final.odb``), drawn as top-grt-09's (``scripts/layout_shapes.tcl``, ``scripts/layout_picture.py``, 2 pixels a micron); the router's eleven violations are not drawn.
