@@ -30,34 +30,29 @@ module tex_miss_fill #(
   output logic          idle
 );
 
-  // lookup results, registered at the input
+  // Lookup results, registered at the input with the misses already packed
+  // in bank order. The packing sits ahead of the register, where the paths
+  // from the bank outputs had 198.9 ps or more to spare; behind it, the
+  // misses reached the request queue's entries and the slot table's entries
+  // through it and missed by up to 47.1 and 60.3 ps at the slow corner
+  // (sign-off's timing on top-route-04). The register holds the same values
+  // a cycle later as the packing behind it did, so nothing downstream changes.
   logic [3:0]   result_valid;
   logic [3:0]   result_miss;
-  logic [31:0]  result_row;
-  logic [127:0] result_tile;
+  logic [3:0]   arriving_miss;
 
-  always_ff @(posedge tex_clk) begin
-    if (rst) begin
-      result_valid <= '0;
-      result_miss <= '0;
-    end else begin
-      result_valid <= res_valid;
-      result_miss <= res_valid & res_miss;
-    end
-  end
-
-  always_ff @(posedge tex_clk) begin
-    result_row <= res_row;
-    result_tile <= res_tile;
-  end
-
-  // misses packed in bank order
   logic [3:0]   alloc_valid;
   logic [39:0]  alloc_entry;
-  logic [23:0]  alloc_slot;
   logic [7:0]   alloc_bank;
   logic [127:0] alloc_tile;
-  logic [2:0]   miss_count;
+  logic [23:0]  alloc_slot;
+  logic [3:0]   pack_valid;
+  logic [39:0]  pack_entry;
+  logic [7:0]   pack_bank;
+  logic [127:0] pack_tile;
+  logic [2:0]   pack_count;
+
+  assign arriving_miss = res_valid & res_miss;
 
   // each position is written at a fixed index, because a write at the running
   // index becomes a negative-base part select in the yosys netlist, and that
@@ -65,27 +60,45 @@ module tex_miss_fill #(
   always_comb begin
     logic [1:0] position;
     position = '0;
-    alloc_entry = '0;
-    alloc_bank = '0;
-    alloc_tile = '0;
+    pack_entry = '0;
+    pack_bank = '0;
+    pack_tile = '0;
     for (int bank = 0; bank < 4; bank++) begin
       for (int k = 0; k < 4; k++) begin
-        if (result_miss[bank] && position == 2'(k)) begin
-          alloc_entry[10*k+:10] = {2'(bank), result_row[8*bank+:8]};
-          alloc_bank[2*k+:2] = 2'(bank);
-          alloc_tile[32*k+:32] = result_tile[32*bank+:32];
+        if (arriving_miss[bank] && position == 2'(k)) begin
+          pack_entry[10*k+:10] = {2'(bank), res_row[8*bank+:8]};
+          pack_bank[2*k+:2] = 2'(bank);
+          pack_tile[32*k+:32] = res_tile[32*bank+:32];
         end
       end
-      position = position + 2'(result_miss[bank]);
+      position = position + 2'(arriving_miss[bank]);
     end
   end
 
-  assign miss_count = 3'(result_miss[0]) + 3'(result_miss[1]) + 3'(result_miss[2]) + 3'(result_miss[3]);
+  assign pack_count = 3'(arriving_miss[0]) + 3'(arriving_miss[1]) + 3'(arriving_miss[2]) + 3'(arriving_miss[3]);
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      alloc_valid[k] = miss_count > 3'(k);
+      pack_valid[k] = pack_count > 3'(k);
     end
+  end
+
+  always_ff @(posedge tex_clk) begin
+    if (rst) begin
+      result_valid <= '0;
+      result_miss <= '0;
+      alloc_valid <= '0;
+    end else begin
+      result_valid <= res_valid;
+      result_miss <= arriving_miss;
+      alloc_valid <= pack_valid;
+    end
+  end
+
+  always_ff @(posedge tex_clk) begin
+    alloc_entry <= pack_entry;
+    alloc_bank <= pack_bank;
+    alloc_tile <= pack_tile;
   end
 
   // slot table

@@ -225,10 +225,13 @@ module tex_replay_return (
     end
   end
 
+  // A bank reads rel_row only with rel_valid (Specification, Partition
+  // ports), so rel_row loads every cycle and the completion reaches only
+  // rel_valid. With the completion as its enable, the 32 rel_row registers
+  // by the bank pins were the worst setup endpoints of the top, -109.1 ps at
+  // the slow corner (sign-off's timing on top-route-04).
   always_ff @(posedge tex_clk) begin
-    if (complete) begin
-      rel_row <= complete_rows;
-    end
+    rel_row <= complete_rows;
   end
 
   // output buffer and texel port

@@ -10,7 +10,7 @@ Tree and repair::
         final |       1 |       2 |            0 |    +1.0% |  10.031 |   0.000 | b2_taps[4]$_DFF_P_/SI
     [INFO RSZ-0032] Inserted 2 hold buffers.
 
-Against bank-cts-08 (RVT tree): setup after the repair +2.09 ps against +0.46 ps, 2 hold buffers against 11, the setup repair 88 s against 1,072 s.
+Against bank-cts-08 (RVT tree): setup after the repair +2.09 ps against +0.46 ps, the setup repair 88 s against 1,072 s. The resizer's line reads 2 hold buffers (bank-cts-08: 11), but the database holds 673 (hold-count-01); bank-cts-08's count is not known.
 
 ``scripts/clock_report.tcl`` on ``4_cts.odb`` (slow corner, the platform's placement estimate, which prices clock wires at the platform's 51 ohm/um, not the tree's M4-M5 estimate that bank-cts-08's table used, so the two are not comparable)::
 

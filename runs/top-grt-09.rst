@@ -47,15 +47,15 @@ Overflow 0 (M2 33.2%, M3 45.2%, M4 25.7%, M5 41.8%, M6 22.9%, M7 23.9%).
    * - setup after the tree's repair
      - -104.5 ps, 93 endpoints, -2.08 ns
      - -18.1 ps, 7 endpoints, -0.03 ns
-   * - hold buffers after the tree
-     - 1,804
-     - 21
+   * - hold buffers after the tree (the resizer's line; counted, hold-count-01)
+     - 1,804 (not counted)
+     - 21 (5,304)
    * - setup at the global route, after its repair
      - -86.8 ps, TNS -8.6 ns
      - -52.6 ps, TNS -2.65 ns
-   * - hold buffers at the global route
-     - 98
-     - 0
+   * - hold buffers at the global route (the resizer's line; counted, hold-count-01)
+     - 98 (not counted)
+     - 0 (487 new, 5,791 in all)
    * - flops at the global route
      - 686.3 to 891.1 ps
      - 593.7 to 717.7 ps

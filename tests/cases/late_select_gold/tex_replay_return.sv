@@ -1,5 +1,7 @@
 // Generated: the RTL of commit 22576ce (git show 22576ce:rtl/tex_replay_return.sv), before the
 // texel_ready decisions were split by tex_late_select; the gold side of make late-select-equiv.
+// One later change is carried into it by hand, since the check is about the split alone: rel_row
+// loads every cycle (design review L3), as in the RTL since then.
 module tex_replay_return (
   input  logic          tex_clk,
   input  logic          rst,
@@ -196,9 +198,7 @@ module tex_replay_return (
   end
 
   always_ff @(posedge tex_clk) begin
-    if (complete) begin
-      rel_row <= complete_rows;
-    end
+    rel_row <= complete_rows;
   end
 
   // output buffer and texel port
