@@ -260,7 +260,7 @@ The line state is updated field by field at the flops and is not written back as
 Miss table and L2 requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The miss table has 64 slots, matching the 64 rows of the fill buffer. A slot keeps only the bank and row of its sector (10 bits). The ``res_`` outputs of the four banks are registered at the input of ``tex_miss_fill``, so a miss is allocated one cycle after its ``res_valid``. Up to four misses, one per bank, are allocated per cycle. Two parallel prefix networks find the two lowest and the two highest free slots, and the misses of a cycle, packed in bank order, take the lowest, the highest, the second lowest and the second highest in turn.
+The miss table has 64 slots, matching the 64 rows of the fill buffer. A slot keeps only the bank and row of its sector (10 bits). The ``res_`` outputs of the four banks are registered at the input of ``tex_miss_fill``, so a miss is allocated one cycle after its ``res_valid``. The misses are packed in bank order ahead of that register, where the bank outputs leave time, so that the register feeds the slot table and the request queue directly. Up to four misses, one per bank, are allocated per cycle. Two parallel prefix networks find the two lowest and the two highest free slots, and the misses of a cycle, packed in bank order, take the lowest, the highest, the second lowest and the second highest in turn.
 
 The sector address waits in a request queue of 32 entries {slot, sector address} only until an L2 credit is held, and the request then leaves on ``l2_req_data``. The queue takes up to four entries per cycle. An entry's address is written in the allocation cycle and its slot one cycle later, because the slot comes late from the free-slot search, and the entry counts as present from then on. ``l2_req_valid`` is a register ANDed with the tex_clk port-open signal. The credit counter starts at ``L2_CREDITS`` (16) after reset. Returned credits and fills are gated by port-open at their input registers.
 
@@ -307,7 +307,7 @@ Top flops carry each bank-cycle's sequence number, banks used, live mask, quad t
 
 The output buffer can take a result when its write entry is free or when the beat in it leaves on the texel port in the same cycle. ``texel_ready`` is part of this decision, so a one-cycle drop of ``texel_ready`` inside a hit stream is absorbed without replay. Otherwise the live result is dropped and a replay episode starts.
 
-``texel_ready`` arrives late in the cycle (its external delay is 360 ps of the 909 ps period, Cribyn-TEX interface, Ports). The live take, the replay engine's completion of the head, the completion that advances the head and sends ``rel_``, and the two output-buffer entries' clock-gate enables are each split into the part that holds with the write entry free and the part that needs the beat to leave, and the two meet with ``texel_ready`` in one AO21 cell (``tex_late_select``), instantiated like the clock gate so that synthesis keeps it. The drop and the replay engine's failure are one gate after the take and the completion, and the head's increment and the release registers follow the completion. Before the split, synthesis had put the input 13 cells deep (run top-place-05). ``make late-select-equiv`` proves the split unit equivalent to the unit before it.
+``texel_ready`` arrives late in the cycle (its external delay is 360 ps of the 909 ps period, Cribyn-TEX interface, Ports). The live take, the replay engine's completion of the head, the completion that advances the head and sends ``rel_``, and the two output-buffer entries' clock-gate enables are each split into the part that holds with the write entry free and the part that needs the beat to leave, and the two meet with ``texel_ready`` in one AO21 cell (``tex_late_select``), instantiated like the clock gate so that synthesis keeps it. The drop and the replay engine's failure are one gate after the take and the completion, and the head's increment and ``rel_valid`` follow the completion. ``rel_row`` loads the completing row every cycle, because a bank reads it only with ``rel_valid``. Before the split, synthesis had put the input 13 cells deep (run top-place-05). ``make late-select-equiv`` proves the split unit equivalent to the unit before it.
 
 The head pointer is the oldest bank-cycle that has not completed. Completing a bank-cycle, live or by replay, ORs its taps into the beat accumulator, pushes the beat to the texel port if the bank-cycle is the last of its quad, sends ``rel_`` for each of its rows and advances the head. The accumulator is the write entry of the two-entry output buffer itself. A quad of several bank-cycles is ORed in place, and its last bank-cycle marks the entry valid.
 
