@@ -120,4 +120,10 @@ The last column names the runs that cover each case. The ``+test=`` runs are tho
      - The dispatch register's gate opens whenever FE4 holds a quad, on FE4's registered valid; the bank-cycle counter and the sequence number get their own gate on ``fire`` (Specification, Clock plan and Flow control). A review of the change (one reviewer, who had no part in it) traced every user of the dispatch fields to ``disp_valid`` or ``disp_banks``, found the port traces of all seven bench tests byte-identical before and after, saw the bench fail on a mutant that puts the counters back on the new gate and on a mutant that reads ``disp_seq`` without its qualifier, and asked for the Flow control sentence that now states the rule. Open: the register is clocked in stalled cycles too, whose power is not estimated, and no run after the change has measured the enable.
      - ``make bench`` (11 of 11), ``make xcheck``, the review's trace comparison. Timing: top-place-07 and the top's tree after it.
 
+   * - L3
+     - On the routed top, sign-off's timing put the 32 ``rel_row`` registers at -109.1 ps at the slow corner (the completion, through five buffers to the registers by the bank pins), and the misses' path from ``result_miss`` through the bank-order packing into the request queue's and the slot table's entries at -47.1 and -60.3 ps (run top-route-04).
+     - high
+     - ``rel_row`` takes the completion's rows in every cycle, since a bank reads it only with ``rel_valid``; the packing moves ahead of the miss unit's input register, where the bank outputs had 198.9 ps or more (Specification, Live path and Miss table and L2 requests). A review of the change (one reviewer, who had no part in it) proved the bank release decode of all 256 lines equal before and after with ``rel_row`` and ``rel_valid`` left out of the compared points (and unproven on a mutant that drops the episode select), proved the whole miss unit equivalent by induction from reset with a miter over its outputs and shared registers (the fill engine cut at its ports), and found that the packed fields differ from before only in and just after reset and only while ``alloc_valid`` is 0. Its eight mutants of the packing were killed by the bench except one that takes ``alloc_valid`` out of reset, which the banks' longer reset makes equivalent in the design, and no bench test sends a miss while the miss unit is in reset. The late-select check's gold copy now carries the ``rel_row`` change, so that check no longer compares the ``rel_row`` enable.
+     - ``make bench`` (11 of 11), ``make late-select-equiv`` (8,237 points), ``make xcheck``, the review's proofs. Timing: top-grt-10.
+
 Later changes to the architecture are reviewed the same way and added to this table.

@@ -225,11 +225,11 @@ module tex_replay_return (
     end
   end
 
-  // A bank reads rel_row only with rel_valid (Specification, Partition
-  // ports), so rel_row loads every cycle and the completion reaches only
-  // rel_valid. With the completion as its enable, the 32 rel_row registers
-  // by the bank pins were the worst setup endpoints of the top, -109.1 ps at
-  // the slow corner (sign-off's timing on top-route-04).
+  // A bank reads rel_row only with rel_valid, so rel_row takes complete_rows
+  // in every cycle and the completion reaches only rel_valid. With the
+  // completion as its enable, the 32 rel_row registers by the bank pins were
+  // the worst setup endpoints of the top, -109.1 ps at the slow corner
+  // (sign-off's timing on top-route-04).
   always_ff @(posedge tex_clk) begin
     rel_row <= complete_rows;
   end
