@@ -58,14 +58,20 @@ $(BANK_RESULTS)/4_cts.odb: $(BANK_RESULTS)/3_place.odb
 # violations left after three rounds (run bank-route-02), so the route runs
 # at twelve threads unless other runs share the machine.
 BANK_ROUTE_CORES ?= 12
+# The detailed route of bank-route-07 (10 threads) left 38 violations after
+# iteration 13 (3 h 40 min) and 34 after iterations 14 and 15 (40 more
+# minutes), and its iteration 16 had run 41 minutes when the session ended.
+# The route ends after iteration 13, and the ECO stage routes again the nets
+# that the router's report names (ECO_DRC_ROUNDS).
+BANK_DRT_END_ITERATION ?= 13
 bank-route: bank-cts $(BANK_RESULTS)/5_route.odb
 
 $(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb $(REPOSITORY)/flow/tex_bank/pre_grt.tcl
 	$(BANK_MAKE) NUM_CORES=$(BANK_ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" TNS_END_PERCENT=30 do-grt
 
 $(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_1_grt.odb
-	$(BANK_MAKE) NUM_CORES=$(BANK_ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" \
-	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(BANK_MAKE) NUM_CORES=$(BANK_ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(BANK_DRT_END_ITERATION) \
+	  DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 bank-final: bank-route $(BANK_RESULTS)/6_final.gds
 

@@ -313,6 +313,52 @@ proc balance_subtrees {root size quantile} {
   return $added
 }
 
+# A scan enable on a net of scan_en's tree that also drives buffers cannot be
+# padded while scan_trunk_hold holds that net, and the hold repair ended on
+# such pins (top-cts-11: -81.2 ps at lsu_out[190]/SE; top-cts-12's tree had
+# 3,149 of them on 216 nets). Each such net hands its cell loads to a buffer
+# of their own first, whose net the repair may pad. Bank pins stay where they
+# are.
+proc scan_leaves_split {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set split 0
+  set pending [get_nets scan_en]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set children {}
+    set leaves {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]] && [get_property $pin lib_pin_name] eq "A"} {
+        lappend children [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==output"]]
+      } elseif {![$master isBlock]} {
+        lappend leaves $pin
+      }
+    }
+    lappend pending {*}$children
+    if {[llength $children] == 0 || [llength $leaves] == 0} {
+      continue
+    }
+    set sx 0
+    set sy 0
+    foreach pin $leaves {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set count [llength $leaves]
+    set x [expr {$sx / $count / double($dbu)}]
+    set y [expr {$sy / $count / double($dbu)}]
+    set name scan_leaves_$split
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_full_name $net] -load_pins $leaves \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    incr split
+  }
+  return $split
+}
+
 # The nets of scan_en's buffer tree that drive buffers, held (dont_touch) so
 # that a hold repair pads scan_en at its leaves and not at its trunk; the
 # held nets are returned for scan_trunk_release.

@@ -113,8 +113,11 @@ export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/bank_route_abstract_undo.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
 # The east strip beside the register files overflowed by 2,166 after ten
 # rounds and was still falling. The route goes on to the detailed router
-# with what is left, and the overflow is reported.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# with what is left, and the overflow is reported. top-grt-10 still had 26
+# overflowing cells there after 30 rounds (1,440, 869, 407, 253, 72 and 21
+# in the reports of rounds 5 to 30), and the flow's own incremental route after it stops on
+# any overflow (GRT-0116), so the route takes up to 50 rounds.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl

@@ -49,6 +49,7 @@ repair_timing_helper -setup
 # 307 ps slew then cost every scan enable 300 ps of setup (top-cts-08: -182
 # ps at the south edge). The nets of that tree that drive buffers are held
 # for the hold repair, which then pads scan_en at its leaves.
+utl::info FLW 993 "[scan_leaves_split] scan_en nets hand their cell loads to a buffer of their own"
 set scan_trunk [scan_trunk_hold]
 utl::info FLW 992 "[llength $scan_trunk] scan_en trunk nets held for the hold repair"
 

@@ -26,6 +26,7 @@ grt_reroute congestion_post_repair_design.rpt
 repair_timing_helper -setup
 grt_reroute congestion_post_repair_setup.rpt
 
+utl::info FLW 994 "[scan_leaves_split] scan_en nets hand their cell loads to a buffer of their own"
 set scan_trunk [scan_trunk_hold]
 utl::info FLW 982 "[llength $scan_trunk] scan_en trunk nets held for the hold repair"
 unset_dont_use [get_lib_cells */HB*]
