@@ -7,7 +7,7 @@ BANK_WORK := $(REPOSITORY)/build/tex_bank
 BANK_RESULTS := $(BANK_WORK)/results/asap7/tex_bank/base
 
 .PHONY: top-report bank-report cells bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-audit bank-clean \
-        bank-eco bank-views bank-cts-views bank-final-views top-synth top-floorplan top-place top-cts top-cts-repair top-grt top-route top-final top-clean top-skew-split
+        bank-eco bank-views bank-cts-views bank-final-views top-eco top-synth top-floorplan top-place top-cts top-cts-repair top-grt top-route top-final top-clean top-skew-split
 
 # the approved list is derived from the installed kit at every build
 cells:
@@ -134,6 +134,44 @@ $(BANK_ECO_RESULTS)/6_1_fill.odb: $(BANK_RESULTS)/6_final.odb $(REPOSITORY)/flow
 $(BANK_ECO_RESULTS)/6_final.gds: $(BANK_ECO_RESULTS)/6_1_fill.odb
 	cp $(BANK_ECO_RESULTS)/6_1_fill.sdc $(BANK_ECO_RESULTS)/6_final.sdc
 	$(BANK_ECO_MAKE) do-6_report do-gds
+
+# ECO stage on the routed top (flow/cribyn_tex/eco.tcl), in rounds as the
+# bank's, into the top's eco variant. The base route's router report goes in
+# as well, so that its violations are routed again in the first round. A
+# trial may name another work folder (TOP_ECO_WORK) whose base results hold a
+# copy of the routed top, and the bank views of the top's tree
+# (TOP_TREE_VIEWS). The typical corner is the ECO's own, so its Liberty list
+# is given here and expanded by the flow's make.
+TOP_ECO_WORK ?= $(REPOSITORY)/build/cribyn_tex
+TOP_ECO_BASE := $(TOP_ECO_WORK)/results/asap7/cribyn_tex/base
+TOP_ECO_RESULTS := $(TOP_ECO_WORK)/results/asap7/cribyn_tex/eco
+TOP_ECO_CORES ?= 3
+TOP_ECO_ROUNDS ?= 2
+TOP_ECO_DRC_ROUNDS ?= 3
+TOP_ECO_TNS_PERCENT ?= 30
+TOP_ECO_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(REPOSITORY)/flow/cribyn_tex/config.mk \
+  WORK_HOME=$(TOP_ECO_WORK) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES) \
+  BANK_VIEWS=$(TOP_TREE_VIEWS) DONT_USE_CELLS="$(DONT_USE)"
+
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_BASE)/6_final.odb $(REPOSITORY)/flow/cribyn_tex/eco.tcl
+	mkdir -p $(TOP_ECO_RESULTS)
+	$(TOP_ECO_MAKE) CORNERS="slow typical fast" \
+	  'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(MEMORY_LIBS) $$(BANK_VIEWS)/tex_bank_typical.lib' \
+	  ECO_IN_ODB=$(TOP_ECO_BASE)/6_final.odb ECO_IN_SPEF=$(TOP_ECO_BASE)/6_final.spef \
+	  ECO_IN_DRC=$(TOP_ECO_WORK)/reports/asap7/cribyn_tex/base/5_route_drc.rpt \
+	  ECO_HOLD_MARGIN=10 ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_DRC_ROUNDS=$(TOP_ECO_DRC_ROUNDS) \
+	  ECO_DRT_END_ITERATION=$(TOP_DRT_END_ITERATION) ECO_TNS_PERCENT=$(TOP_ECO_TNS_PERCENT) \
+	  RUN_SCRIPT=$(REPOSITORY)/flow/cribyn_tex/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ECO_MAKE) do-6_report
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb $(BANK_ECO_RESULTS)/6_final.gds
+	$(TOP_ECO_MAKE) do-gds
 
 # views of the routed bank, with its clock tree, for the top's tree and sign-off
 FINAL_VIEWS := $(REPOSITORY)/build/tex_bank_final_views
