@@ -26,6 +26,7 @@
       "rtl/tex_front.sv",
       "rtl/fe_*.sv",
       "rtl/tex_replay_return.sv",
+      "rtl/tex_late_select.sv",
       "rtl/rr_*.sv",
       "rtl/tex_miss_fill.sv",
       "rtl/miss_*.sv",
