@@ -1,7 +1,7 @@
 signoff-bank-04: the routed bank of the second pass, before its ECO stage
 =========================================================================
 
-``signoff run signoff/tex_bank.toml -D BANK_VARIANT=base -j 6 --record --out build/signoff/tex_bank_base`` on bank-route-08's final database and GDS (the ``base`` variant, LVT tree, before the ECO stage), commit 860ca45 with this session's pending rows; 11 minutes. Verdict: SIGNOFF OPEN (24 checks passed; open: routing, lvs, slack, electrical, each on its pending row). No check failed.
+``signoff run signoff/tex_bank.toml -D BANK_VARIANT=base -j 6 --record --out build/signoff/tex_bank_base`` on bank-route-08's final database and GDS (the ``base`` variant, LVT tree, before the ECO stage), on the files of commit 860ca45 with the pending rows that commit 9621521 holds; 11 minutes. Verdict: SIGNOFF OPEN (24 checks passed; open: routing, lvs, slack, electrical, each on its pending row). No check failed.
 
 Two runs came before it on the same database. The first (7 minutes) stopped its bench, gate simulation, coverage, mutants, power and drop checks on one line::
 
