@@ -49,4 +49,4 @@ The bank's bench runs the top's testbench, and its file list had not named ``rtl
      - pass
      - pass (bench 10 of 10, gate simulation 14 of 14)
 
-The tree is the second pass's gain: port-register skew and clock slew pass at every corner on routed parasitics, and hold passes everywhere without an ECO round. Setup at SS fails on the detailed route's long nets, worst ``b2_tile[31]`` through an ``OAI21x1`` that drives 28.9 fF at 310 ps of slew into ``u_bk2_gate.u_icg_east_part3/ENA``, and 52 pins break the slew limit; both are the ECO stage's work, whose repair read -19.1 ps at SS before its own route and whose route was stopped (bank-eco-04). The four surviving mutants are those of earlier runs: ``u_queue.g_entry[1].value[17]`` inverted, the line state's clear stuck at 0 in ``g_set[11].g_way[0]``, a constant bit of the PLRU read address, and the PLRU update's ``fire && b2_set_onehot[s]`` inverted.
+The tree is the second pass's gain: port-register skew and clock slew pass at every corner on routed parasitics, and hold passes everywhere without an ECO round. Setup at SS fails on the detailed route's long nets, worst ``b2_tile[31]`` through an ``OAI21x1`` that drives 28.9 fF at 310 ps of slew into ``u_bk2_gate.u_icg_east_part3/ENA``, and 52 pins break the slew limit; both are the ECO stage's work, whose repair read -19.1 ps at SS before its own route and whose route was stopped (bank-eco-04). The check passes with four surviving mutants, which no test catches yet (no earlier record lists the bank's survivors to compare with): ``u_queue.g_entry[1].value[17]`` inverted, the line state's clear stuck at 0 in ``g_set[11].g_way[0]``, a constant bit of the PLRU read address, and the PLRU update's ``fire && b2_set_onehot[s]`` inverted.
