@@ -481,7 +481,7 @@ Floorplan
 Top
 ~~~
 
-The four banks form a 2x2 array, all in orientation R0, with a vertical and a horizontal channel of at most 12 um between them. A west strip holds the front end next to the quad pins. An east strip holds the record assembler, the lane-mask FIFO, the replay engine, the merge and the return stage next to the texel pins. Its north end holds the miss table, the fill buffer, the fill engine and the register port, under the L2 and register pins. Thin south and north strips hold the two pass-through stages.
+The four banks form a 2x2 array, all in orientation R0, with a vertical and a horizontal channel of at most 12 um between them. A west strip holds the front end next to the quad pins. An east strip holds the record assembler, the lane-mask FIFO, the replay engine, the merge and the return stage next to the texel pins. The FIFO's two register files stand in one column 20 um east of the bank array, centred on the horizontal channel, with their pins facing west, so that the east banks' outputs have room to cross to the return path beside them. Its north end holds the miss table, the fill buffer, the fill engine and the register port, under the L2 and register pins. Thin south and north strips hold the two pass-through stages.
 
 The banks stand on the site grid in x and on the M4 track grid in y, so that their M4 pins meet the top's tracks, and the channels are rounded down to those grids. The die of the first top placement attempt is 261.36 x 289.44 um (aspect ratio 1.107). That attempt used a placeholder bank of the planned outline on the grid (87.048 x 130.14 um), and the die is the sum of the strips, banks and channels:
 

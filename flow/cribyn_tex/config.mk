@@ -49,7 +49,11 @@ export CORE_AREA = 2.160 2.160 270.000 302.400
 export TOP_WEST_STRIP = 25.164
 export TOP_SOUTH_STRIP = 8.640
 export TOP_CHANNEL = 12.0
-export TOP_RF_OFFSET = 10.0
+# The lane-mask register files stand this far east of the bank array, so that
+# the east banks' outputs cross to the return path beside them. At 10 um the
+# global route needed 39 rounds to clear that gap and setup read -192.8 ps
+# after its repair (top-grt-10); at 20 um, 14 rounds and -3.8 ps (top-grt-11).
+export TOP_RF_OFFSET = 20.0
 export MAX_ROUTING_LAYER = M7
 # clock nets on M5 to M7, as the tree's wire estimate assumes
 export MIN_CLK_ROUTING_LAYER = M5

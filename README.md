@@ -6,7 +6,7 @@ Cribyn-TEX is the texture L1 cache of one GPU streaming multiprocessor. It takes
 
 The picture is the routed top of run top-route-03: the four banks with the channels between them, the front end in the west strip, the miss and fill logic with the fill buffer at the north of the east strip, the return path and the two lane-mask register files below them. The resizer's hold buffers are orange; the detailed router's 663 remaining violations (black) all lie in the wedge of hold buffers at the north end of the east strip, between the north-east bank and the fill buffer. The placed top is in `runs/top-place-02.png`, the placed bank in `runs/bank-place-02.png`.
 
-**Status: not signed off.** The first full pass routed both levels and judged them with whole `signoff run`s (signoff-bank-03, signoff-top-01), and both failed, mostly on their clock trees and the hold buffers that the trees called for. The second pass rebuilds both levels with LVT clock trees to the clock plan of the specification. The bank is routed (bank-route-08, the detailed route ended after iteration 13 with 38 violations) and has a whole sign-off run before its ECO stage (signoff-bank-04): SIGNOFF OPEN, 24 checks passed; the tree now meets port-register skew (40.3 ps at SS against 45.5) and clock slew (48.1 ps at TT against 60), hold passes at every corner (+7.4 ps at FF), DRC is clean and the drop is 0.33%; open are setup at SS (-164.7 ps, 1,544 endpoints, on the detailed route's long nets), 52 slew pins, the eight scan outputs' port buffers and the router's 38 violations, which are the ECO stage's work: its repair took setup to -19.1 ps on 13 endpoints, but its detailed route took up the whole bank again (16,104 violations after the first iteration) and was stopped (bank-eco-04). The top has no sign-off run of the second pass. Its routed trial on the bank's tree views (top-route-04) read setup -109.1 ps at SS in sign-off's timing checks; this session's RTL change for its worst paths (design review L3) and a split of scan enables off held scan_en nets were judged at the global route (top-grt-10), where the placement that followed the RTL change crowded the 10 um between the east banks and the lane-mask register files and setup read -192.8 ps after the repair, so no detailed route followed. The hold-buffer counts of earlier records came from the resizer's own line, which under-reports (hold-count-01: 5,304 in the top after its tree where the line read 21). The top's ECO stage exists (top-eco-01) but its detailed route took the whole top again and was stopped. Figures of the targets table are the first pass's unless a row names a run of the second. Open items stand in `signoff/pending` and at the end of this page.
+**Status: not signed off.** The first full pass routed both levels and judged them with whole `signoff run`s (signoff-bank-03, signoff-top-01), and both failed, mostly on their clock trees and the hold buffers that the trees called for. The second pass rebuilds both levels with LVT clock trees to the clock plan of the specification. The bank is routed (bank-route-08, the detailed route ended after iteration 13 with 38 violations) and has a whole sign-off run before its ECO stage (signoff-bank-04): SIGNOFF OPEN, 24 checks passed; the tree now meets port-register skew (40.3 ps at SS against 45.5) and clock slew (48.1 ps at TT against 60), hold passes at every corner (+7.4 ps at FF), DRC is clean and the drop is 0.33%; open are setup at SS (-164.7 ps, 1,544 endpoints, on the detailed route's long nets), 52 slew pins, the eight scan outputs' port buffers and the router's 38 violations, which are the ECO stage's work: its repair took setup to -19.1 ps on 13 endpoints, but its detailed route took up the whole bank again (16,104 violations after the first iteration) and was stopped (bank-eco-04). The top has no sign-off run of the second pass. Its routed trial on the bank's tree views (top-route-04) read setup -109.1 ps at SS in sign-off's timing checks; this session's RTL change for its worst paths (design review L3) and a split of scan enables off held scan_en nets were judged at the global route (top-grt-10), where the placement that followed the RTL change crowded the 10 um between the east banks and the lane-mask register files and setup read -192.8 ps after the repair; with the register files 20 um away the route cleared in 14 rounds instead of 39 and the repair ended at -3.8 ps (top-grt-11), the best global route of the top so far, which the configuration now keeps. No detailed route followed in this session. The hold-buffer counts of earlier records came from the resizer's own line, which under-reports (hold-count-01: 5,304 in the top after its tree where the line read 21). The top's ECO stage exists (top-eco-01) but its detailed route took the whole top again and was stopped. Figures of the targets table are the first pass's unless a row names a run of the second. Open items stand in `signoff/pending` and at the end of this page.
 
 ## Targets and results
 
@@ -85,7 +85,7 @@ The project needs the installed sign-off command `signoff`, which judges every l
 Closed: the function on the RTL (bench, coverage, mutants), and in the first pass's sign-off runs the equivalence and gate simulation of that pass's netlists, the cell list and SLVT share, the outlines, and the bank's DRC, metal trace and drop. In the second pass, the bank's clock tree (port-register skew and clock slew at every corner), its hold, DRC and drop, and its bench, gate simulation, equivalence, coverage and mutants on the routed bank (signoff-bank-04). A trial synthesis that stored inverted state failed sign-off's RTL comparison (synth-01) and was withdrawn; the second pass keeps the RTL's polarity. Open, each with its figure in `signoff/pending` and the run records:
 
 - The bank's ECO stage on bank-route-08 (bank-eco-04): its repair read -19.1 ps at SS before its own route, whose first iteration left 16,104 violations for 820 rerouted nets; it was stopped, so the final views and the sign-off run of the ECO'd bank were not made. The bank's detailed route alone takes 3 h 49 min at 10 threads to 38 violations (bank-route-08), against 85 minutes to none in the first pass (bank-route-02), with 5% more of M3 in use at the global route; the bank routes on M2 to M5, since the top crosses the banks on M6.
-- The top's placement after the RTL change of design review L3 crowds the 10 um between the east banks' east edge and the lane-mask register files: the global route needed 39 rounds, and setup read -759.2 ps before the repair and -192.8 ps after it, on the output buffer's clock-gate enables (top-grt-10). The next trial widens that gap (`TOP_RF_OFFSET`) and is judged at the global route.
+- The top's global route: with the lane-mask register files 10 um east of the bank array, the placement after the RTL change of design review L3 crowded the gap, the route needed 39 rounds and setup read -192.8 ps after the repair (top-grt-10); with 20 um, 14 rounds and -3.8 ps on five bank lookup pins (top-grt-11), so the configuration now places them 20 um away. That trial's hold repair and closing figures were not finished, and no detailed route was run on it.
 - The top's port registers: with the budgets counted from the mean register arrival and a minimum input delay of 0, the 5% derates on about 600 ps of tree that a port register does not share with the reference ask about 100 ps of hold delay at the fast corner on the input ports' first stages; the repair puts two or three HB4xp67 there, which cost 276 to 379 ps at the slow corner, and these paths miss setup by 42.7 to 66.7 ps (hold-count-01, top-route-04). The routed bank's register mean is 301.6 ps at SS (signoff-bank-04), 75 ps under the 377 ps the top's trials assumed, which shortens that tree.
 - The top's ECO stage (top-eco-01): its repair took setup from -109.1 to -48.6 ps at SS before its route, but its detailed route took up the whole top again (23,645 violations after the first iteration, 1 h 22 min at 3 threads). A round must change fewer nets.
 - The top's scan enables: 3,149 hung on held nets of scan_en's tree, which the hold repair could not pad (top-cts-12's tree); the flow now splits them off first, and at top-grt-10's global route the hold repair no longer ends on them. Not yet routed or signed off.
