@@ -133,7 +133,7 @@ early:
 # flow to placement of the bank, then the top's synthesis behind it
 flow-ci:
 	$(MAKE) -C flow bank-place
-	$(MAKE) -C flow top-synth
+	$(MAKE) -C flow top-synth TOP_PLAN_VIEWS=$(CURDIR)/$(BUILD)/tex_bank_views
 
 # the testbench runs beside the flow, then the checks that need its databases
 ci:

@@ -113,10 +113,10 @@ $(VIEWS)/tex_bank_typical.lib: $(BANK_RESULTS)/3_place.odb
 
 # ECO stage on the routed bank (flow/tex_bank/eco.tcl): the base variant's
 # final database and extraction in, the eco variant's 6_1_fill.odb out, which
-# the flow's final stage and GDS merge take as they stand. Each of its rounds
-# repairs, routes the changes and extracts them, so that the next round and
-# the stage's last report see the stage's own wires. The bank is signed off,
-# and its final views are written, from the eco variant.
+# the flow's final stage and GDS merge take as they stand. It repairs by
+# threshold swaps alone, which keep the route's wires, so the final stage's
+# extraction is the route's. The bank is signed off, and its final views are
+# written, from the eco variant.
 BANK_ECO_RESULTS := $(BANK_WORK)/results/asap7/tex_bank/eco
 BANK_ECO_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(REPOSITORY)/flow/tex_bank/config.mk \
@@ -124,11 +124,13 @@ BANK_ECO_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) \
 
 bank-eco: $(BANK_ECO_RESULTS)/6_final.gds
 
-$(BANK_ECO_RESULTS)/6_1_fill.odb: $(BANK_RESULTS)/6_final.odb $(REPOSITORY)/flow/tex_bank/eco.tcl
+# The SLVT share is held at 20% against the specification's 25%.
+$(BANK_ECO_RESULTS)/6_1_fill.odb: $(BANK_RESULTS)/6_final.odb $(REPOSITORY)/flow/tex_bank/eco.tcl \
+  $(REPOSITORY)/flow/common/vt_swap.tcl
 	mkdir -p $(BANK_ECO_RESULTS)
 	$(BANK_ECO_MAKE) CORNERS="slow typical fast" \
 	  ECO_IN_ODB=$(BANK_RESULTS)/6_final.odb ECO_IN_SPEF=$(BANK_RESULTS)/6_final.spef \
-	  ECO_HOLD_MARGIN=10 ECO_ROUNDS=2 ECO_DRC_ROUNDS=3 \
+	  ECO_HOLD_MARGIN=5 ECO_SLVT_SHARE=0.20 ECO_REMOVED_CELLS=$(CELLS)/removed.txt \
 	  RUN_SCRIPT=$(REPOSITORY)/flow/tex_bank/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 
 $(BANK_ECO_RESULTS)/6_final.gds: $(BANK_ECO_RESULTS)/6_1_fill.odb
@@ -208,11 +210,19 @@ TOP_WORK := $(REPOSITORY)/build/cribyn_tex
 # results folder holds a copy of base's stages 1 to 3.
 TOP_VARIANT ?= base
 TOP_RESULTS := $(TOP_WORK)/results/asap7/cribyn_tex/$(TOP_VARIANT)
+
+# The top is floorplanned and placed on the abstract of the routed bank
+# (bank-final-views), which sign-off's macros check holds the layout to; the
+# placed bank's abstract has no SLVT implant and fewer routing layers in its
+# obstructions (signoff-top-01). CI synthesizes the top on the placed bank's
+# views (TOP_PLAN_VIEWS=$(VIEWS)), so that it needs no routed bank.
+TOP_PLAN_VIEWS ?= $(FINAL_VIEWS)
 TOP_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(REPOSITORY)/flow/cribyn_tex/config.mk \
-  WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base NUM_CORES=6 BANK_VIEWS=$(VIEWS)
+  WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base NUM_CORES=6 BANK_VIEWS=$(TOP_PLAN_VIEWS)
 
-top-synth: cells bank-views
+top-synth: cells $(TOP_PLAN_VIEWS)/tex_bank_slow.lib $(TOP_PLAN_VIEWS)/tex_bank_fast.lib \
+  $(TOP_PLAN_VIEWS)/tex_bank_typical.lib
 	$(TOP_MAKE) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 
 top-floorplan: top-synth
