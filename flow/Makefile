@@ -125,12 +125,14 @@ BANK_ECO_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) \
 bank-eco: $(BANK_ECO_RESULTS)/6_final.gds
 
 # The SLVT share is held at 20% against the specification's 25%.
+BANK_ECO_SIZE ?= 1
 $(BANK_ECO_RESULTS)/6_1_fill.odb: $(BANK_RESULTS)/6_final.odb $(REPOSITORY)/flow/tex_bank/eco.tcl \
   $(REPOSITORY)/flow/common/vt_swap.tcl
 	mkdir -p $(BANK_ECO_RESULTS)
 	$(BANK_ECO_MAKE) CORNERS="slow typical fast" \
 	  ECO_IN_ODB=$(BANK_RESULTS)/6_final.odb ECO_IN_SPEF=$(BANK_RESULTS)/6_final.spef \
 	  ECO_HOLD_MARGIN=5 ECO_SLVT_SHARE=0.20 ECO_REMOVED_CELLS=$(CELLS)/removed.txt \
+	  ECO_SIZE=$(BANK_ECO_SIZE) ECO_DRT_END_ITERATION=15 \
 	  RUN_SCRIPT=$(REPOSITORY)/flow/tex_bank/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 
 $(BANK_ECO_RESULTS)/6_final.gds: $(BANK_ECO_RESULTS)/6_1_fill.odb

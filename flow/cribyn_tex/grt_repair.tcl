@@ -29,8 +29,11 @@ grt_reroute congestion_post_repair_setup.rpt
 utl::info FLW 994 "[scan_leaves_split] scan_en nets hand their cell loads to a buffer of their own"
 set scan_trunk [scan_trunk_hold]
 utl::info FLW 982 "[llength $scan_trunk] scan_en trunk nets held for the hold repair"
+# Bounded: the hold repair of top-grt-11 gained nothing after its iteration
+# 550 (worst -13.8 ps with the margin, bank outputs into u_miss.alloc_tile)
+# and then printed nothing for 30 minutes.
 unset_dont_use [get_lib_cells */HB*]
-repair_timing_helper -hold
+repair_timing_helper -hold -max_iterations 500
 set_dont_use [get_lib_cells */HB*]
 scan_trunk_release $scan_trunk
 grt_reroute congestion_post_repair_hold.rpt

@@ -1,8 +1,9 @@
 # ECO stage on the routed bank (make -C flow bank-eco): the base variant's
 # 6_final.odb and its extraction at the slow, typical and fast corners in,
 # 6_1_fill.odb of the eco variant out, which the flow's final stage extracts
-# again and merges as it stands. The stage repairs by threshold swaps alone
-# (flow/common/vt_swap.tcl), so its wires are the route's.
+# again and merges as it stands. The stage repairs by threshold swaps first
+# (flow/common/vt_swap.tcl), which keep the route's wires, and with ECO_SIZE
+# set resizes what is left and routes the nets it touched.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(BANK_FLOW)/../common/vt_swap.tcl
@@ -54,6 +55,28 @@ proc report_state {label} {
     [sta::endpoint_violation_count max] [expr {([clock seconds] - $::start_time) / 60.0}]]
 }
 
+# a signature of each net's pins and their places, to find the nets that the
+# resizing touches
+proc net_signatures {} {
+  set result [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lassign [$inst getOrigin] x y
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/$x/$y/[$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins "port/[$bterm getName]"
+    }
+    dict set result [$net getName] [lsort $pins]
+  }
+  return $result
+}
+
 report_state before
 vt_setup $::env(ECO_SLVT_SHARE) $::env(ECO_REMOVED_CELLS)
 
@@ -70,6 +93,92 @@ for {set round 1} {$round <= 2} {incr round} {
     break
   }
   report_state "round $round, after hold restores"
+}
+
+# Resizing, the scan output buffers and slew repair move cells and pins, so
+# they need a route. The detailed router keeps every net that still has its
+# wires and routes the others first (its first three iterations), then
+# repairs its violations where they are, the route's 38 among them.
+if {[info exists ::env(ECO_SIZE)] && $::env(ECO_SIZE)} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  remove_fillers
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -start_incremental
+  set before [net_signatures]
+  set old_insts [dict create]
+  foreach inst [$block getInsts] {
+    dict set old_insts [$inst getName] [[$inst getMaster] getName]
+  }
+
+  # scan_out port buffers
+  set added_port 0
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 1
+      }
+    }
+    if {$buffered} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {[$box xMin] / double($dbu)}]
+    set y [expr {[$box yMin] / double($dbu)}]
+    set name eco_scan_out_buffer_$added_port
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [$net getName] \
+      -load_pins [get_ports [$bterm getName]] -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net
+    incr added_port
+  }
+  puts "bank eco: $added_port scan output buffers"
+
+  repair_design
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+    -skip_size_down -repair_tns 100
+  report_state "after resizing"
+
+  # only new and resized cells are legalised
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $old_insts $name] || [dict get $old_insts $name] ne [[$inst getMaster] getName]} {
+      incr changed
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement
+
+  set rerouted 0
+  dict for {name pins} [net_signatures] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
+    }
+  }
+  puts "bank eco: $changed new or resized cells, $rerouted nets to route again"
+  global_route -end_incremental
+  detailed_route -verbose 1 -droute_end_iter $::env(ECO_DRT_END_ITERATION) \
+    -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
 }
 
 lassign [vt_census] total slvt
