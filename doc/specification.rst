@@ -698,7 +698,7 @@ The self-checking top-level testbench is written from this specification and *Cr
    * - ``+test=workload``
      - all-hit quads at one per cycle, one conflict per quad, an isolated hit and mixed traffic, with the three figures above and the activity for power
    * - ``+test=misses``
-     - fills out of order against replay reads, a fill landing while hits stream on its line, hits on one line while its records retire, five lines of one set in flight so that a lookup is held, hits after a miss episode returning to the live path, the slot survey, the sector sweep, the capacity sweep and the held lookup under traffic described below
+     - fills out of order against replay reads, a fill landing while hits stream on its line, hits on one line while its records retire, five lines of one set in flight so that a lookup is held, hits after a miss episode returning to the live path, the slot survey, the sector sweep, the capacity sweep, the held lookup under traffic and the victim order described below
    * - ``+test=footprint``
      - conflicts, wide and tall footprints, per-lane passes, empty and helper-only quads inside a stream, taps at each word position and at both clamped edges, a texture 65536 texels wide, tile address wrap
    * - ``+test=backpressure``
@@ -706,7 +706,7 @@ The self-checking top-level testbench is written from this specification and *Cr
    * - ``+test=reset``
      - tex_clk reset in mid-traffic with a register write held across it, cfg_clk reset in mid-traffic and during an invalidate followed by a descriptor write, an access in the first cycle after each reset, the capacity sweep after a tex_clk reset taken while all 256 lines of the four banks were referenced
    * - ``+test=registers``
-     - ``INFO``, descriptor read-back, ignored addresses, descriptor writes and invalidates in mid-traffic, the invalidate sweep described below, an invalidate emptying the cache
+     - ``INFO``, descriptor read-back, ignored addresses, descriptor writes and invalidates in mid-traffic, the invalidate sweep described below, an invalidate emptying the cache, the refill after an invalidate described below
    * - ``+test=passthrough``
      - ``lsu_in`` to ``lsu_out`` in two cycles, through traffic and a tex_clk reset
 
@@ -724,16 +724,22 @@ The directed sweeps check the following:
      - Each sector of each way of every set is made PENDING, once by a new line and once by a tag hit on an INVALID sector, and is looked up a second time while its fill is outstanding. Each round of 16 sectors in each bank must make exactly 64 L2 requests.
    * - capacity sweep
      - For every set of every bank, four lines are made PENDING with their fills withheld, each looked up twice, and a fifth line is looked up behind them. Exactly the four lines are requested while the fills are withheld, the fifth only after one of the four has been released, and each line once in all.
+   * - victim order
+     - One line at a time, with every count back at zero before the next, four new lines of set 3 and four of set 7 are looked up in all four banks, with a hit on a line of set 12 before each lookup of set 7, since an idle bank resolves its last lookup again. All eight are then looked up again, and each set takes a fifth line after a hit out of order and is read again. A model of the pseudo-LRU tree, started from an empty set with its bits at zero, gives each lookup's hit or miss, and each must make 0 or 4 L2 requests. The start does not matter: four new lines of a set fill the four ways and leave the bits as they found them.
    * - held lookup under traffic
      - Quads 0 to 3 miss on four lines of one set in bank 0 with their fills withheld, quad 4 needs a fifth line of that set, and quads 5 to 127 hit on primed lines of bank 1 only. ``quad_ready`` must stay low for 300 cycles with at most 15 quads accepted behind quad 4 (seven bank-cycles in the record assembler, five quads in the front end and three at the port), no fifth L2 request and no beat. The fill of quad 0 must return exactly one beat and release the way for the fifth line, and all beats must be correct and in order once the other fills return.
    * - replay stall sweep
      - Four quads that miss in all four banks, each followed by three hits (one of them with a bank conflict), wait for their 16 fills. The fills are then returned in consecutive cycles in random order, and ``texel_ready`` is held low for 20 cycles starting 0 to 40 cycles after the last fill. Every beat must be correct, in order and returned once.
    * - invalidate sweep
      - Two hits are held in the output buffer by ``texel_ready`` low, and a third hit on a valid sector is offered from 8 cycles before to 16 cycles after the ``CTRL`` write is requested. ``texel_ready`` stays low for 80 cycles after the request. The acknowledge must come after ``texel_ready`` rises and after every quad accepted before ``quad_ready`` fell has returned its beat. A third quad accepted before the invalidate must return correct texels without an L2 request, and the next lookup of its sector must miss. A third quad accepted after it must miss.
+   * - refill after an invalidate
+     - The four sectors of four new lines of every set are looked up in all four banks, which makes 1,024 L2 requests, and after an invalidate the same lookups in the same order must make 1,024 again. The pseudo-LRU bits survive the invalidate, so each line goes back to the way it had.
 
 In every run an invalidate acknowledge is checked against the quads accepted before ``quad_ready`` fell for it. On the present RTL the held lookup stops dispatch with 13 quads accepted behind it. In the replay stall sweep the first replayed beat leaves about 29 cycles after the last fill, because the fill engine writes the banks only once the fills stop arriving, so offsets 29 to 40 lower ``texel_ready`` after 1 to 10 of the 16 beats have left, and the earlier offsets before the first. The third quad of the invalidate sweep was accepted before the invalidate at 15 of its 25 offsets and after it at 10.
 
 The mutation step of sign-off passes on the present RTL with the testbench as it was before the held lookup, the replay stall sweep and the invalidate sweep were added. It caught 30 of 30 mutants in all and 19 of 20 control mutants, one more being proved equivalent. The surviving control mutant holds the retry term of the replay wake-up flag at 0 (``rtl/rr_replay.sv``, line 189), so the flag is not cleared when a retry is issued. A head that was answered PENDING then retries again without waiting for a new fill. This changes only the cycle on which its beat returns after the fill, and the testbench does not check that cycle.
+
+The bank's own mutation step draws 30 mutants and 20 control mutants of ``tex_bank`` and runs the same testbench through the four banks. With the victim order and the refill after an invalidate it catches 29 of 30 and 20 of 20. The survivor inverts bit 17 of the lookup queue's second entry, lane 0's uc[1] in the word position, which only a live read uses. A lookup reaches that entry only behind a held lookup, which is a miss, so by the time the queued lookup's read reaches the tap bus an episode is active: either the held lookup was dispatched inside one, or its own live result, late and a miss, was dropped and began one. In an episode the top takes no live result, and a replay answer that meets live data fails on ``tap_valid`` without ``tap_replay`` whatever the data, so no input shows this mutant at the top's ports.
 
 Two Murphi models are run by ``make model`` outside CI. The message model covers the bank's answers to replay reads, fills and the wake-up flag, with a message that a state does not expect treated as an error. The pipeline model covers BK1 and BK2 cycle by cycle with the line state, the hold, the field-wise update and the bypass stated above, and no other stalls. Both check ownership, data, order and deadlock at the smallest size at which requests collide. Both pass, and each broken variant ends in the counterexample expected of it. Their sizes, results and limits, and the decisions they fixed, are given in *Protocol models*.
 

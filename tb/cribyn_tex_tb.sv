@@ -169,6 +169,10 @@ module cribyn_tex_tb;
   int           sweep_set_requests [4];
   int           sweep_last_serial [4][4];
 
+  // victim order, one model for the four banks
+  logic [2:0]   plru_bits [16];
+  int           plru_tile [16][4];
+
   // register port requester
   logic         op_write [OPS_DEPTH];
   logic [7:0]   op_addr [OPS_DEPTH];
@@ -1146,6 +1150,87 @@ module cribyn_tex_tb;
       report_error($sformatf("%0d L2 requests for five lines, expected 5", l2_requests - requests_before));
   endtask
 
+  // pseudo-LRU model, one line at a time with every count back at zero, so each miss takes the
+  // tree's way. Each set starts empty with its bits at zero: four fills from any start visit the
+  // four ways and leave the bits as they found them, so only the order of the lines matters.
+  function automatic logic [1:0] plru_victim(input logic [2:0] bits);
+    return bits[0] ? {1'b1, bits[2]} : {1'b0, bits[1]};
+  endfunction
+
+  function automatic logic [2:0] plru_touch(input logic [2:0] bits, input logic [1:0] way);
+    logic [2:0] next;
+    next = bits;
+    next[0] = !way[1];
+    if (way[1])
+      next[2] = !way[0];
+    else
+      next[1] = !way[0];
+    return next;
+  endfunction
+
+  task automatic victim_step(input int d, input logic [31:0] base, input int set, input int line);
+    int tile;
+    int way;
+    int expected;
+    int requests_before;
+    tile = set_tile(base, set, line) & ~3;
+    way = -1;
+    for (int w = 0; w < 4; w++)
+      if (plru_tile[set][w] == tile)
+        way = w;
+    expected = 0;
+    if (way < 0) begin
+      way = int'(plru_victim(plru_bits[set]));
+      plru_tile[set][way] = tile;
+      expected = 4;
+    end
+    plru_bits[set] = plru_touch(plru_bits[set], 2'(way));
+
+    requests_before = l2_requests;
+    send(tile_quad(d, tile));
+    wait_idle();
+    wait_cycles(4);
+    if (l2_requests - requests_before != expected)
+      report_error($sformatf("victim order, set %0d line %0d: %0d L2 requests, expected %0d",
+                             set, line, l2_requests - requests_before, expected));
+  endtask
+
+  // The bank resolves its last lookup again while idle, so a hit on set 12 comes between the
+  // lookups of set 7 and the idle bank sits on another set before each of them.
+  task automatic victim_order_case(input int d, input logic [31:0] base);
+    set_descriptor(d, base, 14'd64, 16'd65535, 16'd3);
+    cfg_wait();
+    wait_idle();
+    for (int s = 0; s < 16; s++) begin
+      plru_bits[s] = '0;
+      for (int w = 0; w < 4; w++)
+        plru_tile[s][w] = -1;
+    end
+
+    // four lines of sets 3 and 7
+    victim_step(d, base, 12, 0);
+    for (int j = 0; j < 4; j++) begin
+      victim_step(d, base, 7, j);
+      victim_step(d, base, 12, 0);
+      victim_step(d, base, 3, j);
+    end
+
+    // all of them again
+    for (int j = 0; j < 4; j++) begin
+      victim_step(d, base, 3, j);
+      victim_step(d, base, 7, j);
+    end
+
+    // a fifth line after a hit out of order
+    for (int k = 0; k < 2; k++) begin
+      victim_step(d, base, 3 + 4 * k, 2 * k);
+      victim_step(d, base, 3 + 4 * k, 4);
+      victim_step(d, base, 12, 0);
+      for (int j = 0; j < 5; j++)
+        victim_step(d, base, 3 + 4 * k, j);
+    end
+  endtask
+
   // replayed beats against a stall of texel_ready that starts 0 to 40 cycles after the last fill.
   // The fill engine writes the banks only after the fills stop arriving, so the first replayed
   // beat leaves nearly 30 cycles after the last fill, and only the late offsets stall inside the stream.
@@ -1472,7 +1557,7 @@ module cribyn_tex_tb;
     int serial;
     int requests_before;
     int row;
-    $display("misses: out-of-order fills, fills against hits and replays, five lines of one set, drain after a miss episode, every miss slot, every sector of every way, four ways of every set, a held lookup under bank 1 hits");
+    $display("misses: out-of-order fills, fills against hits and replays, five lines of one set, drain after a miss episode, every miss slot, every sector of every way, four ways of every set, a held lookup under bank 1 hits, victims in pseudo-LRU order");
     common_descriptors();
     prime(1, 8, 16);
     wait_idle();
@@ -1553,6 +1638,9 @@ module cribyn_tex_tb;
 
     // a lookup held in bank 0 under a stream of bank 1 hits
     held_lookup_case(12, 32'h0700_0000);
+
+    // victims in pseudo-LRU order
+    victim_order_case(14, 32'h0a00_0000);
   endtask
 
   // footprints, conflicts and edges
@@ -1767,7 +1855,7 @@ module cribyn_tex_tb;
   // register port
   task automatic test_registers();
     int requests_before;
-    $display("registers: INFO, descriptor read-back, ignored addresses, descriptor writes and invalidates in mid-traffic, an invalidate around a quad in flight");
+    $display("registers: INFO, descriptor read-back, ignored addresses, descriptor writes and invalidates in mid-traffic, an invalidate around a quad in flight, every sector again after an invalidate");
     cfg_push(1'b0, 8'h41, 32'd0);
     common_descriptors();
     set_descriptor(9, next_random(), 14'(next_random()), 16'(next_random()), 16'(next_random()));
@@ -1838,8 +1926,30 @@ module cribyn_tex_tb;
     wait_idle();
     if (watch_count == requests_before)
       report_error("a cached sector still hit after the invalidate");
-    if (inv_done != 28)
-      report_error($sformatf("%0d of 28 invalidates completed", inv_done));
+
+    // every sector of every line of the four banks, looked up again in the same order after an
+    // invalidate. The order puts each line back in the way it had, since the pseudo-LRU bits
+    // survive the invalidate and come back to their start after four new lines of a set.
+    set_descriptor(14, 32'h0b00_0000, 14'd64, 16'd65535, 16'd3);
+    cfg_wait();
+    wait_idle();
+    for (int pass = 0; pass < 2; pass++) begin
+      requests_before = l2_requests;
+      for (int set = 0; set < 16; set++)
+        for (int j = 0; j < 4; j++)
+          for (int k = 0; k < 4; k++)
+            send(tile_quad(14, (set_tile(32'h0b00_0000, set, j) & ~3) + k));
+      wait_idle();
+      if (l2_requests - requests_before != 1024)
+        report_error($sformatf("pass %0d: %0d L2 requests for the 1024 sectors of the four banks, expected 1024",
+                               pass, l2_requests - requests_before));
+      if (pass == 0) begin
+        invalidate();
+        cfg_wait();
+      end
+    end
+    if (inv_done != 29)
+      report_error($sformatf("%0d of 29 invalidates completed", inv_done));
   endtask
 
   // pass-through bus under traffic and a tex reset
@@ -1875,7 +1985,9 @@ module cribyn_tex_tb;
     max_cycles = 12000;
     if (test_name == "misses")
       max_cycles = 45000;
-    else if (test_name == "reset" || test_name == "registers" || test_name == "backpressure")
+    else if (test_name == "registers")
+      max_cycles = 25000;
+    else if (test_name == "reset" || test_name == "backpressure")
       max_cycles = 20000;
     if (test_name == "workload")
       test_workload();

@@ -89,5 +89,5 @@ Closed: the function on the RTL (bench, coverage, mutants), and in the first pas
 - The top's port registers: with the budgets counted from the mean register arrival and a minimum input delay of 0, the 5% derates on about 600 ps of tree that a port register does not share with the reference ask about 100 ps of hold delay at the fast corner on the input ports' first stages; the repair puts two or three HB4xp67 there, which cost 276 to 379 ps at the slow corner, and these paths miss setup by 42.7 to 66.7 ps (hold-count-01, top-route-04). The routed bank's register mean is 301.6 ps at SS (signoff-bank-04), 75 ps under the 377 ps the top's trials assumed, which shortens that tree.
 - The top's ECO stage (top-eco-01): its repair took setup from -109.1 to -48.6 ps at SS before its route, but its detailed route took up the whole top again (23,645 violations after the first iteration, 1 h 22 min at 3 threads). A round must change fewer nets.
 - The top's scan enables: 3,149 hung on held nets of scan_en's tree, which the hold repair could not pad (top-cts-12's tree); the flow now splits them off first, and at top-grt-10's global route the hold repair no longer ends on them. Not yet routed or signed off.
-- Four of the bank's 30 mutants survive the bench (signoff-bank-04): a lookup-queue value bit inverted, one line's state clear stuck at 0, a constant bit of the PLRU read address, and the PLRU update's condition inverted. No test catches them yet.
+- One of the bank's 30 mutants survives the bench: bit 17 of the lookup queue's second entry inverted, which changes only a live read that the top never takes, so no test at the top's ports can catch it (Specification, Verification plan). The other three survivors of signoff-bank-04 (one line's state clear stuck at 0, a constant bit of the PLRU read address, the PLRU update's condition inverted) are caught by the refill after an invalidate (`+test=registers`) and the victim order (`+test=misses`); the mutation check reads 29 of 30 and 20 of 20 control (mutants-02). Only a bench of the bank alone could see the survivor.
 - The top laid out on the routed bank's views, its DRC, metal trace and drop on this pass's grid (1.36% and 1.41% in a scratch analysis, top-ir-01; 2.79% and 2.93% with the banks' own power, which no check judges), hand-off views from a closing run, and a clean `make signoff` with release 1.0.
