@@ -120,12 +120,15 @@ $(VIEWS)/tex_bank_typical.lib: $(BANK_RESULTS)/3_place.odb
 BANK_ECO_RESULTS := $(BANK_WORK)/results/asap7/tex_bank/eco
 BANK_ECO_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(REPOSITORY)/flow/tex_bank/config.mk \
-  WORK_HOME=$(BANK_WORK) FLOW_VARIANT=eco NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)"
+  WORK_HOME=$(BANK_WORK) FLOW_VARIANT=eco NUM_CORES=6 DONT_USE_CELLS="$(DONT_USE)"
 
 bank-eco: $(BANK_ECO_RESULTS)/6_final.gds
 
 # The SLVT share is held at 20% against the specification's 25%.
-BANK_ECO_SIZE ?= 1
+# The resizing step's route took up the bank again (bank-eco-06: 162 cells,
+# 353 nets, 12,373 violations after the router's first iteration), so the
+# stage swaps thresholds alone unless BANK_ECO_SIZE=1.
+BANK_ECO_SIZE ?= 0
 $(BANK_ECO_RESULTS)/6_1_fill.odb: $(BANK_RESULTS)/6_final.odb $(REPOSITORY)/flow/tex_bank/eco.tcl \
   $(REPOSITORY)/flow/common/vt_swap.tcl
 	mkdir -p $(BANK_ECO_RESULTS)
@@ -150,7 +153,9 @@ TOP_ECO_WORK ?= $(REPOSITORY)/build/cribyn_tex
 TOP_ECO_BASE := $(TOP_ECO_WORK)/results/asap7/cribyn_tex/base
 TOP_ECO_RESULTS := $(TOP_ECO_WORK)/results/asap7/cribyn_tex/eco
 TOP_ECO_CORES ?= 3
-TOP_ECO_ROUNDS ?= 2
+# Threshold swaps alone by default: a route of the changes took up the whole
+# top in top-eco-01.
+TOP_ECO_ROUNDS ?= 0
 TOP_ECO_DRC_ROUNDS ?= 3
 TOP_ECO_TNS_PERCENT ?= 30
 TOP_ECO_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) \
@@ -160,13 +165,15 @@ TOP_ECO_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) \
 
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_BASE)/6_final.odb $(REPOSITORY)/flow/cribyn_tex/eco.tcl
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_BASE)/6_final.odb $(REPOSITORY)/flow/cribyn_tex/eco.tcl \
+  $(REPOSITORY)/flow/common/vt_swap.tcl
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_ECO_MAKE) CORNERS="slow typical fast" \
 	  'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(MEMORY_LIBS) $$(BANK_VIEWS)/tex_bank_typical.lib' \
 	  ECO_IN_ODB=$(TOP_ECO_BASE)/6_final.odb ECO_IN_SPEF=$(TOP_ECO_BASE)/6_final.spef \
 	  ECO_IN_DRC=$(TOP_ECO_WORK)/reports/asap7/cribyn_tex/base/5_route_drc.rpt \
 	  ECO_HOLD_MARGIN=10 ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_DRC_ROUNDS=$(TOP_ECO_DRC_ROUNDS) \
+	  ECO_SLVT_SHARE=0.20 ECO_REMOVED_CELLS=$(CELLS)/removed.txt \
 	  ECO_DRT_END_ITERATION=$(TOP_DRT_END_ITERATION) ECO_TNS_PERCENT=$(TOP_ECO_TNS_PERCENT) \
 	  RUN_SCRIPT=$(REPOSITORY)/flow/cribyn_tex/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 

@@ -37,3 +37,5 @@ Both earlier ECO stages lost their route: bank-eco-04 and top-eco-01 changed 820
      - 3,397 (12.2%)
 
 The final stage's own extraction gives the same -95.8 ps, since the wires did not change. What is left needs larger cells: the worst path (``b2_tile[31]`` into the tag clock gates of ``g_set[13].g_way[0]``) runs through an ``OAI21x1`` driving 28.9 fF at 310 ps of slew and a ``BUFx2`` (``place3647``) with 19 loads at 214.7 ps, both SLVT already. The bank's clock report on this database gives the registers' mean arrival of 301.6 ps at SS (min 259.9, max 367.1), unchanged, which the top's tree takes as ``BANK_INSERTION_PS``. Router violations, shorts and the scan output buffers are as the route left them.
+
+This run also swapped 13 buffers on the launch clock's path (bank-eco-07, which supersedes it).

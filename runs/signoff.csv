@@ -25,8 +25,8 @@ tex_bank,excepted_endpoints,0
 tex_bank,exceptions,1
 tex_bank,hold_slack_ns,0.00738
 tex_bank,period_ns,0.909
-tex_bank,power_mw,23.029
-tex_bank,setup_slack_ns,-0.164702
+tex_bank,power_mw,23.0756
+tex_bank,setup_slack_ns,-0.098692
 tex_bank,synth_cells,23629
 tex_bank,timed_endpoints,25409
 tex_bank,wire_length_um,276031

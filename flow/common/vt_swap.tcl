@@ -109,8 +109,16 @@ proc vt_swap_setup {corner passes} {
     set seen [dict create]
     set swapped 0
     foreach path $paths {
+      # the points begin with the launch clock's path, which is the tree's
+      set start [get_full_name [get_property $path startpoint]]
+      set launched 0
       foreach point [lrange [get_property $path points] 0 end-1] {
-        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        set pin [get_property $point pin]
+        if {!$launched} {
+          set launched [expr {[get_full_name $pin] eq $start}]
+          continue
+        }
+        set cell [get_cells -quiet -of_objects $pin]
         if {$cell eq ""} {
           continue
         }
@@ -169,8 +177,22 @@ proc vt_swap_slew {corner passes} {
 }
 
 # Swapped cells on paths under the hold margin at any corner go back to their
-# first threshold and stay there.
+# first threshold and stay there. A restore can leave another path to the
+# same endpoint the worst, so the search is made again until nothing goes
+# back (top-grt-14 read -46.0 ps of hold after a single search).
 proc vt_restore_hold {corners margin} {
+  set total 0
+  for {set pass 1} {$pass <= 8} {incr pass} {
+    set restored [vt_restore_hold_pass $corners $margin]
+    incr total $restored
+    if {$restored == 0} {
+      break
+    }
+  }
+  return $total
+}
+
+proc vt_restore_hold_pass {corners margin} {
   set restored 0
   foreach corner $corners {
     set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \

@@ -7,7 +7,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 proc eco_fail {message} {
   utl::error FLW 942 "top eco: $message"
 }
-foreach name {ECO_IN_ODB ECO_IN_SPEF ECO_HOLD_MARGIN TOP_SDC} {
+foreach name {ECO_IN_ODB ECO_IN_SPEF ECO_HOLD_MARGIN TOP_SDC ECO_SLVT_SHARE ECO_REMOVED_CELLS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     eco_fail "$name is not set"
   }
@@ -259,6 +259,30 @@ proc trim_hold_buffers {margin} {
 }
 
 report_state "as read"
+
+# Threshold swaps first (flow/common/vt_swap.tcl): they keep every wire, so
+# with ECO_ROUNDS=0 the stage writes the routed top as it stands after them.
+source $::env(TOP_FLOW)/../common/vt_swap.tcl
+vt_setup $::env(ECO_SLVT_SHARE) $::env(ECO_REMOVED_CELLS)
+vt_swap_slew slow 3
+for {set round 1} {$round <= 2} {incr round} {
+  vt_swap_setup slow 8
+  if {[vt_restore_hold $::env(CORNERS) $hold_margin] == 0} {
+    break
+  }
+}
+lassign [vt_census] total slvt
+puts [format "top eco: %d cells swapped, %d of %d logic cells SLVT (%.1f%%)" \
+  [dict size $::vt_original] $slvt $total [expr {100.0 * $slvt / $total}]]
+report_state "after threshold swaps"
+set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+if {$eco_rounds == 0} {
+  report_check_types -max_slew -max_capacitance -violators
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
+
 remove_fillers
 
 # The global route needs the banks on their routing copy, as in the flow's
