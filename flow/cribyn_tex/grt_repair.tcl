@@ -38,16 +38,5 @@ set_dont_use [get_lib_cells */HB*]
 scan_trunk_release $scan_trunk
 grt_reroute congestion_post_repair_hold.rpt
 
-# Threshold swaps on the paths that still miss setup, last, since they move
-# no cell and need no reroute. top-grt-12 ended its repair at -133.8 ps (474
-# endpoints); the same swaps on its database with placement parasitics gave
-# -21.8 ps on 2. Swapped cells on paths under the hold margin go back.
-source $::env(TOP_FLOW)/../common/vt_swap.tcl
-vt_setup 0.20 $::env(TOP_FLOW)/../../build/cells/removed.txt
-vt_swap_setup slow 6
-vt_restore_hold $::env(CORNERS) $::env(HOLD_SLACK_MARGIN)
-lassign [vt_census] total slvt
-utl::info FLW 976 [format "threshold swaps: %d cells, %d of %d logic cells SLVT" [dict size $::vt_original] $slvt $total]
-
 utl::info FLW 983 "global route after repair: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 report_tns
