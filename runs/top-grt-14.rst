@@ -49,6 +49,6 @@ The top was floorplanned, placed and given its tree on the views of the routed b
 
 The routed bank's insertion (301.6 ps against the 377 ps that the trials assumed) puts the bank clock pins at about 372 ps, 75 ps later than before, so paths out of the banks lost what paths into them gained. The worst path after repair runs from ``u_bank2/tap_valid`` (520 ps after the bank pin in the bank's slow view) through a long wire (90 ps of wire delay and 274 ps of slew at the input of ``wire22123``) and the return path's write logic into the clock gate of ``u_return.u_output.g_entry[1]``, whose clock arrives 161 ps before the registers' (513 ps against 674 ps), so the gate enable has 161 ps less than a register would. Every cell of it is SLVT, and the swaps did not move it. A scratch split of the misses with placement parasitics on the same database (``probe_classes``, not the global route's parasitics) gave 345 endpoints: 143 inside the front end (``disp_banks[2]`` into the miss unit's room flags, -101.6 ps, and ``stage4_row_base`` into ``disp_set``), 112 on ``lsu_in`` into ``lsu_stage1`` (the input ports' hold pads), 34 on ``l2_fill_data`` into the miss unit.
 
-The swaps took the misses from 546 to 84 endpoints, but hold fell from -9.1 to -46.0 ps: the restore searched the hold paths once, and a restore can leave another path to the same endpoint the worst. The restore now searches again until nothing goes back (commit c96c22f), judged in top-grt-15.
+The swaps took the misses from 546 to 84 endpoints, but hold fell from -9.1 to -46.0 ps: the restore searched the hold paths once, and a restore can leave another path to the same endpoint the worst. The restore now searches again until nothing goes back (commit c96c22f). top-grt-15 ran the stage again with it: its second search restored nothing and hold still read -46.0 ps, so the loss is not on the paths that the restore finds, and its cause was not found. A scratch report of that database with placement parasitics (``probe_hold``) gives its worst hold at FF as a scan hop, ``u_return.u_replay.stage_banks[0][10]`` into ``rd_taps[55]/SI``, launched at 410 ps and captured at 608 ps behind ``u_issue_gate``'s clock gate and a 90.8 ps wire, -91.6 ps in that estimate. The global route stage is back to no swaps (commit 40db3d7); the swaps stay in the ECO stages, where the bank's sign-off run showed hold unchanged (signoff-bank-06).
 
 No detailed route followed: setup is 14.7% of the period at the global route, against the 5% that a detailed route needs to start. Next: the return path's clock-gate enables from the bank outputs (a registered enable, or the gate placed later in the tree), the miss unit's room flags from ``disp_banks``, and the input ports' hold pads.
