@@ -84,7 +84,7 @@ The project needs the installed sign-off command `signoff`, which judges every l
 
 Closed: the function on the RTL (bench, coverage, mutants), and in the first pass's sign-off runs the equivalence and gate simulation of that pass's netlists, the cell list and SLVT share, the outlines, and the bank's DRC, metal trace and drop. In the second pass, the bank's clock tree (port-register skew and clock slew at every corner), its hold, DRC and drop, and its bench, gate simulation, equivalence, coverage and mutants on the routed bank (signoff-bank-04). A trial synthesis that stored inverted state failed sign-off's RTL comparison (synth-01) and was withdrawn; the second pass keeps the RTL's polarity. Open, each with its figure in `signoff/pending` and the run records:
 
-- The bank's ECO stage: a repair that resizes or buffers needs a route of the nets it touches, and the detailed router took up the whole bank for 820 of them (bank-eco-04) and for 353 (bank-eco-06, where resizing read -23.2 ps before the route), so the stage now swaps thresholds alone (bank-eco-07: -164.7 to -98.7 ps). The rest of the bank's setup, its slew pins, scan output buffers and shorts need the route itself to change: the bank's detailed route alone takes 3 h 49 min at 10 threads to 38 violations (bank-route-08), against 85 minutes to none in the first pass (bank-route-02), with 5% more of M3 in use at the global route.
+- The bank's ECO stage: a repair that resizes or buffers needs a route of the nets it touches, and the detailed router took up the whole bank for 820 of them (bank-eco-04) and for 353 (bank-eco-06, where resizing read -23.2 ps before the route), so the stage now swaps thresholds alone (bank-eco-07: -164.7 to -98.7 ps). The rest of the bank's setup, its slew pins and shorts need the route itself to change, and the scan output buffers, which the flow now adds after the tree (commit 885ff02), come with the next route: the bank's detailed route alone takes 3 h 49 min at 10 threads to 38 violations (bank-route-08), against 85 minutes to none in the first pass (bank-route-02), with 5% more of M3 in use at the global route.
 - The top's global route: with the register files 20 um east of the bank array it clears with no overflow (top-grt-11, top-grt-14). On the routed bank's views and insertion (301.6 ps, against 377 ps assumed before) the bank clock pins sit 75 ps later, and setup reads -134.0 ps after the repair on 474 endpoints (top-grt-14): bank outputs into the return path's clock-gate enables (gates clocked 161 ps ahead of the registers), the front end's dispatch into the miss unit's room flags, the input ports' first stages and the fill data. Threshold swaps after the repair cut the misses to 84 endpoints but not the worst, and cost hold (-46.0 ps) until their restore searched again (top-grt-15). No detailed route has run on this floorplan.
 - The top's port registers: with the budgets counted from the mean register arrival and a minimum input delay of 0, the 5% derates on about 600 ps of tree that a port register does not share with the reference ask about 100 ps of hold delay at the fast corner on the input ports' first stages; the repair puts two or three HB4xp67 there, which cost 276 to 379 ps at the slow corner, and these paths miss setup by 42.7 to 66.7 ps (hold-count-01, top-route-04). The routed bank's register mean is 301.6 ps at SS (signoff-bank-04), 75 ps under the 377 ps the top's trials assumed, which shortens that tree.
 - The top's ECO stage: a repair with a route of the changes took up the whole top again (top-eco-01, 23,645 violations after the first iteration), so the stage now swaps thresholds alone by default (`TOP_ECO_ROUNDS=0`); not yet run on a routed top.
