@@ -51,4 +51,8 @@ The routed bank's insertion (301.6 ps against the 377 ps that the trials assumed
 
 The swaps took the misses from 546 to 84 endpoints, but hold fell from -9.1 to -46.0 ps: the restore searched the hold paths once, and a restore can leave another path to the same endpoint the worst. The restore now searches again until nothing goes back (commit c96c22f). top-grt-15 ran the stage again with it: its second search restored nothing and hold still read -46.0 ps, so the loss is not on the paths that the restore finds, and its cause was not found. A scratch report of that database with placement parasitics (``probe_hold``) gives its worst hold at FF as a scan hop, ``u_return.u_replay.stage_banks[0][10]`` into ``rd_taps[55]/SI``, launched at 410 ps and captured at 608 ps behind ``u_issue_gate``'s clock gate and a 90.8 ps wire, -91.6 ps in that estimate. The global route stage is back to no swaps (commit 40db3d7); the swaps stay in the ECO stages, where the bank's sign-off run showed hold unchanged (signoff-bank-06).
 
+.. image:: top-grt-14.png
+
+The picture is the global-route database (top-grt-15's, whose cells stand where top-grt-14's do), drawn as top-grt-09's (``scripts/layout_shapes.tcl``, ``scripts/layout_picture.py``, 2 pixels a micron): the front end in the west strip, the miss and fill logic and the return path in the east strip beside the register files, 20 um east of the bank array.
+
 No detailed route followed: setup is 14.7% of the period at the global route, against the 5% that a detailed route needs to start. Next: the return path's clock-gate enables from the bank outputs (a registered enable, or the gate placed later in the tree), the miss unit's room flags from ``disp_banks``, and the input ports' hold pads.
