@@ -66,7 +66,8 @@ BANK_ROUTE_CORES ?= 12
 BANK_DRT_END_ITERATION ?= 13
 bank-route: bank-cts $(BANK_RESULTS)/5_route.odb
 
-$(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb $(REPOSITORY)/flow/tex_bank/pre_grt.tcl
+$(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb $(REPOSITORY)/flow/tex_bank/pre_grt.tcl \
+  $(REPOSITORY)/flow/tex_bank/post_grt.tcl $(REPOSITORY)/flow/common/report_skew_split.tcl
 	$(BANK_MAKE) NUM_CORES=$(BANK_ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" TNS_END_PERCENT=30 do-grt
 
 $(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_1_grt.odb
@@ -320,7 +321,8 @@ top-grt: top-cts $(TOP_RESULTS)/5_1_grt.odb
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(REPOSITORY)/flow/cribyn_tex/pre_grt.tcl \
   $(REPOSITORY)/flow/cribyn_tex/bank_route_abstract.tcl $(REPOSITORY)/flow/cribyn_tex/bank_route_liberty.tcl \
-  $(REPOSITORY)/flow/cribyn_tex/fastroute.tcl $(REPOSITORY)/flow/cribyn_tex/grt_repair.tcl
+  $(REPOSITORY)/flow/cribyn_tex/fastroute.tcl $(REPOSITORY)/flow/cribyn_tex/grt_repair.tcl \
+  $(REPOSITORY)/flow/common/report_skew_split.tcl
 	$(TOP_TREE_MAKE) NUM_CORES=$(TOP_GRT_CORES) DONT_USE_CELLS="$(DONT_USE)" TNS_END_PERCENT=30 do-grt
 
 top-route: top-grt $(TOP_RESULTS)/5_route.odb

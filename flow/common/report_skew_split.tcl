@@ -6,23 +6,31 @@
 # It decides nothing: it prints, for each register-to-register path, its
 # slack, the capture clock pin's arrival less the launch clock pin's, and
 # the slack that would be left with the two arrivals equal.
-source $::env(SCRIPTS_DIR)/load.tcl
-set stage [expr {[info exists ::env(REPORT_DB)] ? $::env(REPORT_DB) : "5_1_grt.odb"}]
-load_design $stage [file rootname $stage].sdc
-if {[file exists $::env(TOP_FLOW)/bank_route_liberty.tcl] && [llength [get_cells -quiet -hierarchical -filter "ref_name==tex_bank_route"]] > 0} {
-  source $::env(TOP_FLOW)/bank_route_liberty.tcl
-}
-source $::env(PLATFORM_DIR)/setRC.tcl
-if {[grt::have_routes]} {
-  estimate_parasitics -global_routing
+# A stage may source it on its own loaded design with its parasitics, with
+# ::skew_split_channel open on its report.
+set out stdout
+if {[info exists ::skew_split_channel]} {
+  set out $::skew_split_channel
+  set stage "this stage"
 } else {
-  # the clock wires as the top's tree and repair estimate them; without
-  # this the platform's 51 ohm/um gave the clocks more skew than the flow
-  # saw (the splits of top-cts-07 and top-cts-08)
-  if {[info exists ::env(TOP_FLOW)]} {
-    set_wire_rc -clock -layers {M5 M6}
+  source $::env(SCRIPTS_DIR)/load.tcl
+  set stage [expr {[info exists ::env(REPORT_DB)] ? $::env(REPORT_DB) : "5_1_grt.odb"}]
+  load_design $stage [file rootname $stage].sdc
+  if {[file exists $::env(TOP_FLOW)/bank_route_liberty.tcl] && [llength [get_cells -quiet -hierarchical -filter "ref_name==tex_bank_route"]] > 0} {
+    source $::env(TOP_FLOW)/bank_route_liberty.tcl
   }
-  estimate_parasitics -placement
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+  } else {
+    # the clock wires as the top's tree and repair estimate them; without
+    # this the platform's 51 ohm/um gave the clocks more skew than the flow
+    # saw (the splits of top-cts-07 and top-cts-08)
+    if {[info exists ::env(TOP_FLOW)]} {
+      set_wire_rc -clock -layers {M5 M6}
+    }
+    estimate_parasitics -placement
+  }
 }
 set count [expr {[info exists ::env(REPORT_PATHS)] ? $::env(REPORT_PATHS) : 2000}]
 set paths [find_timing_paths -path_delay max -corner slow -group_path_count $count -endpoint_path_count 1 -slack_max 0]
@@ -41,13 +49,14 @@ foreach row $rows {
   set end_pin [get_pins -quiet $end]
   if {$start_pin eq "" || $end_pin eq ""} {
     dict incr kinds port
-    puts [format "skew split: %-70s slack %7.1f port path from %s" $end $slack $start]
+    puts $out [format "skew split: %-70s slack %7.1f port path from %s" $end $slack $start]
     continue
   }
   set launch [get_pins -quiet -of_objects [get_cells -of_objects $start_pin] -filter "name==CLK"]
   set capture [get_pins -quiet -of_objects [get_cells -of_objects $end_pin] -filter "name==CLK"]
   if {$launch eq "" || $capture eq ""} {
     dict incr kinds other
+    puts $out [format "skew split: %-70s slack %7.1f no register clock pin at one end, from %s" $end $slack $start]
     continue
   }
   set skew [expr {[get_property $capture arrival_max_rise] - [get_property $launch arrival_max_rise]}]
@@ -57,6 +66,6 @@ foreach row $rows {
     incr meet
   }
   dict incr kinds [expr {[string match */ENA $end] ? "ena" : "d"}]
-  puts [format "skew split: %-70s slack %7.1f skew %7.1f zero-skew %7.1f from %s" $end $slack $skew $zero $start]
+  puts $out [format "skew split: %-70s slack %7.1f skew %7.1f zero-skew %7.1f from %s" $end $slack $skew $zero $start]
 }
-puts "skew split: $stage, [llength $rows] failing endpoints; $timed register to register, of which $meet meet with equal clock arrivals; clock gate enables [dict get $kinds ena], data pins [dict get $kinds d], port paths [dict get $kinds port], other [dict get $kinds other]"
+puts $out "skew split: $stage, [llength $rows] failing endpoints; $timed register to register, of which $meet meet with equal clock arrivals; clock gate enables [dict get $kinds ena], data pins [dict get $kinds d], port paths [dict get $kinds port], other [dict get $kinds other]"

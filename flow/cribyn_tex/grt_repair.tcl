@@ -40,3 +40,13 @@ grt_reroute congestion_post_repair_hold.rpt
 
 utl::info FLW 983 "global route after repair: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 report_tns
+
+# what is left, split into clock skew and data path
+set ::skew_split_channel [open $::env(REPORTS_DIR)/5_1_grt_skew_split.rpt w]
+source $::env(TOP_FLOW)/../common/report_skew_split.tcl
+close $::skew_split_channel
+unset ::skew_split_channel
+sta::redirect_file_begin $::env(REPORTS_DIR)/5_1_grt_paths.rpt
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+sta::redirect_file_end

@@ -46,7 +46,13 @@ export PDN_TCL = $(BANK_FLOW)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(BANK_FLOW)/../common/scan_swap.tcl
 
 # placement
-export PLACE_DENSITY = 0.62
+# The west column (tag array, reference counts, their clock gates) stood at
+# 73% cell area in bank-route-08 against 22% south of the macros, and held
+# 33 of the route's 38 violations and its slowest worker. The tree, its gate
+# buffers and the repairs add about 1,050 um2 after placement, most of it
+# there, so placement leaves that room (bank-grt-07: -125.4 ps before the
+# global route's repair, against -311.9 at 0.62).
+export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(BANK_FLOW)/place_repair.tcl
 export HOLD_SLACK_MARGIN = 10
@@ -68,6 +74,9 @@ export POST_CTS_TCL = $(BANK_FLOW)/post_cts.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/post_grt.tcl
+export BANK_GRT_SETUP_MARGIN = 40
+export BANK_GRT_ROUNDS = 2
 export SKIP_BUFFER_REMOVAL = 1
 # A first global route of the bank overflowed by 2,876 over the data macros
 # (run bank-route-01) and stopped. The route goes on to the detailed router
