@@ -46,4 +46,4 @@ Two changes, run from the floorplan into a variant of its own (``spread``) at 6 
      - 7,151 um2 (60%)
      - 7,036 um2 (59%)
 
-The global route took 18 min (pin access 2.6 min, route 54 s, the flow's repair 4.1 min, the rounds and hold 8.6 min). The window north of it (x 8 to 22, y 100 to 124 um) went from 63% to 69%, so the relief is partial. The detailed route of this database is bank-route-09.
+The message number of these lines is 965 from the next commit on, since 961 was taken. The global route took 18 min (pin access 2.6 min, route 54 s, the flow's repair 4.1 min, the rounds and hold 8.6 min). The window north of it (x 8 to 22, y 100 to 124 um) went from 63% to 69%, so the relief is partial. The detailed route of this database is bank-route-09.

@@ -4,7 +4,7 @@
 # with a margin for what the detailed route loses on top (41 ps there), until
 # it holds or the rounds run out.
 proc bank_grt_state {label} {
-  utl::info FLW 961 [format "bank global route, %s: setup %.1f ps, hold %.1f ps, %d setup endpoints failing" \
+  utl::info FLW 965 [format "bank global route, %s: setup %.1f ps, hold %.1f ps, %d setup endpoints failing" \
     $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
     [sta::endpoint_violation_count max]]
 }
