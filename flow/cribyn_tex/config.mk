@@ -115,6 +115,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_grt.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/bank_route_abstract_undo.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
+export TOP_GRT_ROUNDS = 2
+export TOP_GRT_SETUP_MARGIN = 20
 # The east strip beside the register files overflowed by 2,166 after ten
 # rounds and was still falling. The route goes on to the detailed router
 # with what is left, and the overflow is reported. top-grt-10 still had 26

@@ -11,6 +11,10 @@ set_dont_use [get_lib_cells {ICG*_ASAP7_75t_SL ICG*_ASAP7_75t_R}]
 
 proc grt_reroute {report} {
   global_route -start_incremental
+  grt_reroute_end $report
+}
+
+proc grt_reroute_end {report} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report
   global_connect
@@ -25,6 +29,21 @@ grt_reroute congestion_post_repair_design.rpt
 
 repair_timing_helper -setup
 grt_reroute congestion_post_repair_setup.rpt
+
+# The repair reads its new and moved nets with placement estimates: top-grt-16
+# read -87.6 ps after it and -76.2 ps rerouted, while a fresh global route of
+# the same netlist read -138.8 ps. Setup is repaired again on the rerouted
+# nets, as in the bank (bank-grt-07), until it holds or the rounds run out.
+for {set round 1} {$round <= $::env(TOP_GRT_ROUNDS)} {incr round} {
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $::env(TOP_GRT_SETUP_MARGIN)} {
+    break
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(TOP_GRT_SETUP_MARGIN) -repair_tns 30 -max_iterations 800
+  grt_reroute_end congestion_post_round_$round.rpt
+  utl::info FLW 966 [format "top global route, round %d, rerouted: setup %.1f ps, %d endpoints failing" \
+    $round [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max]]
+}
 
 utl::info FLW 994 "[scan_leaves_split] scan_en nets hand their cell loads to a buffer of their own"
 set scan_trunk [scan_trunk_hold]
