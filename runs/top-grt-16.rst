@@ -32,6 +32,6 @@ The misses by class after the repair:
      - 32, 28 of which meet with equal clock arrivals
      - -11.2 ps
 
-A scratch global route of the repaired database from scratch (a probe at 5 threads, placement of the flow's result, no repair) read -138.8 ps, with the same two leading classes: the output buffer's gate enables (-129.7 ps, all 48 gate copies of both entries) and ``u_front.stage4_valid`` into the dispatch credit counter (-138.8 ps, -119.7 ps with equal clocks). Its worst gate-enable path runs from the bank's clock pin at 378.8 ps through the view's 519.9 ps arc to ``tap_valid``, 88 ps of wire at 269 ps of slew over the east banks, the replay answer (two OR5, AO21, OR3, AOI21), the late select, and 55 ps of wire to a gate copy whose clock arrives at 516 ps, 158 ps ahead of the registers' mean, with 60.1 ps of library setup time. So the repair's own figure at this stage is optimistic where it reads its new nets, which led to the rounds of top-grt-17.
+A scratch global route of the repaired database from scratch (a probe at 5 threads, placement of the flow's result, no repair) read -138.8 ps, with the same two leading classes: the output buffer's gate enables (-129.7 ps, 50 gate copies of the two entries) and ``u_front.stage4_valid`` into the dispatch credit counter (-138.8 ps, -119.7 ps with equal clocks). Its worst gate-enable path runs from the bank's clock pin at 378.8 ps through the view's 519.9 ps arc to ``tap_valid``, 88 ps of wire at 269 ps of slew over the east banks, the replay answer (two OR5, AO21, OR3, AOI21), the late select, and 55 ps of wire to a gate copy whose clock arrives at 516 ps, 158 ps ahead of the registers' mean, with 60.1 ps of library setup time. So the repair's own figure at this stage is optimistic where it reads its new nets, which led to the rounds of top-grt-17.
 
 No detailed route followed: -76.2 ps is 8.4% of the period.
