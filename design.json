@@ -44,7 +44,8 @@
       "+test=backpressure",
       "+test=reset",
       "+test=registers",
-      "+test=passthrough"
+      "+test=passthrough",
+      "+test=hold"
     ]
   },
   "spec": "doc/specification.rst",

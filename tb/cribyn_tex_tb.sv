@@ -195,6 +195,17 @@ module cribyn_tex_tb;
   int           lsu_driven = 0;
   int           lsu_checked = 0;
 
+  // hold coverage, from the ports
+  logic         watch_on = 1'b0;
+  int           ready_low_run = 0;
+  int           ready_drops [3] = '{0, 0, 0};
+  int           ready_low_behind = 0;
+  int           ready_drops_behind = 0;
+  logic         ready_run_behind = 1'b0;
+  int           miss_behind_hit = 0;
+  int           miss_behind_hit_serial = -1;
+  int           fresh_tile = 0;
+
   // randomness
   function automatic logic [31:0] next_random();
     rng_state = rng_state ^ (rng_state << 13);
@@ -401,6 +412,8 @@ module cribyn_tex_tb;
     end
     if (sweep_on)
       sweep_request(sector);
+    if (watch_on)
+      watch_request(sector);
     if (credit_count < CREDIT_DEPTH) begin
       credit_due[credit_count] = cycle + between(1, l2_credit_max);
       credit_count = credit_count + 1;
@@ -728,6 +741,8 @@ module cribyn_tex_tb;
       tex_drive();
       #(tex_period * 0.625);
       tex_sample();
+      if (watch_on)
+        watch_return();
       -> tex_sampled;
     end
   end
@@ -1756,6 +1771,191 @@ module cribyn_tex_tb;
     replay_stall_sweep(13, 32'h0800_0000);
   endtask
 
+  // port watch for the hold test
+  task automatic start_watch();
+    ready_low_run = 0;
+    ready_run_behind = 1'b0;
+    miss_behind_hit_serial = -1;
+    watch_on = 1'b1;
+  endtask
+
+  // a beat held on the port with a quad of several bank-cycles accepted at least 10 cycles
+  // before it right behind, whose first bank-cycles are then due in the write entry
+  task automatic watch_return();
+    logic behind;
+    logic [143:0] quad;
+    behind = 1'b0;
+    if (texel_valid === 1'b1 && exp_tail - exp_head > 1) begin
+      quad = exp_quad[(exp_head + 1) % DEPTH];
+      behind = cycle - exp_accept[(exp_head + 1) % DEPTH] >= 10 && bank_cycles(quad, desc_table[quad[139:136]]) > 1;
+    end
+    if (!texel_ready) begin
+      ready_low_run = ready_low_run + 1;
+      if (behind) begin
+        ready_low_behind = ready_low_behind + 1;
+        ready_run_behind = 1'b1;
+      end
+    end else if (ready_low_run > 0) begin
+      ready_drops[(ready_low_run > 3) ? 2 : ready_low_run - 1] += 1;
+      if (ready_run_behind)
+        ready_drops_behind = ready_drops_behind + 1;
+      ready_low_run = 0;
+      ready_run_behind = 1'b0;
+    end
+  endtask
+
+  // a miss on a later tile of a quad whose lane 0 tile hit, requested while every earlier beat
+  // has left or waits on the port. Its hit bank-cycle then sits in the write entry until the fill,
+  // and the replay answers for the miss before the fill are PENDING.
+  task automatic watch_request(input logic [33:0] sector);
+    logic [143:0] quad;
+    int last_pushed;
+    last_pushed = exp_head - 1;
+    if (texel_valid === 1'b1 && !texel_ready)
+      last_pushed = exp_head;
+    for (int serial = exp_head; serial < exp_tail && serial <= last_pushed + 1; serial++) begin
+      quad = exp_quad[serial % DEPTH];
+      if (quad[139:136] == 4'd2 && serial != miss_behind_hit_serial
+          && tile_address(desc_table[2], lane_u(quad, 0), lane_v(quad, 0)) != sector[33:2])
+        for (int lane = 1; lane < 4; lane++)
+          if (tile_address(desc_table[2], lane_u(quad, lane), lane_v(quad, lane)) == sector[33:2]
+              && serial != miss_behind_hit_serial) begin
+            miss_behind_hit = miss_behind_hit + 1;
+            miss_behind_hit_serial = serial;
+          end
+    end
+  endtask
+
+  // texel_ready dropped for length_min to length_max cycles every gap_min to gap_max cycles until the quads are back
+  task automatic hold_drops(input int length_min, input int length_max, input int gap_min, input int gap_max);
+    while (send_head != send_tail || quad_pending || exp_head != exp_tail) begin
+      wait_cycles(between(gap_min, gap_max));
+      ready_mode = 2;
+      wait_cycles(between(length_min, length_max));
+      ready_mode = 0;
+    end
+  endtask
+
+  // a hit of two to four bank-cycles on the primed texture of descriptor 1
+  function automatic logic [143:0] multi_cycle_hit();
+    case (below(6))
+      0: return quad_with_cycles(1, 2, 1'b0, 12, 1);
+      1: return quad_with_cycles(1, 2, 1'b0, 2, 11);
+      2: return quad_with_cycles(1, 3, 1'b0, 20, 2);
+      3: return quad_with_cycles(1, 4, 1'b0, 20, 11);
+      4: return quad_with_cycles(1, 3, 1'b1, 3, 40);
+      default: return quad_with_cycles(1, 4, 1'b1, 3, 40);
+    endcase
+  endfunction
+
+  // lanes at one offset in two or three tiles of descriptor 2 conflict in every bank they touch,
+  // so each tile takes a bank-cycle of its own, in lane order. Lane 0 is live on a tile primed in
+  // rows 0 to 3, and a later bank-cycle takes a tile not used before.
+  function automatic logic [143:0] hit_then_miss_quad();
+    int u [3];
+    int v [3];
+    int x;
+    int y;
+    int order [4];
+    logic [3:0] live;
+    x = below(7);
+    y = below(3);
+    u[0] = 8 * below(8) + x;
+    v[0] = 4 * below(4) + y;
+    u[1] = 8 * (fresh_tile % 256) + x;
+    v[1] = 4 * (4 + fresh_tile / 256) + y;
+    fresh_tile = fresh_tile + 1;
+    case (below(4))
+      0: begin
+        u[2] = u[0];
+        v[2] = v[0];
+      end
+      1: begin
+        u[2] = 8 * ((u[0] / 8 + 1 + below(7)) % 8) + x;
+        v[2] = v[0];
+      end
+      default: begin
+        u[2] = 8 * (fresh_tile % 256) + x;
+        v[2] = 4 * (4 + fresh_tile / 256) + y;
+        fresh_tile = fresh_tile + 1;
+      end
+    endcase
+    order[0] = 0;
+    case (below(3))
+      0: begin
+        order[1] = 1;
+        order[2] = 2;
+        order[3] = below(3);
+      end
+      1: begin
+        order[1] = 2;
+        order[2] = 1;
+        order[3] = below(3);
+      end
+      default: begin
+        order[1] = 0;
+        order[2] = 1;
+        order[3] = 2;
+      end
+    endcase
+    live = 4'(between(0, 7) * 2 + 1);
+    return quad_of(2, below(16), live, ~live, u[order[0]], v[order[0]], u[order[1]], v[order[1]],
+                   u[order[2]], v[order[2]], u[order[3]], v[order[3]]);
+  endfunction
+
+  task automatic hold_report();
+    $display("hold: texel_ready drops of 1, 2 and 3 or more cycles: %0d %0d %0d", ready_drops[0], ready_drops[1], ready_drops[2]);
+    $display("hold: %0d of those drops, %0d low cycles in all, held a beat with a quad of several bank-cycles due behind it",
+             ready_drops_behind, ready_low_behind);
+    $display("hold: %0d quads missed on a later bank-cycle behind a hit while every earlier beat had left or waited on the port",
+             miss_behind_hit);
+  endtask
+
+  // partly accumulated quads in the output buffer's write entry against texel_ready drops,
+  // dropped live results and replay answers that do not complete
+  task automatic test_hold();
+    int lengths [5] = '{1, 2, 3, 5, 9};
+    $display("hold: quads of several bank-cycles under texel_ready drops of 1 to 9 cycles, then hits whose later bank-cycles miss");
+    common_descriptors();
+    prime(1, 8, 16);
+    prime(2, 8, 4);
+    wait_idle();
+    start_watch();
+
+    // hits only, one drop length per round
+    foreach (lengths[k]) begin
+      for (int n = 0; n < 40; n++)
+        send(multi_cycle_hit());
+      hold_drops(lengths[k], lengths[k], 2, 14);
+      wait_idle();
+    end
+
+    // a miss behind a live hit inside one quad, each on the live path after the last episode
+    for (int n = 0; n < 60; n++) begin
+      for (int k = below(3); k > 0; k--)
+        send(multi_cycle_hit());
+      send(hit_then_miss_quad());
+      for (int k = below(3); k > 0; k--)
+        send(multi_cycle_hit());
+      hold_drops(1, 6, 2, 20);
+      wait_idle();
+    end
+
+    // the same quads back to back, so that most of them are replayed
+    for (int n = 0; n < 60; n++) begin
+      send(hit_then_miss_quad());
+      for (int k = below(3); k > 0; k--)
+        send(multi_cycle_hit());
+    end
+    hold_drops(1, 6, 2, 20);
+    wait_idle();
+
+    watch_on = 1'b0;
+    hold_report();
+    if (ready_low_behind == 0 || miss_behind_hit == 0)
+      report_error("hold: a case was not reached");
+  endtask
+
   // resets of each domain alone
   task automatic test_reset();
     int first;
@@ -1987,7 +2187,7 @@ module cribyn_tex_tb;
       max_cycles = 45000;
     else if (test_name == "registers")
       max_cycles = 25000;
-    else if (test_name == "reset" || test_name == "backpressure")
+    else if (test_name == "reset" || test_name == "backpressure" || test_name == "hold")
       max_cycles = 20000;
     if (test_name == "workload")
       test_workload();
@@ -2003,6 +2203,8 @@ module cribyn_tex_tb;
       test_registers();
     else if (test_name == "passthrough")
       test_passthrough();
+    else if (test_name == "hold")
+      test_hold();
     else
       report_error($sformatf("unknown test %0s", test_name));
     wait_idle();
