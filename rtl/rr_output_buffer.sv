@@ -4,7 +4,6 @@ module rr_output_buffer (
   input  logic         scan_en,
   input  logic         port_open,
 
-  input  logic         write_due,
   input  logic         write,
   input  logic         write_base,
   input  logic         write_term,
@@ -32,7 +31,6 @@ module rr_output_buffer (
   // bank-cycles is ORed in place until its last bank-cycle marks it valid
   for (genvar index = 0; index < 2; index++) begin : g_entry
     logic         entry_clk;
-    logic         entry_open;
     logic         entry_write;
     logic [519:0] beat;
 
@@ -44,26 +42,16 @@ module rr_output_buffer (
       .y    (entry_write)
     );
 
-    // The gate opens in every cycle in which a completion may write this
-    // entry, on registered state only, and the write itself selects the new
-    // beat at the registers' inputs. With the write as the gate's enable, the
-    // bank outputs reached the gate's copies, which are clocked ahead of the
-    // registers and need 60 ps of setup, 76 to 130 ps late at the global
-    // route (run top-grt-16).
-    assign entry_open = write_due & (write_entry == 1'(index));
-
     tex_clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_open),
+      .enable      (entry_write),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      if (entry_write) begin
-        beat[511:0] <= write_data | (beat[511:0] & {512{building}});
-        beat[519:512] <= {write_tag, write_live_mask};
-      end
+      beat[511:0] <= write_data | (beat[511:0] & {512{building}});
+      beat[519:512] <= {write_tag, write_live_mask};
     end
   end
 

@@ -29,7 +29,6 @@ module rr_replay (
 
   // the head's answer, and its completion as joined with the output
   // buffer's room in tex_replay_return
-  output logic         answer_valid,
   output logic         answer_ok,
   input  logic         complete,
 
@@ -85,6 +84,7 @@ module rr_replay (
   logic [3:0]  bank_pending;
   logic [3:0]  bank_busy;
   logic        polluted;
+  logic        answer_valid;
   logic        answer_data;
   logic        pending;
 

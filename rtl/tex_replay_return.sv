@@ -69,7 +69,6 @@ module tex_replay_return (
   logic [3:0]   live_tag;
   logic         live_last;
 
-  logic         answer_valid;
   logic         answer_ok;
   logic         replay_complete;
   logic         replay_fail;
@@ -172,7 +171,6 @@ module tex_replay_return (
     .tap_replay       (tap_replay),
     .tap_seq          (tap_seq),
     .tap_status       (tap_status),
-    .answer_valid     (answer_valid),
     .answer_ok        (answer_ok),
     .complete         (replay_complete),
     .fail             (replay_fail),
@@ -242,7 +240,6 @@ module tex_replay_return (
     .rst             (rst),
     .scan_en         (scan_en),
     .port_open       (port_open),
-    .write_due       (live_due | answer_valid),
     .write           (complete),
     .write_base      (complete_base),
     .write_term      (complete_term),

@@ -1,14 +1,11 @@
 // Generated: the RTL of commit 22576ce (git show 22576ce:rtl/rr_output_buffer.sv), before the
 // texel_ready decisions were split by tex_late_select; the gold side of make late-select-equiv.
-// One later change is carried into it by hand: the entries' gate opens on write_due and the
-// write selects the new beat at the registers (design review L4).
 module rr_output_buffer (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
   input  logic         port_open,
 
-  input  logic         write_due,
   input  logic         write,
   input  logic         write_last,
   input  logic [511:0] write_data,
@@ -37,16 +34,14 @@ module rr_output_buffer (
 
     tex_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_due & (write_entry == 1'(index))),
+      .enable      (write & (write_entry == 1'(index))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      if (write & (write_entry == 1'(index))) begin
-        beat[511:0] <= write_data | (beat[511:0] & {512{building}});
-        beat[519:512] <= {write_tag, write_live_mask};
-      end
+      beat[511:0] <= write_data | (beat[511:0] & {512{building}});
+      beat[519:512] <= {write_tag, write_live_mask};
     end
   end
 

@@ -1,7 +1,5 @@
 // Generated: the RTL of commit 22576ce (git show 22576ce:rtl/rr_replay.sv), before the
 // texel_ready decisions were split by tex_late_select; the gold side of make late-select-equiv.
-// One later change is carried into it by hand: answer_valid is an output, for the output
-// buffer's gate (design review L4).
 module rr_replay (
   input  logic         clk,
   input  logic         rst,
@@ -32,7 +30,6 @@ module rr_replay (
   input  logic [27:0]  tap_seq,
   input  logic [7:0]   tap_status,
 
-  output logic         answer_valid,
   output logic         complete,
   output logic         fail,
   output logic [3:0]   answer_banks,
@@ -86,6 +83,7 @@ module rr_replay (
   logic [3:0]  bank_pending;
   logic [3:0]  bank_busy;
   logic        polluted;
+  logic        answer_valid;
   logic        answer_data;
   logic        pending;
 

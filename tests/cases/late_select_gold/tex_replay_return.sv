@@ -1,8 +1,7 @@
 // Generated: the RTL of commit 22576ce (git show 22576ce:rtl/tex_replay_return.sv), before the
 // texel_ready decisions were split by tex_late_select; the gold side of make late-select-equiv.
-// Two later changes are carried into it by hand, since the check is about the split alone: rel_row
-// loads every cycle (design review L3), as in the RTL since then; the output buffer's gate opens
-// on write_due, a live result or a replay answer at RT, whichever is due (design review L4).
+// One later change is carried into it by hand, since the check is about the split alone: rel_row
+// loads every cycle (design review L3), as in the RTL since then.
 module tex_replay_return (
   input  logic          tex_clk,
   input  logic          rst,
@@ -79,7 +78,6 @@ module tex_replay_return (
   logic [3:0]   answer_live_mask;
   logic [3:0]   answer_tag;
   logic         answer_last;
-  logic         answer_valid;
 
   logic         room;
   logic         issue_room;
@@ -173,7 +171,6 @@ module tex_replay_return (
     .tap_replay       (tap_replay),
     .tap_seq          (tap_seq),
     .tap_status       (tap_status),
-    .answer_valid     (answer_valid),
     .complete         (replay_complete),
     .fail             (replay_fail),
     .answer_banks     (answer_banks),
@@ -210,7 +207,6 @@ module tex_replay_return (
     .rst             (rst),
     .scan_en         (scan_en),
     .port_open       (port_open),
-    .write_due       (take | drop | answer_valid),
     .write           (complete),
     .write_last      (complete_last),
     .write_data      (merged_data),
