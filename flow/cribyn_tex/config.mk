@@ -115,7 +115,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_grt.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/bank_route_abstract_undo.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
-export TOP_GRT_ROUNDS = 2
+# Repair rounds on the rerouted nets, as in the bank, made the top worse:
+# top-grt-17 went from -78.7 to -108.8 ps in its first round's repair and to
+# -133.2 ps rerouted, so the top takes none.
+export TOP_GRT_ROUNDS = 0
 export TOP_GRT_SETUP_MARGIN = 20
 # The east strip beside the register files overflowed by 2,166 after ten
 # rounds and was still falling. The route goes on to the detailed router
