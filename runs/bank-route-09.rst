@@ -50,3 +50,7 @@ and the extracted final database meets setup at every corner before the ECO stag
      - 77 + 6 + 24
 
 The remaining slew pins are driven by cells that the swaps leave alone (clock cells, clock gates, or cells already SLVT). The whole sign-off run on this database is signoff-bank-07.
+
+.. image:: bank-route-09.png
+
+The picture is the eco variant's final database, drawn by ``scripts/layout_shapes.tcl`` and ``scripts/layout_picture.py`` at 4 pixels a micron, as bank-route-08's: the two data macros in the north middle, flops dark grey and other cells light grey, the lookup queue blue, the clock-gate copies in colour, the pins red.
