@@ -662,6 +662,39 @@ Figures are the tool's own, from the run named. Placement runs use ideal clocks 
      - \-
      - \-
 
+   * - top-grt-17
+     - cribyn_tex
+     - synthesis to global route with the output buffer's gates on registered state and repair rounds, stopped in the first round; both changes undone
+     - -73.7 after the setup repair (1,702 endpoints), -133.2 after one round; -165.7 before repair
+     - -61.1 after the setup repair
+     - \-
+     - 0
+     - \-
+     - \-
+     - \-
+
+   * - bank-route-09
+     - tex_bank
+     - detailed route of bank-grt-07 (10 threads, 2 h 18 min), final stage, ECO stage by swaps (4 cells)
+     - +6.6 SS before and after the ECO stage; TT +153.1, FF +217.7
+     - 0
+     - +8.0 FF
+     - \-
+     - 0 router violations after iteration 11
+     - 27,974 placed
+     - 59%
+
+   * - signoff-bank-07
+     - tex_bank
+     - whole sign-off run on bank-route-09, recorded: FAIL on three stale pending rows (removed), OPEN on slew
+     - +6.6 func SS; TT +153.6, FF +217.7
+     - 0
+     - +8.0 func FF
+     - \-
+     - DRC 0; routing check and metal trace 0 shorts, 0 opens; slew 28 pins at SS (scan_en into tag gates); mutants 29 of 30, 20 of 20
+     - 22,121 logic
+     - \-
+
    * - bank-grt-06
      - tex_bank
      - global route with M2/M3 adjustments 0.45/0.35, stopped before its repair
@@ -677,5 +710,5 @@ Rebuild: ``rebuild-01`` and ``rebuild-02`` (both levels rebuilt from the committ
 
 Function runs: ``bench-01`` (first bench run on the integrated RTL), ``mutants-01`` (reference runs on the Yosys-read RTL) and ``function-02`` (``make function THREADS=2`` on the RTL of commit ff580a2, after both RTL changes of the second pass: bench 11 of 11, lines 99.77%, branches 99.67%, mutants 30 of 30 and 19 of 20 control, the same survivor as before). Also ``mutants-02`` (the bank's mutation step with the victim order and the refill after an invalidate: 29 of 30 and 20 of 20, one survivor that no test at the top's ports can show). Own checks: ``checks-01`` (four-state reset check, scan shift through the placed top with its banks). Reports: ``top-skew-01`` (the top's global-route misses split into clock skew and data path), ``hold-count-01`` (hold buffers counted in the databases, against the resizer's own line). Trials: ``top-eco-01`` (the top's ECO stage on a copy of top-route-04, stopped in its detailed route), ``bank-eco-04`` (the bank's ECO stage on bank-route-08: -19.1 ps at SS after its repair, 16,104 violations after its route's first iteration, stopped).
 
-.. Records: bank-place-01, bank-place-02, bank-route-01, bank-place-03, bank-cts-02, top-place-02, top-cts-01, top-place-01, bench-01, mutants-01, bank-cts-03, top-cts-02, bank-cts-04, bank-cts-05, top-cts-03, top-cts-04, bank-route-02, top-route-01, checks-01, signoff-bank-01, top-route-02, bank-eco-01, signoff-bank-02, bank-eco-02, top-skew-01, top-route-03, bank-eco-03, signoff-bank-03, signoff-top-01, bank-cts-06, top-cts-05, bank-cts-07, top-place-04, top-ir-01, top-cts-06, top-grt-04, bank-route-03, synth-01, bank-cts-08, top-cts-07, top-cts-08, top-cts-09, bank-route-05, top-grt-05, rebuild-01, bank-grt-06, rebuild-02, top-grt-06, top-grt-07, top-grt-08, bank-route-06, bank-cts-09, bank-route-07, top-grt-09, top-route-04, hold-count-01, top-eco-01, bank-route-08, signoff-bank-04, top-grt-10, bank-eco-04, top-grt-11, bank-eco-05, signoff-bank-05, bank-eco-06, mutants-02, bank-eco-07, signoff-bank-06, top-grt-14, bank-grt-07, top-grt-16.
+.. Records: bank-place-01, bank-place-02, bank-route-01, bank-place-03, bank-cts-02, top-place-02, top-cts-01, top-place-01, bench-01, mutants-01, bank-cts-03, top-cts-02, bank-cts-04, bank-cts-05, top-cts-03, top-cts-04, bank-route-02, top-route-01, checks-01, signoff-bank-01, top-route-02, bank-eco-01, signoff-bank-02, bank-eco-02, top-skew-01, top-route-03, bank-eco-03, signoff-bank-03, signoff-top-01, bank-cts-06, top-cts-05, bank-cts-07, top-place-04, top-ir-01, top-cts-06, top-grt-04, bank-route-03, synth-01, bank-cts-08, top-cts-07, top-cts-08, top-cts-09, bank-route-05, top-grt-05, rebuild-01, bank-grt-06, rebuild-02, top-grt-06, top-grt-07, top-grt-08, bank-route-06, bank-cts-09, bank-route-07, top-grt-09, top-route-04, hold-count-01, top-eco-01, bank-route-08, signoff-bank-04, top-grt-10, bank-eco-04, top-grt-11, bank-eco-05, signoff-bank-05, bank-eco-06, mutants-02, bank-eco-07, signoff-bank-06, top-grt-14, bank-grt-07, top-grt-16, top-grt-17, bank-route-09, signoff-bank-07.
 
