@@ -475,8 +475,8 @@ Each item below stands in the sign-off pending list or comes from the project's 
      - 44,166 logic cells in the final netlist against 34,000 planned, within the 51,000 of the size check
      - signoff-top-01
    * - second pass
-     - The second pass, which replaces the first pass's figures once it is signed off, builds both levels' clock trees of LVT cells. Its routed bank, after an ECO stage of threshold swaps alone, passes port-register skew (registers' mean 301.6 ps at SS, 227.3 ps at TT, 186.6 ps at FF), clock slew (48.1 ps at TT), hold (+7.4 ps at FF), DRC and drop (0.33% at 23.08 mW), and fails setup at SS by 98.7 ps on 657 endpoints, with 32 slew pins, no buffer on the eight scan outputs and the route's 7 shorts (signoff-bank-06). Its top, routed on the bank's tree views without an ECO stage, read in sign-off's timing checks setup -109.1 ps at SS (TT and FF pass), hold -10.4 ps in func, port-register skew 68.6 ps and 267 pins over the slew limit, with 11 router violations left (top-route-04). On the routed bank's views and abstract the top reaches its global route with no overflow and setup -134.0 ps after the repair (top-grt-14). Three RTL changes inside the top (design review rows L1 to L3) change no port behaviour.
-     - signoff-bank-06, top-route-04, top-grt-14
+     - The second pass, which replaces the first pass's figures once it is signed off, builds both levels' clock trees of LVT cells. Its bank, placed again at a density of 0.55 and routed clean, passes setup (+6.6 ps at SS), hold (+8.0 ps at FF), port-register skew (36.9 ps at SS; registers' mean 305.3 ps at SS), clock slew (48.8 ps at TT), routing, the metal trace, DRC and drop (0.51% at 22.92 mW), and is open only on 28 slew pins at SS on the scan_en wires into its tag clock gates (signoff-bank-07). Its top, routed on an earlier bank's tree views without an ECO stage, read in sign-off's timing checks setup -109.1 ps at SS (TT and FF pass), hold -10.4 ps in func, port-register skew 68.6 ps and 267 pins over the slew limit, with 11 router violations left (top-route-04). On the routed bank's views and abstract of bank-route-08 the top reaches its global route with no overflow and setup -76.2 ps after the repair (top-grt-16). Three RTL changes inside the top (design review rows L1 to L3) change no port behaviour.
+     - signoff-bank-07, top-route-04, top-grt-16
    * - hand-off
      - No netlist with supply pins is written. No view of a release exists, because the closing ``make signoff`` from a clean checkout has not been run.
      - ``make handoff`` as written
