@@ -39,4 +39,4 @@ Once bank-route-09's ECO stage, final views and clock report were made (the bank
      - 690.9 / 691.8 / 648.1 ps
      - 678.8 / 673.8 / 628.8 ps
 
-What is left is the input ports' first stages (``lsu_in`` into ``lsu_stage1``, to -20.0 ps; ``l2_fill_data`` into ``u_miss.u_fill.arrive_data``, to -6.3 ps) and one output buffer gate copy from ``u_bank2/res_data`` (-6.5 ps). The bank's new views give its outputs earlier arrivals, which is where the top's worst class had been. Setup is 2.2% of the period, within the 5% at which a detailed route starts, so the detailed route of this database (top-route-05, 12 threads, ended after iteration 10) was started; its result is not part of this record.
+What is left is the input ports' first stages (``lsu_in`` into ``lsu_stage1``, to -20.0 ps; ``l2_fill_data`` into ``u_miss.u_fill.arrive_data``, to -6.3 ps) and one output buffer gate copy from ``u_bank2/res_data`` (-6.5 ps). Against top-grt-16 the inputs that changed are the bank's views and abstract and, from them, the top's synthesis, placement and tree; which of the views' arcs moved the bank-output paths was not read. Setup is 2.2% of the period, within the 5% at which a detailed route starts, so the detailed route of this database (top-route-05, 12 threads, ended after iteration 10) was started; its result is not part of this record.
