@@ -6,7 +6,7 @@ Cribyn-TEX is the texture L1 cache of one GPU streaming multiprocessor. It takes
 
 The picture is the routed top of run top-route-03: the four banks with the channels between them, the front end in the west strip, the miss and fill logic with the fill buffer at the north of the east strip, the return path and the two lane-mask register files below them. The resizer's hold buffers are orange; the detailed router's 663 remaining violations (black) all lie in the wedge of hold buffers at the north end of the east strip, between the north-east bank and the fill buffer. The placed top is in `runs/top-place-02.png`, the placed bank in `runs/bank-place-02.png`.
 
-**Status: not signed off.** The first full pass routed both levels and judged them with whole `signoff run`s (signoff-bank-03, signoff-top-01), and both failed, mostly on their clock trees and the hold buffers that the trees called for. The second pass rebuilds both levels with LVT clock trees to the clock plan of the specification. The bank was placed again at a density of 0.55, which relieved the west column where the tag array and its clock gates had stood at 73% cell area, and repaired again on its rerouted nets at the global route (bank-grt-07); its detailed route then finished clean in 2 h 18 min (bank-route-09). Its recorded sign-off run (signoff-bank-07) passes setup (+6.6 ps at SS), hold (+8.0 ps at FF), the clocks (port-register skew 36.9 ps against 45.5), routing, the metal trace, DRC and the drop (0.51%), and reads SIGNOFF FAIL only because three pending rows of the earlier route no longer fail (now removed) and OPEN on slew: 28 pins over 320 ps at SS (worst 360.7 ps), all on scan_en wires into the tag clock gates' test-enable pins. The top has no sign-off run of the second pass. It is now floorplanned and placed on the routed bank's abstract and given its tree against the routed bank's 301.6 ps insertion; its global route clears with no overflow, but setup reads -76.2 ps after the repair (top-grt-16; -134.0 ps in top-grt-14), mostly bank outputs into the output buffer's clock-gate enables, whose gate copies are clocked ahead of their registers, so no detailed route followed. A trial that opened those gates on registered state and selected the write at the registers moved the misses onto the 1,040 beat registers and was undone (top-grt-17). Figures of the targets table are the first pass's unless a row names a run of the second. Open items stand in `signoff/pending` and at the end of this page.
+**Status: not signed off.** The first full pass routed both levels and judged them with whole `signoff run`s (signoff-bank-03, signoff-top-01), and both failed, mostly on their clock trees and the hold buffers that the trees called for. The second pass rebuilds both levels with LVT clock trees to the clock plan of the specification. The bank was placed again at a density of 0.55, which relieved the west column where the tag array and its clock gates had stood at 73% cell area, and repaired again on its rerouted nets at the global route (bank-grt-07); its detailed route then finished clean in 2 h 18 min (bank-route-09). Its recorded sign-off run (signoff-bank-07) passes setup (+6.6 ps at SS), hold (+8.0 ps at FF), the clocks (port-register skew 36.9 ps against 45.5), routing, the metal trace, DRC and the drop (0.51%), and reads SIGNOFF FAIL only because three pending rows of the earlier route no longer fail (now removed) and OPEN on slew: 28 pins over 320 ps at SS (worst 360.7 ps), all on scan_en wires into the tag clock gates' test-enable pins. The top has no sign-off run of the second pass. It is now floorplanned and placed on the routed bank's abstract and given its tree against the routed bank's 301.6 ps insertion; its global route clears with no overflow, but on bank-route-08's views setup read -76.2 ps after the repair (top-grt-16), mostly bank outputs into the output buffer's clock-gate enables. A trial that opened those gates on registered state and selected the write at the registers moved the misses onto the 1,040 beat registers and was undone (top-grt-17). Rebuilt on bank-route-09's views, the top reads -20.0 ps and hold -9.6 ps after the global route's repair, on 18 endpoints, mostly the input ports' first stages (top-grt-18), within the 5% of the period at which its detailed route starts; that route had not finished when these figures were written. Figures of the targets table are the first pass's unless a row names a run of the second. Open items stand in `signoff/pending` and at the end of this page.
 
 ## Targets and results
 
@@ -15,8 +15,8 @@ The picture is the routed top of run top-route-03: the four banks with the chann
 | Throughput, all hits, no conflict | 1.0 cycle per quad | 1.000 | bench `+test=workload`, commit a6e9a4e, sign-off bench check |
 | Throughput, one conflict per quad | 2.0 cycles per quad | 1.977 | same |
 | Hit latency | at most 12 cycles | 10 | same |
-| tex_clk setup, SS 0.63 V 100 C, OCV 5%, 27 ps uncertainty | slack >= 0 | bank, second pass, routed again: +6.6 ps func SS, +153.6 TT, +217.7 FF (bank-route-09, before it -98.7 ps after bank-route-08's ECO stage). Top, second pass, at the global route on the routed bank's views: -76.2 ps after the repair (top-grt-16; -134.0 ps in top-grt-14); routed on the bank's tree views with no ECO stage: -109.1 ps func SS (top-route-04); first pass -349.0 ps; flat across the first pass's hierarchy: -366.1 ps | signoff-bank-07, signoff-bank-06, top-grt-16, top-grt-14, top-route-04 (timing checks only), signoff-top-01, `make flat-timing` |
-| Hold, fast corner, 8 ps uncertainty | slack >= 0 | bank, second pass, routed again: +8.0 ps FF, +16.3 TT, +25.5 SS, both modes (signoff-bank-07). Top, second pass: -39.6 ps at the global route after the repair on one scan hop (top-grt-16), -9.1 ps in top-grt-14; routed: -10.4 ps func FF on 4 endpoints, -56.1 ps shift on scan enables (top-route-04); first pass -211.2 ps FF | signoff-bank-07, top-grt-16, top-grt-14, top-route-04 (timing checks only), signoff-top-01 |
+| tex_clk setup, SS 0.63 V 100 C, OCV 5%, 27 ps uncertainty | slack >= 0 | bank, second pass, routed again: +6.6 ps func SS, +153.6 TT, +217.7 FF (bank-route-09, before it -98.7 ps after bank-route-08's ECO stage). Top, second pass, at the global route on bank-route-09's views: -20.0 ps after the repair (top-grt-18; on earlier bank views -76.2 ps, top-grt-16); routed on the bank's tree views with no ECO stage: -109.1 ps func SS (top-route-04); first pass -349.0 ps; flat across the first pass's hierarchy: -366.1 ps | signoff-bank-07, signoff-bank-06, top-grt-18, top-grt-16, top-route-04 (timing checks only), signoff-top-01, `make flat-timing` |
+| Hold, fast corner, 8 ps uncertainty | slack >= 0 | bank, second pass, routed again: +8.0 ps FF, +16.3 TT, +25.5 SS, both modes (signoff-bank-07). Top, second pass: -9.6 ps at the global route after the repair (top-grt-18), -39.6 ps on one scan hop in top-grt-16; routed: -10.4 ps func FF on 4 endpoints, -56.1 ps shift on scan enables (top-route-04); first pass -211.2 ps FF | signoff-bank-07, top-grt-18, top-grt-16, top-route-04 (timing checks only), signoff-top-01 |
 | Clock skew, port registers | within 45.5 ps (5% of the period) of their mean, every corner | bank, second pass, routed again: 36.9 ps SS, 30.1 TT, 26.9 FF, none over (registers' mean 305.3 ps at SS; clock slew 48.8 ps at TT; signoff-bank-07); top, second pass, routed on the bank's tree views: 68.6 ps SS (581 of 2,821 over); first pass: bank 98.9 ps, top 219 ps | signoff-bank-07, signoff-bank-04, top-route-04 (timing checks only), signoff-bank-03, signoff-top-01 |
 | Cell list, every level | 0 instances off the list | bank: 0 of 30,367; top: 0 of 65,513 (final netlists) | `scripts/cell_audit.tcl` on the final netlists of signoff-bank-03 and signoff-top-01 |
 | SLVT share | at most 25% | bank, second pass, routed again: 588 of 27,974 logic cells (2.1%, the ECO stage's own count, bank-route-09); after bank-route-08's ECO stage 12.2%; first pass: bank 2.18%, top 1.28% (final netlists) | bank-route-09, bank-eco-07; `scripts/cell_audit.tcl` on the final netlists of signoff-bank-03 and signoff-top-01 |
@@ -25,7 +25,7 @@ The picture is the routed top of run top-route-03: the four banks with the chann
 | Partition outline | 1.5:1 at 54% | 90.72 x 136.08 um (core 88.56 x 133.92 um), 60.2% utilisation routed; 47.87% of the core beside the macros (`scripts/utilization.tcl`) | signoff-bank-03 |
 | Top outline | near-square, aspect at most 1.15, channels at most 12 um | 272.16 x 304.56 um (1.12), core 267.84 x 300.24 um, channels 11.988 um; 31.05% of the core beside the macros routed (`scripts/utilization.tcl`) | top-place-02, top-route-03 |
 | Static IR drop | 2.0% top, 1.0% bank | bank, second pass, routed again: 0.25% VDD, 0.51% VSS (3.56 mV) at 22.92 mW (signoff-bank-07); top: 2.16% VDD, 2.39% VSS (over) on the first pass's grid, 1.36% and 1.41% with the new grid in a scratch analysis of the same routed top, not yet through the flow or sign-off | signoff-bank-07, signoff-top-01, top-ir-01 |
-| Global route overflow | zero | bank: 0 (bank-grt-07); top: 0 (top-grt-16, on the routed bank's views) | bank-grt-07, top-grt-16 |
+| Global route overflow | zero | bank: 0 (bank-grt-07); top: 0 (top-grt-18, on bank-route-09's views) | bank-grt-07, top-grt-18 |
 | DRC, LVS | clean | bank, second pass, routed again: DRC 0 (258 rules), routing check 0 violations, 0 shorts, 0 opens, metal trace 0 shorts, 0 opens (signoff-bank-07 on bank-route-09); before it 7 shorts from bank-route-08; first pass: DRC 0, 0 shorts, one M2 spacing; top, first pass: the router left 663 violations, and the metal trace finds 46 shorts; second pass: 11 router violations (top-route-04), no DRC or trace run | signoff-bank-07, signoff-bank-06, signoff-bank-03, signoff-top-01, top-route-03, top-route-04 |
 | Mutants | 26 of 30, 14 of 20 control | top: 30 of 30, 19 of 20 control; the survivor (`retry` stuck at 0 in the replay engine's wake-up flag) changes only a beat's return cycle after a fill | sign-off function run function-02, RTL of commit ff580a2; bank: 29 of 30, 20 of 20 control (mutants-02, signoff-bank-06) |
 | Coverage | 90% lines and branches | 99.77% lines (867 of 869), 99.67% branches (299 of 300) | sign-off coverage check, function-02, RTL of commit ff580a2; in CI |
@@ -85,7 +85,7 @@ The project needs the installed sign-off command `signoff`, which judges every l
 Closed: the function on the RTL (bench, coverage, mutants), and in the first pass's sign-off runs the equivalence and gate simulation of that pass's netlists, the cell list and SLVT share, the outlines, and the bank's DRC, metal trace and drop. In the second pass, on the bank routed again (signoff-bank-07, bank-route-09): setup and hold at every corner in both modes, the clock tree (port-register skew and clock slew at every corner), routing and the metal trace (0 shorts, 0 opens), DRC, the drop, and the bench, gate simulation, equivalence, coverage and mutants. A trial synthesis that stored inverted state failed sign-off's RTL comparison (synth-01) and was withdrawn; the second pass keeps the RTL's polarity. Open, each with its figure in `signoff/pending` and the run records:
 
 - The bank's slew: 28 pins over 320 ps at SS on the scan_en wires into the tag clock gates' test-enable pins, 3 at TT and 11 at FF (signoff-bank-07). Threshold swaps do not reach their drivers, so they need buffers with a route of the changed nets, which the ECO stage does with `BANK_ECO_SIZE=1`; on bank-route-08 such a route took up the whole bank (bank-eco-06), and on the relieved placement of bank-route-09 it has not yet been judged.
-- The top's global route: with the register files 20 um east of the bank array it clears with no overflow (top-grt-11, top-grt-16). On the routed bank's views setup reads -76.2 ps after the repair (top-grt-16): 70 endpoints from the bank outputs into the output buffer's clock-gate enables, whose gate copies are clocked ahead of their registers, 116 input-port paths (`texel_ready`, `l2_fill_data`, `lsu_in`) to -34.0 ps, and 32 register paths to -11.2 ps; hold -39.6 ps on one scan hop. The repair reads its new nets with placement estimates, and a fresh global route of the repaired netlist read -138.8 ps. Opening the output buffer's gates on registered state moved the misses onto the beat registers (top-grt-17, undone), and repair rounds on the rerouted nets made the top worse (top-grt-17). The top has not yet been laid out on bank-route-09's views. No detailed route has run on this floorplan.
+- The top's global route: with the register files 20 um east of the bank array it clears with no overflow (top-grt-11 to top-grt-18). On bank-route-09's views setup reads -20.0 ps after the repair on 18 endpoints: 13 input-port paths (`lsu_in` into `lsu_stage1` to -20.0 ps, `l2_fill_data` into the fill unit to -6.3 ps), one output buffer gate copy from a bank output (-6.5 ps) and 3 register paths; hold -9.6 ps (top-grt-18). On bank-route-08's views it had read -76.2 ps, with the bank outputs into the output buffer's gate enables first (top-grt-16). The repair reads its new nets with placement estimates: a fresh global route of top-grt-16's repaired netlist read -138.8 ps. Opening the output buffer's gates on registered state moved the misses onto the beat registers, and repair rounds on the rerouted nets made the top worse (top-grt-17); both were undone. The detailed route of top-grt-18 (top-route-05) has no result in this landing.
 - The top's port registers: with the budgets counted from the mean register arrival and a minimum input delay of 0, the 5% derates on about 600 ps of tree that a port register does not share with the reference ask about 100 ps of hold delay at the fast corner on the input ports' first stages; the repair puts two or three HB4xp67 there, which cost 276 to 379 ps at the slow corner, and these paths miss setup by 42.7 to 66.7 ps (hold-count-01, top-route-04). The routed bank's register mean is 301.6 ps at SS (signoff-bank-04), 75 ps under the 377 ps the top's trials assumed, which shortens that tree.
 - The top's ECO stage: a repair with a route of the changes took up the whole top again (top-eco-01, 23,645 violations after the first iteration), so the stage now swaps thresholds alone by default (`TOP_ECO_ROUNDS=0`); not yet run on a routed top.
 - The top's scan enables: 3,149 hung on held nets of scan_en's tree, which the hold repair could not pad (top-cts-12's tree); the flow now splits them off first, and at top-grt-10's global route the hold repair no longer ends on them. Not yet routed or signed off.
