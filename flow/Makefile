@@ -66,9 +66,16 @@ BANK_ROUTE_CORES ?= 12
 BANK_DRT_END_ITERATION ?= 13
 bank-route: bank-cts $(BANK_RESULTS)/5_route.odb
 
+# The routed bank's scan_en wires into the tag clock gates came out up to 13%
+# over the slew limit that the global route's estimate had met (signoff-bank-07),
+# and a routed ECO took up the bank (bank-eco-08), so the repair at the global
+# route over-fixes slew by 20% (bank-grt-08: 60 buffers in 33 nets against 7
+# in 4; the worst SE net went from 86 pins on a BUFx5 to 38 on a BUFx16f).
+BANK_GRT_SLEW_MARGIN ?= 20
 $(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb $(REPOSITORY)/flow/tex_bank/pre_grt.tcl \
   $(REPOSITORY)/flow/tex_bank/post_grt.tcl $(REPOSITORY)/flow/common/report_skew_split.tcl
-	$(BANK_MAKE) NUM_CORES=$(BANK_ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" TNS_END_PERCENT=30 do-grt
+	$(BANK_MAKE) NUM_CORES=$(BANK_ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" TNS_END_PERCENT=30 \
+	  SLEW_MARGIN=$(BANK_GRT_SLEW_MARGIN) do-grt
 
 $(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_1_grt.odb
 	$(BANK_MAKE) NUM_CORES=$(BANK_ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(BANK_DRT_END_ITERATION) \
