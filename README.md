@@ -84,7 +84,7 @@ The project needs the installed sign-off command `signoff`, which judges every l
 
 Closed: the function on the RTL (bench, coverage, mutants), and in the first pass's sign-off runs the equivalence and gate simulation of that pass's netlists, the cell list and SLVT share, the outlines, and the bank's DRC, metal trace and drop. In the second pass, on the bank routed again (signoff-bank-07, bank-route-09): setup and hold at every corner in both modes, the clock tree (port-register skew and clock slew at every corner), routing and the metal trace (0 shorts, 0 opens), DRC, the drop, and the bench, gate simulation, equivalence, coverage and mutants. A trial synthesis that stored inverted state failed sign-off's RTL comparison (synth-01) and was withdrawn; the second pass keeps the RTL's polarity. Open, each with its figure in `signoff/pending` and the run records:
 
-- The bank's slew: 28 pins over 320 ps at SS on the scan_en wires into the tag clock gates' test-enable pins, 3 at TT and 11 at FF (signoff-bank-07). Threshold swaps do not reach their drivers, so they need buffers with a route of the changed nets, which the ECO stage does with `BANK_ECO_SIZE=1`; on bank-route-08 such a route took up the whole bank (bank-eco-06), and on the relieved placement of bank-route-09 it has not yet been judged.
+- The bank's slew: 28 pins over 320 ps at SS on the scan_en wires into the tag clock gates' test-enable pins, 3 at TT and 11 at FF (signoff-bank-07). Threshold swaps do not reach their drivers, so they need buffers with a route of the changed nets, which the ECO stage does with `BANK_ECO_SIZE=1`; such a route took up the whole bank on bank-route-08 (bank-eco-06) and again on bank-route-09 (bank-eco-08, 7,107 violations after two iterations for six nets). The global route's repair now over-fixes slew by 20%, which split the worst of those nets (bank-grt-08); the bank's next detailed route will show whether that is enough.
 - The top's global route: with the register files 20 um east of the bank array it clears with no overflow (top-grt-11 to top-grt-18). On bank-route-09's views setup reads -20.0 ps after the repair on 18 endpoints: 13 input-port paths (`lsu_in` into `lsu_stage1` to -20.0 ps, `l2_fill_data` into the fill unit to -6.3 ps), one output buffer gate copy from a bank output (-6.5 ps) and 3 register paths; hold -9.6 ps (top-grt-18). On bank-route-08's views it had read -76.2 ps, with the bank outputs into the output buffer's gate enables first (top-grt-16). The repair reads its new nets with placement estimates: a fresh global route of top-grt-16's repaired netlist read -138.8 ps. Opening the output buffer's gates on registered state moved the misses onto the beat registers, and repair rounds on the rerouted nets made the top worse (top-grt-17); both were undone. The detailed route of top-grt-18 (top-route-05) has no result in this landing.
 - The top's port registers: with the budgets counted from the mean register arrival and a minimum input delay of 0, the 5% derates on about 600 ps of tree that a port register does not share with the reference ask about 100 ps of hold delay at the fast corner on the input ports' first stages; the repair puts two or three HB4xp67 there, which cost 276 to 379 ps at the slow corner, and these paths miss setup by 42.7 to 66.7 ps (hold-count-01, top-route-04). The routed bank's register mean is 301.6 ps at SS (signoff-bank-04), 75 ps under the 377 ps the top's trials assumed, which shortens that tree.
 - The top's ECO stage: a repair with a route of the changes took up the whole top again (top-eco-01, 23,645 violations after the first iteration), so the stage now swaps thresholds alone by default (`TOP_ECO_ROUNDS=0`); not yet run on a routed top.
