@@ -339,10 +339,12 @@ top-route: top-grt $(TOP_RESULTS)/5_route.odb
 # worker at the fill buffer's pin edge (569 violations at iteration 13).
 # The route is ended after TOP_DRT_END_ITERATION iterations, at
 # TOP_ROUTE_CORES threads, and what is left is reported and signed off as it
-# stands. The kit has no antenna diode cell (GRT-0246 at the global route), so
+# stands. In make signoff the route has the machine to itself but for the
+# bank's sign-off run, so it takes twelve threads (top-route-04 took 3 h 46 min
+# at five). The kit has no antenna diode cell (GRT-0246 at the global route), so
 # the flow's repair after the detailed route could only route again; it is
 # skipped and the antenna check reports what the route left.
-TOP_ROUTE_CORES ?= 9
+TOP_ROUTE_CORES ?= 12
 TOP_DRT_END_ITERATION ?= 10
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_TREE_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITERATION) \
