@@ -91,6 +91,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+# pass-through flops on balanced trees of their own, one an edge
+# (strip_clocks.tcl), with leaves of at most STRIP_LEAF_SINKS flops
+export TOP_STRIP_TREES ?= 0
+export STRIP_LEAF_SINKS = 17
 # Subtrees of at most CLOCK_BALANCE_SINKS sinks brought up to the quantile of
 # their mean arrivals by delay buffers (balance_subtrees); 0 leaves the
 # builder's balance. On top-cts-07's tree, 40 sinks and 0.9 took the

@@ -132,6 +132,9 @@ for {set pass 0} {$pass < 10} {incr pass} {
 if {$count > 0} {
   utl::info FLW 985 "$count buffers at the tree root for the bank insertion"
 }
+if {$::env(TOP_STRIP_TREES)} {
+  source $::env(TOP_FLOW)/strip_clocks.tcl
+}
 set flop_arrival [mean_arrival $registers]
 set targets [lmap iterm $bank_pins {list $iterm [expr {$flop_arrival - $insertion}]}]
 

@@ -32,6 +32,28 @@ foreach inst [[ord::get_db_block] getInsts] {
 utl::info FLW 981 "clock pins taken off the tree: [llength $::memory_clock_pins] memory,\
   [llength $::bank_clock_pins] bank"
 
+# with TOP_STRIP_TREES, the pass-through flops get trees of their own after
+# the tree builder's (strip_clocks.tcl)
+set ::strip_clock_pins [dict create south {} north {}]
+if {$::env(TOP_STRIP_TREES)} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match lsu_stage1* $name]} {
+      set side south
+    } elseif {[string match lsu_out* $name]} {
+      set side north
+    } else {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    dict lappend ::strip_clock_pins $side $name
+    $iterm disconnect
+  }
+}
+
 # Each clock gate is copied for every group of at most CLOCK_GATE_SINKS flops
 # within 40 um, beside them, and keeps its flops, so that the tree builder
 # grows a shallow subtree below each copy and balances the copy by it.
