@@ -393,7 +393,7 @@ The kit has no sign-off decks. The sign-off command runs the flow's KLayout DRC 
 Hand-off views
 --------------
 
-The views are generated from the final databases and are not committed. ``make handoff`` writes them for each level into ``build/handoff/tex_bank/`` and ``build/handoff/cribyn_tex/``, from the bank's ``eco2`` variant and the top's ``base`` variant. It needs the final databases and the routed bank's views, which ``make signoff`` builds (``make -C flow bank-eco bank-final-views top-final``). ``make handoff-tex_bank`` and ``make handoff-cribyn_tex`` write one level each.
+The views are generated from the final databases and are not committed. ``make handoff`` writes them for each level into ``build/handoff/tex_bank/`` and ``build/handoff/cribyn_tex/``, from the bank's ``eco`` variant and the top's ``base`` variant. It needs the final databases and the routed bank's views, which ``make signoff`` builds (``make -C flow bank-eco bank-final-views top-final``). ``make handoff-tex_bank`` and ``make handoff-cribyn_tex`` write one level each.
 
 .. list-table::
    :header-rows: 1
@@ -412,8 +412,8 @@ The views are generated from the final databases and are not committed. ``make h
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - timing model from the routed database and its parasitics with the clock propagated, one corner a session, from ``func`` without port drivers and with no clock source latency, so the clock tree is in the arcs
    * - netlist
-     - ``LEVEL.v``
-     - the final netlist with scan and clock-tree cells, without supply pins
+     - ``LEVEL.v``, ``LEVEL_pg.v``
+     - the final netlist with scan and clock-tree cells, without and with supply pins
    * - SPEF
      - ``LEVEL.spef``
      - the parasitics of the final database, one file for every corner, since the kit has one set of RC values
@@ -478,5 +478,5 @@ Each item below stands in the sign-off pending list or comes from the project's 
      - The second pass, which replaces the first pass's figures once it is signed off, builds both levels' clock trees of LVT cells. Its bank, placed again at a density of 0.55 and routed clean, passes setup (+6.6 ps at SS), hold (+8.0 ps at FF), port-register skew (36.9 ps at SS; registers' mean 305.3 ps at SS), clock slew (48.8 ps at TT), routing, the metal trace, DRC and drop (0.51% at 22.92 mW), and is open only on 28 slew pins at SS on the scan_en wires into its tag clock gates (signoff-bank-07). Its top, routed on an earlier bank's tree views without an ECO stage, read in sign-off's timing checks setup -109.1 ps at SS (TT and FF pass), hold -10.4 ps in func, port-register skew 68.6 ps and 267 pins over the slew limit, with 11 router violations left (top-route-04). On the routed bank's views and abstract of bank-route-08 the top reaches its global route with no overflow and setup -76.2 ps after the repair (top-grt-16). Three RTL changes inside the top (design review rows L1 to L3) change no port behaviour.
      - signoff-bank-07, top-route-04, top-grt-16
    * - hand-off
-     - No netlist with supply pins is written. No view of a release exists, because the closing ``make signoff`` from a clean checkout has not been run.
+     - No view of a release exists, because the closing ``make signoff`` from a clean checkout has not been run to its end. ``make handoff-tex_bank`` wrote the bank's views, the netlist with supply pins among them, from the bank of signoff-bank-08.
      - ``make handoff`` as written

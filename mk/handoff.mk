@@ -37,6 +37,9 @@ if {[string match *.sdc $output]} {
 if {[info exists ::env(HANDOFF_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
 }
+if {[info exists ::env(HANDOFF_PG_NETLIST)]} {
+  write_verilog -include_pwr_gnd $::env(HANDOFF_PG_NETLIST)
+}
 endef
 
 # taken unexpanded, so that the script keeps its own dollar signs
@@ -59,7 +62,8 @@ handoff_make = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/con
 define handoff_views
 	$(call handoff_make,$(1)) CORNERS=$(2) HANDOFF_SDC=$(CURDIR)/flow/$(1)/func.sdc \
 	  HANDOFF_OUT=$(CURDIR)/$(HANDOFF)/$(1)/$(1)_$(2).lib RUN_LOG_NAME_STEM=liberty_$(2) \
-	  $(if $(filter slow,$(2)),HANDOFF_LEF=$(CURDIR)/$(HANDOFF)/$(1)/$(1).lef) run
+	  $(if $(filter slow,$(2)),HANDOFF_LEF=$(CURDIR)/$(HANDOFF)/$(1)/$(1).lef \
+	    HANDOFF_PG_NETLIST=$(CURDIR)/$(HANDOFF)/$(1)/$(1)_pg.v) run
 
 endef
 define handoff_constraints
