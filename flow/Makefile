@@ -71,7 +71,10 @@ bank-route: bank-cts $(BANK_RESULTS)/5_route.odb
 # and a routed ECO took up the bank (bank-eco-08), so the repair at the global
 # route over-fixes slew by 20% (bank-grt-08: 60 buffers in 33 nets against 7
 # in 4; the worst SE net went from 86 pins on a BUFx5 to 38 on a BUFx16f).
-BANK_GRT_SLEW_MARGIN ?= 20
+# With that margin the scan_en pins passed, and one logic net (an INVx6 into
+# 26 OAI21 pins) came out 24% over its estimate, at 331.3 ps (signoff-bank-08),
+# so the margin is 30%.
+BANK_GRT_SLEW_MARGIN ?= 30
 $(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb $(REPOSITORY)/flow/tex_bank/pre_grt.tcl \
   $(REPOSITORY)/flow/tex_bank/post_grt.tcl $(REPOSITORY)/flow/common/report_skew_split.tcl
 	$(BANK_MAKE) NUM_CORES=$(BANK_ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" TNS_END_PERCENT=30 \
