@@ -6,7 +6,7 @@ Cribyn-TEX is the texture L1 cache of one GPU streaming multiprocessor. It takes
 
 The picture is the routed top of run top-route-03: the four banks with the channels between them, the front end in the west strip, the miss and fill logic with the fill buffer at the north of the east strip, the return path and the two lane-mask register files below them. The resizer's hold buffers are orange; the detailed router's 663 remaining violations (black) all lie in the wedge of hold buffers at the north end of the east strip, between the north-east bank and the fill buffer. The placed top is in `runs/top-place-02.png`, the placed bank in `runs/bank-place-02.png`.
 
-**Status: not signed off.** The first full pass routed both levels and judged them with whole `signoff run`s (signoff-bank-03, signoff-top-01), and both failed, mostly on their clock trees and the hold buffers that the trees called for. The second pass rebuilds both levels with LVT clock trees to the clock plan of the specification. The bank was placed again at a density of 0.55, which relieved the west column where the tag array and its clock gates had stood at 73% cell area, and repaired again on its rerouted nets at the global route (bank-grt-07); its detailed route then finished clean in 2 h 18 min (bank-route-09). Its recorded sign-off run (signoff-bank-07) passes setup (+6.6 ps at SS), hold (+8.0 ps at FF), the clocks (port-register skew 36.9 ps against 45.5), routing, the metal trace, DRC and the drop (0.51%), and reads SIGNOFF FAIL only because three pending rows of the earlier route no longer fail (now removed) and OPEN on slew: 28 pins over 320 ps at SS (worst 360.7 ps), all on scan_en wires into the tag clock gates' test-enable pins. The top has no sign-off run of the second pass. It is now floorplanned and placed on the routed bank's abstract and given its tree against the routed bank's 301.6 ps insertion; its global route clears with no overflow, but on bank-route-08's views setup read -76.2 ps after the repair (top-grt-16), mostly bank outputs into the output buffer's clock-gate enables. A trial that opened those gates on registered state and selected the write at the registers moved the misses onto the 1,040 beat registers and was undone (top-grt-17). Rebuilt on bank-route-09's views, the top reads -20.0 ps and hold -9.6 ps after the global route's repair, on 18 endpoints, mostly the input ports' first stages (top-grt-18), within the 5% of the period at which its detailed route starts; that route had not finished when these figures were written. Figures of the targets table are the first pass's unless a row names a run of the second. Open items stand in `signoff/pending` and at the end of this page.
+**Status: not signed off.** The first full pass routed both levels and judged them with whole `signoff run`s (signoff-bank-03, signoff-top-01), and both failed, mostly on their clock trees and the hold buffers that the trees called for. The second pass rebuilds both levels with LVT clock trees to the clock plan of the specification. Its latest bank was built from an empty build folder by `make signoff` (signoff-bank-08): the detailed route finished clean after 12 iterations in 1 h 41 min at 12 threads, and the recorded sign-off run passes setup (+16.6 ps at SS), hold (+6.6 ps at FF), the clocks (port-register skew 36.9 ps against 45.5), routing, the metal trace, DRC and the drop (0.51%), and reads SIGNOFF OPEN only on slew: 9 pins over 320 ps at SS (worst 331.3 ps), all loads of one INVx6 net that came out 24% over its global-route estimate. The bank is being routed again with a 30% slew margin at the global route (bank-grt-09). The top has no sign-off run of the second pass; `make signoff` was stopped at the top's placement to route the bank again. On bank-route-09's views the top read -20.0 ps and hold -9.6 ps after its global route's repair, on 18 endpoints, mostly the input ports' first stages (top-grt-18). A trial top traced those to the tree: the pass-through flops hang on leaves fed from 70 to 120 um away, so they stand late and spread over 127 ps, and their hold repair put cells on the inputs that cost three times as much at SS as at FF (top-grt-19). Balanced trees of their own bring each edge within 3 ps and take that class out, but the trial read worse elsewhere (-98.5 against -55.7 ps), so the option is off (top-grt-20). Figures of the targets table are the first pass's unless a row names a run of the second. Open items stand in `signoff/pending` and at the end of this page.
 
 ## Targets and results
 
@@ -84,9 +84,9 @@ The project needs the installed sign-off command `signoff`, which judges every l
 
 Closed: the function on the RTL (bench, coverage, mutants), and in the first pass's sign-off runs the equivalence and gate simulation of that pass's netlists, the cell list and SLVT share, the outlines, and the bank's DRC, metal trace and drop. In the second pass, on the bank routed again (signoff-bank-07, bank-route-09): setup and hold at every corner in both modes, the clock tree (port-register skew and clock slew at every corner), routing and the metal trace (0 shorts, 0 opens), DRC, the drop, and the bench, gate simulation, equivalence, coverage and mutants. A trial synthesis that stored inverted state failed sign-off's RTL comparison (synth-01) and was withdrawn; the second pass keeps the RTL's polarity. Open, each with its figure in `signoff/pending` and the run records:
 
-- The bank's slew: 28 pins over 320 ps at SS on the scan_en wires into the tag clock gates' test-enable pins, 3 at TT and 11 at FF (signoff-bank-07). Threshold swaps do not reach their drivers, so they need buffers with a route of the changed nets, which the ECO stage does with `BANK_ECO_SIZE=1`; such a route took up the whole bank on bank-route-08 (bank-eco-06) and again on bank-route-09 (bank-eco-08, 7,107 violations after two iterations for six nets). The global route's repair now over-fixes slew by 20%, which split the worst of those nets (bank-grt-08); the bank's next detailed route will show whether that is enough.
-- The top's global route: with the register files 20 um east of the bank array it clears with no overflow (top-grt-11 to top-grt-18). On bank-route-09's views setup reads -20.0 ps after the repair on 18 endpoints: 13 input-port paths (`lsu_in` into `lsu_stage1` to -20.0 ps, `l2_fill_data` into the fill unit to -6.3 ps), one output buffer gate copy from a bank output (-6.5 ps) and 3 register paths; hold -9.6 ps (top-grt-18). On bank-route-08's views it had read -76.2 ps, with the bank outputs into the output buffer's gate enables first (top-grt-16). The repair reads its new nets with placement estimates: a fresh global route of top-grt-16's repaired netlist read -138.8 ps. Opening the output buffer's gates on registered state moved the misses onto the beat registers, and repair rounds on the rerouted nets made the top worse (top-grt-17); both were undone. The detailed route of top-grt-18 (top-route-05) has no result in this landing.
-- The top's port registers: with the budgets counted from the mean register arrival and a minimum input delay of 0, the 5% derates on about 600 ps of tree that a port register does not share with the reference ask about 100 ps of hold delay at the fast corner on the input ports' first stages; the repair puts two or three HB4xp67 there, which cost 276 to 379 ps at the slow corner, and these paths miss setup by 42.7 to 66.7 ps (hold-count-01, top-route-04). The routed bank's register mean is 301.6 ps at SS (signoff-bank-04), 75 ps under the 377 ps the top's trials assumed, which shortens that tree.
+- The bank's slew: 9 pins over 320 ps at SS (worst 331.3 ps) and 4 at FF, all loads of one INVx6 SLVT net into 26 OAI21 pins (signoff-bank-08). The 20% margin at the global route (bank-grt-08) cleared the 28 scan_en pins of signoff-bank-07; this net came out 24% over its estimate, so the margin is now 30% (bank-grt-09: 181 buffers in 99 nets, setup +8.7 ps and hold +10.0 ps at the global route). Threshold swaps do not reach the driver, and a route of buffered nets took up the whole bank twice (bank-eco-06, bank-eco-08).
+- The top's global route: with the register files 20 um east of the bank array it clears with no overflow (top-grt-11 to top-grt-20). On bank-route-09's views setup reads -20.0 ps after the repair on 18 endpoints: 13 input-port paths (`lsu_in` into `lsu_stage1` to -20.0 ps, `l2_fill_data` into the fill unit to -6.3 ps), one output buffer gate copy from a bank output (-6.5 ps) and 3 register paths; hold -9.6 ps (top-grt-18). On bank-route-08's views it had read -76.2 ps, with the bank outputs into the output buffer's gate enables first (top-grt-16). Opening the output buffer's gates on registered state moved the misses onto the beat registers, and repair rounds on the rerouted nets made the top worse (top-grt-17); both were undone. The detailed route of top-grt-18 ended with the session that started it. On a trial top, the output buffer's gate enables miss by up to -73.2 ps through a NAND2x1 that drives 27.2 fF at 322.8 ps of slew after the hold repair (top-grt-20).
+- The top's port registers: the port budgets count from a reference register near the mean, with 5% derates on about 450 to 600 ps of tree that a port register does not share with it. The pass-through flops hang on tree leaves fed from 70 to 120 um away, which put the south edge 64 ps after the mean at SS and spread the top's port registers over 201.5 ps (top-grt-19, placement parasitics); the hold repair then puts two or three HB4xp67 on each input (about 118 ps each at SS, 40 at FF), and those paths miss setup. Edge trees of their own (`TOP_STRIP_TREES=1`) take the edges to 3 ps of spread and clear the class (top-grt-20); the registers at the other ports still spread 554.8 to 708.4 ps, so the port-register skew needs the same treatment beyond the two edges.
 - The top's ECO stage: a repair with a route of the changes took up the whole top again (top-eco-01, 23,645 violations after the first iteration), so the stage now swaps thresholds alone by default (`TOP_ECO_ROUNDS=0`); not yet run on a routed top.
 - The top's scan enables: 3,149 hung on held nets of scan_en's tree, which the hold repair could not pad (top-cts-12's tree); the flow now splits them off first, and at top-grt-10's global route the hold repair no longer ends on them. Not yet routed or signed off.
 - One of the bank's 30 mutants survives the bench: bit 17 of the lookup queue's second entry inverted, which changes only a live read that the top never takes, so no test at the top's ports can catch it (Specification, Verification plan). The other three survivors of signoff-bank-04 (one line's state clear stuck at 0, a constant bit of the PLRU read address, the PLRU update's condition inverted) are caught by the refill after an invalidate (`+test=registers`) and the victim order (`+test=misses`); the mutation check reads 29 of 30 and 20 of 20 control (mutants-02). Only a bench of the bank alone could see the survivor.
