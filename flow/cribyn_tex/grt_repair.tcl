@@ -46,16 +46,31 @@ for {set round 1} {$round <= $::env(TOP_GRT_ROUNDS)} {incr round} {
 }
 
 utl::info FLW 994 "[scan_leaves_split] scan_en nets hand their cell loads to a buffer of their own"
-set scan_trunk [scan_trunk_hold]
-utl::info FLW 982 "[llength $scan_trunk] scan_en trunk nets held for the hold repair"
+
 # Bounded: the hold repair of top-grt-11 gained nothing after its iteration
 # 550 (worst -13.8 ps with the margin, bank outputs into u_miss.alloc_tile)
 # and then printed nothing for 30 minutes.
-unset_dont_use [get_lib_cells */HB*]
-repair_timing_helper -hold -max_iterations 500
-set_dont_use [get_lib_cells */HB*]
-scan_trunk_release $scan_trunk
-grt_reroute congestion_post_repair_hold.rpt
+proc grt_hold_repair {report} {
+  set scan_trunk [scan_trunk_hold]
+  utl::info FLW 982 "[llength $scan_trunk] scan_en trunk nets held for the hold repair"
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing_helper -hold -max_iterations 500
+  set_dont_use [get_lib_cells */HB*]
+  scan_trunk_release $scan_trunk
+  grt_reroute $report
+}
+grt_hold_repair congestion_post_repair_hold.rpt
+
+# After the hold repair of top-grt-20 a NAND2x1 drove 27.2 fF at 322.8 ps,
+# over the slew limit, on the output buffer's gate enables (-73.2 ps), so
+# slew and capacitance are repaired once more on the rerouted nets, and hold
+# again after that, since the repair's buffers on long bank-output wires
+# took hold from -15.5 to -27.9 ps (top-grt-21).
+repair_design_helper
+grt_reroute congestion_post_repair_design_2.rpt
+utl::info FLW 966 [format "top global route, after the second slew repair: setup %.1f ps, hold %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+grt_hold_repair congestion_post_repair_hold_2.rpt
 
 utl::info FLW 983 "global route after repair: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 report_tns
