@@ -15,18 +15,18 @@ The picture is the routed top of run top-route-03: the four banks with the chann
 | Throughput, all hits, no conflict | 1.0 cycle per quad | 1.000 | bench `+test=workload`, commit a6e9a4e, sign-off bench check |
 | Throughput, one conflict per quad | 2.0 cycles per quad | 1.977 | same |
 | Hit latency | at most 12 cycles | 10 | same |
-| tex_clk setup, SS 0.63 V 100 C, OCV 5%, 27 ps uncertainty | slack >= 0 | bank, second pass, routed again: +6.6 ps func SS, +153.6 TT, +217.7 FF (bank-route-09, before it -98.7 ps after bank-route-08's ECO stage). Top, second pass, at the global route on bank-route-09's views: -20.0 ps after the repair (top-grt-18; on earlier bank views -76.2 ps, top-grt-16); routed on the bank's tree views with no ECO stage: -109.1 ps func SS (top-route-04); first pass -349.0 ps; flat across the first pass's hierarchy: -366.1 ps | signoff-bank-07, signoff-bank-06, top-grt-18, top-grt-16, top-route-04 (timing checks only), signoff-top-01, `make flat-timing` |
-| Hold, fast corner, 8 ps uncertainty | slack >= 0 | bank, second pass, routed again: +8.0 ps FF, +16.3 TT, +25.5 SS, both modes (signoff-bank-07). Top, second pass: -9.6 ps at the global route after the repair (top-grt-18), -39.6 ps on one scan hop in top-grt-16; routed: -10.4 ps func FF on 4 endpoints, -56.1 ps shift on scan enables (top-route-04); first pass -211.2 ps FF | signoff-bank-07, top-grt-18, top-grt-16, top-route-04 (timing checks only), signoff-top-01 |
-| Clock skew, port registers | within 45.5 ps (5% of the period) of their mean, every corner | bank, second pass, routed again: 36.9 ps SS, 30.1 TT, 26.9 FF, none over (registers' mean 305.3 ps at SS; clock slew 48.8 ps at TT; signoff-bank-07); top, second pass, routed on the bank's tree views: 68.6 ps SS (581 of 2,821 over); first pass: bank 98.9 ps, top 219 ps | signoff-bank-07, signoff-bank-04, top-route-04 (timing checks only), signoff-bank-03, signoff-top-01 |
+| tex_clk setup, SS 0.63 V 100 C, OCV 5%, 27 ps uncertainty | slack >= 0 | bank, second pass, from an empty build folder: +16.6 ps func SS, +158.7 TT, +218.6 FF (signoff-bank-08; bank-route-09: +6.6 ps). Top, second pass, at the global route on bank-route-09's views: -20.0 ps after the repair (top-grt-18; on earlier bank views -76.2 ps, top-grt-16); routed on the bank's tree views with no ECO stage: -109.1 ps func SS (top-route-04); first pass -349.0 ps; flat across the first pass's hierarchy: -366.1 ps | signoff-bank-08, signoff-bank-07, top-grt-18, top-grt-16, top-route-04 (timing checks only), signoff-top-01, `make flat-timing` |
+| Hold, fast corner, 8 ps uncertainty | slack >= 0 | bank, second pass, from an empty build folder: +6.6 ps FF, +14.9 TT, +24.1 SS, both modes (signoff-bank-08). Top, second pass: -9.6 ps at the global route after the repair (top-grt-18), -39.6 ps on one scan hop in top-grt-16; routed: -10.4 ps func FF on 4 endpoints, -56.1 ps shift on scan enables (top-route-04); first pass -211.2 ps FF | signoff-bank-08, top-grt-18, top-grt-16, top-route-04 (timing checks only), signoff-top-01 |
+| Clock skew, port registers | within 45.5 ps (5% of the period) of their mean, every corner | bank, second pass, from an empty build folder: 36.9 ps SS, 30.1 TT, 26.9 FF, none over (port registers' mean 304.2 ps at SS; clock slew 49.3 ps at TT; signoff-bank-08); top, second pass, routed on the bank's tree views: 68.6 ps SS (581 of 2,821 over); first pass: bank 98.9 ps, top 219 ps | signoff-bank-08, signoff-bank-04, top-route-04 (timing checks only), signoff-bank-03, signoff-top-01 |
 | Cell list, every level | 0 instances off the list | bank: 0 of 30,367; top: 0 of 65,513 (final netlists) | `scripts/cell_audit.tcl` on the final netlists of signoff-bank-03 and signoff-top-01 |
-| SLVT share | at most 25% | bank, second pass, routed again: 588 of 27,974 logic cells (2.1%, the ECO stage's own count, bank-route-09); after bank-route-08's ECO stage 12.2%; first pass: bank 2.18%, top 1.28% (final netlists) | bank-route-09, bank-eco-07; `scripts/cell_audit.tcl` on the final netlists of signoff-bank-03 and signoff-top-01 |
+| SLVT share | at most 25% | bank, second pass, from an empty build folder: 619 of 28,021 logic cells (2.2%, the ECO stage's own count, signoff-bank-08); after bank-route-08's ECO stage 12.2%; first pass: bank 2.18%, top 1.28% (final netlists) | signoff-bank-08, bank-eco-07; `scripts/cell_audit.tcl` on the final netlists of signoff-bank-03 and signoff-top-01 |
 | Bank size | estimate 22,000, limit 44,000 | 23,629 synthesized; 22,121 logic cells in the first pass's final netlist | synth-01, signoff-bank-03 |
 | Top size | limit 34,000 (sign-off bar 51,000); the estimate of 17,000 is replaced by a per-unit count in the specification | 46,929 synthesized; 65,513 in the first pass's final netlist with 10,973 hold buffers | synth-01, top-route-03 |
 | Partition outline | 1.5:1 at 54% | 90.72 x 136.08 um (core 88.56 x 133.92 um), 60.2% utilisation routed; 47.87% of the core beside the macros (`scripts/utilization.tcl`) | signoff-bank-03 |
 | Top outline | near-square, aspect at most 1.15, channels at most 12 um | 272.16 x 304.56 um (1.12), core 267.84 x 300.24 um, channels 11.988 um; 31.05% of the core beside the macros routed (`scripts/utilization.tcl`) | top-place-02, top-route-03 |
-| Static IR drop | 2.0% top, 1.0% bank | bank, second pass, routed again: 0.25% VDD, 0.51% VSS (3.56 mV) at 22.92 mW (signoff-bank-07); top: 2.16% VDD, 2.39% VSS (over) on the first pass's grid, 1.36% and 1.41% with the new grid in a scratch analysis of the same routed top, not yet through the flow or sign-off | signoff-bank-07, signoff-top-01, top-ir-01 |
+| Static IR drop | 2.0% top, 1.0% bank | bank, second pass, from an empty build folder: 0.25% VDD, 0.51% VSS (3.6 mV) at 22.93 mW (signoff-bank-08); top: 2.16% VDD, 2.39% VSS (over) on the first pass's grid, 1.36% and 1.41% with the new grid in a scratch analysis of the same routed top, not yet through the flow or sign-off | signoff-bank-08, signoff-top-01, top-ir-01 |
 | Global route overflow | zero | bank: 0 (bank-grt-07); top: 0 (top-grt-18, on bank-route-09's views) | bank-grt-07, top-grt-18 |
-| DRC, LVS | clean | bank, second pass, routed again: DRC 0 (258 rules), routing check 0 violations, 0 shorts, 0 opens, metal trace 0 shorts, 0 opens (signoff-bank-07 on bank-route-09); before it 7 shorts from bank-route-08; first pass: DRC 0, 0 shorts, one M2 spacing; top, first pass: the router left 663 violations, and the metal trace finds 46 shorts; second pass: 11 router violations (top-route-04), no DRC or trace run | signoff-bank-07, signoff-bank-06, signoff-bank-03, signoff-top-01, top-route-03, top-route-04 |
+| DRC, LVS | clean | bank, second pass, from an empty build folder: DRC 0 (258 rules), routing check 0 violations, 0 shorts, 0 opens, metal trace 0 shorts, 0 opens (signoff-bank-08; also signoff-bank-07 on bank-route-09); before it 7 shorts from bank-route-08; first pass: DRC 0, 0 shorts, one M2 spacing; top, first pass: the router left 663 violations, and the metal trace finds 46 shorts; second pass: 11 router violations (top-route-04), no DRC or trace run | signoff-bank-08, signoff-bank-07, signoff-bank-03, signoff-top-01, top-route-03, top-route-04 |
 | Mutants | 26 of 30, 14 of 20 control | top: 30 of 30, 19 of 20 control; the survivor (`retry` stuck at 0 in the replay engine's wake-up flag) changes only a beat's return cycle after a fill | sign-off function run function-02, RTL of commit ff580a2; bank: 29 of 30, 20 of 20 control (mutants-02, signoff-bank-06) |
 | Coverage | 90% lines and branches | 99.77% lines (867 of 869), 99.67% branches (299 of 300) | sign-off coverage check, function-02, RTL of commit ff580a2; in CI |
 | Scan | eight balanced chains per level | bank 8 x 561/562 flops; top 8 x 1,129/1,130 and the banks' 32 at its ports; all 40 flushed in simulation through the final netlists, banks linked from theirs (26,999 flops) | `make scan-flush-final` on the final netlists of this pass |
@@ -82,7 +82,7 @@ The project needs the installed sign-off command `signoff`, which judges every l
 
 ## Closed and open
 
-Closed: the function on the RTL (bench, coverage, mutants), and in the first pass's sign-off runs the equivalence and gate simulation of that pass's netlists, the cell list and SLVT share, the outlines, and the bank's DRC, metal trace and drop. In the second pass, on the bank routed again (signoff-bank-07, bank-route-09): setup and hold at every corner in both modes, the clock tree (port-register skew and clock slew at every corner), routing and the metal trace (0 shorts, 0 opens), DRC, the drop, and the bench, gate simulation, equivalence, coverage and mutants. A trial synthesis that stored inverted state failed sign-off's RTL comparison (synth-01) and was withdrawn; the second pass keeps the RTL's polarity. Open, each with its figure in `signoff/pending` and the run records:
+Closed: the function on the RTL (bench, coverage, mutants), and in the first pass's sign-off runs the equivalence and gate simulation of that pass's netlists, the cell list and SLVT share, the outlines, and the bank's DRC, metal trace and drop. In the second pass, on the bank built from an empty build folder (signoff-bank-08, as on bank-route-09 in signoff-bank-07): setup and hold at every corner in both modes, the clock tree (port-register skew and clock slew at every corner), routing and the metal trace (0 shorts, 0 opens), DRC, the drop, and the bench, gate simulation, equivalence, coverage and mutants. A trial synthesis that stored inverted state failed sign-off's RTL comparison (synth-01) and was withdrawn; the second pass keeps the RTL's polarity. Open, each with its figure in `signoff/pending` and the run records:
 
 - The bank's slew: 9 pins over 320 ps at SS (worst 331.3 ps) and 4 at FF, all loads of one INVx6 SLVT net into 26 OAI21 pins (signoff-bank-08). The 20% margin at the global route (bank-grt-08) cleared the 28 scan_en pins of signoff-bank-07; this net came out 24% over its estimate, so the margin is now 30% (bank-grt-09: 181 buffers in 99 nets, setup +8.7 ps and hold +10.0 ps at the global route). Threshold swaps do not reach the driver, and a route of buffered nets took up the whole bank twice (bank-eco-06, bank-eco-08).
 - The top's global route: with the register files 20 um east of the bank array it clears with no overflow (top-grt-11 to top-grt-20). On bank-route-09's views setup reads -20.0 ps after the repair on 18 endpoints: 13 input-port paths (`lsu_in` into `lsu_stage1` to -20.0 ps, `l2_fill_data` into the fill unit to -6.3 ps), one output buffer gate copy from a bank output (-6.5 ps) and 3 register paths; hold -9.6 ps (top-grt-18). On bank-route-08's views it had read -76.2 ps, with the bank outputs into the output buffer's gate enables first (top-grt-16). Opening the output buffer's gates on registered state moved the misses onto the beat registers, and repair rounds on the rerouted nets made the top worse (top-grt-17); both were undone. The detailed route of top-grt-18 ended with the session that started it. On a trial top, the output buffer's gate enables miss by up to -73.2 ps through a NAND2x1 that drives 27.2 fF at 322.8 ps of slew after the hold repair (top-grt-20).
