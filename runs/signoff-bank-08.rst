@@ -44,3 +44,7 @@ The session began on a new machine with no build folder, so ``make signoff`` was
 The slew margin at the global route (bank-grt-08) cleared every scan_en pin. What is left is one net, ``_17842_``: an ``INVx6_ASAP7_75t_SL`` into the A1 pins of 26 ``OAI21x1`` cells over 26 x 33 um, 24% over the limit that its global-route estimate had met with the margin. The ECO stage could not swap the driver further (it is SLVT). The margin is raised to 30% for the next route (bank-grt-09).
 
 Not run on this bank: the own checks (flat timing, clock report, scan flush of the final netlist), which ``make signoff`` runs after the top.
+
+.. image:: signoff-bank-08.png
+
+The picture is the bank's final database after its ECO stage (``scripts/layout_shapes.tcl``, ``scripts/layout_picture.py``, 4 pixels a micron): the two data macros, the tag array and its clock gates in the west column, the tap and fill logic south of the macros.
