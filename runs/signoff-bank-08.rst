@@ -47,4 +47,4 @@ Not run on this bank: the own checks (flat timing, clock report, scan flush of t
 
 .. image:: signoff-bank-08.png
 
-The picture is the bank's final database after its ECO stage (``scripts/layout_shapes.tcl``, ``scripts/layout_picture.py``, 4 pixels a micron): the two data macros, the tag array and its clock gates in the west column, the tap and fill logic south of the macros.
+The picture is the bank's final database after its ECO stage (``scripts/layout_shapes.tcl``, ``scripts/layout_picture.py``, 4 pixels a micron): the two data macros in the middle and the standard cells around and below them, coloured by unit as the script lists them (hold cells, ``u_bk2_gate``, ``u_fill_gate``, ``u_queue``, ``u_tap_gate``).
