@@ -6,7 +6,7 @@ Cribyn-TEX is the texture L1 cache of one GPU streaming multiprocessor. It takes
 
 The picture is the routed top of run top-route-03: the four banks with the channels between them, the front end in the west strip, the miss and fill logic with the fill buffer at the north of the east strip, the return path and the two lane-mask register files below them. The resizer's hold buffers are orange; the detailed router's 663 remaining violations (black) all lie in the wedge of hold buffers at the north end of the east strip, between the north-east bank and the fill buffer. The placed top is in `runs/top-place-02.png`, the placed bank in `runs/bank-place-02.png`.
 
-**Status: not signed off.** The first full pass routed both levels and judged them with whole `signoff run`s (signoff-bank-03, signoff-top-01), and both failed, mostly on their clock trees and the hold buffers that the trees called for. The second pass rebuilds both levels with LVT clock trees to the clock plan of the specification. Its latest bank was built from an empty build folder by `make signoff` (signoff-bank-08): the detailed route finished clean after 12 iterations in 1 h 41 min at 12 threads, and the recorded sign-off run passes setup (+16.6 ps at SS), hold (+6.6 ps at FF), the clocks (port-register skew 36.9 ps against 45.5), routing, the metal trace, DRC and the drop (0.51%), and reads SIGNOFF OPEN only on slew: 9 pins over 320 ps at SS (worst 331.3 ps), all loads of one INVx6 net that came out 24% over its global-route estimate. The bank is being routed again with a 30% slew margin at the global route (bank-grt-09). The top has no sign-off run of the second pass; `make signoff` was stopped at the top's placement to route the bank again. On bank-route-09's views the top read -20.0 ps and hold -9.6 ps after its global route's repair, on 18 endpoints, mostly the input ports' first stages (top-grt-18). A trial top traced those to the tree: the pass-through flops hang on leaves fed from 70 to 120 um away, so they stand late and spread over 127 ps, and their hold repair put cells on the inputs that cost three times as much at SS as at FF (top-grt-19). Balanced trees of their own bring each edge within 3 ps and take that class out, but the trial read worse elsewhere (-98.5 against -55.7 ps), so the option is off (top-grt-20). On that trial, repairing slew once more after the global route's hold repair, and hold after that, took setup from -98.5 to -53.6 ps and hold to +9.4 ps (top-grt-21, top-grt-22); the flow keeps both repairs. Figures of the targets table are the first pass's unless a row names a run of the second. Open items stand in `signoff/pending` and at the end of this page.
+**Status: not signed off.** The first full pass routed both levels and judged them with whole `signoff run`s (signoff-bank-03, signoff-top-01), and both failed, mostly on their clock trees and the hold buffers that the trees called for. The second pass rebuilds both levels with LVT clock trees to the clock plan of the specification. Its latest bank was built from an empty build folder by `make signoff` (signoff-bank-08): the detailed route finished clean after 12 iterations in 1 h 41 min at 12 threads, and the recorded sign-off run passes setup (+16.6 ps at SS), hold (+6.6 ps at FF), the clocks (port-register skew 36.9 ps against 45.5), routing, the metal trace, DRC and the drop (0.51%), and reads SIGNOFF OPEN only on slew: 9 pins over 320 ps at SS (worst 331.3 ps), all loads of one INVx6 net that came out 24% over its global-route estimate. The bank is being routed again with a 30% slew margin at the global route (bank-grt-09). The top has no sign-off run of the second pass; `make signoff` was stopped at the top's placement to route the bank again. On bank-route-09's views the top read -20.0 ps and hold -9.6 ps after its global route's repair, on 18 endpoints, mostly the input ports' first stages (top-grt-18). A trial top traced those to the tree: the pass-through flops hang on leaves fed from 70 to 120 um away, so they stand late and spread over 127 ps, and their hold repair put cells on the inputs that cost three times as much at SS as at FF (top-grt-19). Balanced trees of their own bring each edge within 3 ps and take that class out, but the trial read worse elsewhere (-98.5 against -55.7 ps), so the option is off (top-grt-20). On that trial, repairing slew once more after the global route's hold repair, and hold after that, took setup from -98.5 to -53.6 ps and hold to +9.4 ps (top-grt-21, top-grt-22); the flow keeps both repairs, but without the edge trees the second hold repair leaves 53 `lsu_in` first stages missing setup against 20 (top-grt-23). Figures of the targets table are the first pass's unless a row names a run of the second. Open items stand in `signoff/pending` and at the end of this page.
 
 ## Targets and results
 
