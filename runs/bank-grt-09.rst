@@ -29,4 +29,4 @@ signoff-bank-08's one failing net (``_17842_``, an ``INVx6_ASAP7_75t_SL`` into 2
      - 13, 12, 12, 8
      - 44, 41, 39, 20 (iteration 7 alone took about 35 min)
 
-128 of the 130 violations at iteration 5 lie at x 0 to 20 um, y 35 to 60 um, the west column where the tag array and its clock gates stand, the window that bank-route-08 spent its last iterations in; the new buffers went onto the scan_en and logic nets there. The route, which ends after iteration 13, had not ended when this was written (02:13 UTC), so it has no routed figures here; the setup that the global route leaves (+8.7 ps) is under the 25 to 34 ps that the last two routes lost between global route and sign-off.
+128 of the 130 violations at iteration 5 lie at x 0 to 20 um, y 35 to 60 um, the west column where the tag array and its clock gates stand, the window that bank-route-08 spent its last iterations in; the new buffers went onto the scan_en and logic nets there. The route ended after iteration 13 with 2 violations in 2 h 39 min (13, 13, 2 after iterations 11 to 13); its sign-off is signoff-bank-09. The setup that the global route leaves (+8.7 ps) is under the 25 to 34 ps that the last two routes lost between global route and sign-off.

@@ -18,15 +18,15 @@ cribyn_tex,wire_length_um,1.21035e+06
 tex_bank,bench_conflict_cycles_per_quad,1.977
 tex_bank,bench_cycles_per_quad,1
 tex_bank,bench_hit_latency_cycles,10
-tex_bank,cell_area_um2,4188.06
+tex_bank,cell_area_um2,4205.88
 tex_bank,core_area_um2,11860
 tex_bank,die_area_um2,12345.2
 tex_bank,excepted_endpoints,0
 tex_bank,exceptions,1
-tex_bank,hold_slack_ns,0.006616
+tex_bank,hold_slack_ns,0.007639
 tex_bank,period_ns,0.909
-tex_bank,power_mw,22.928
-tex_bank,setup_slack_ns,0.016574
+tex_bank,power_mw,22.9396
+tex_bank,setup_slack_ns,0.00225
 tex_bank,synth_cells,23629
 tex_bank,timed_endpoints,25403
-tex_bank,wire_length_um,268714
+tex_bank,wire_length_um,268834

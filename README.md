@@ -6,7 +6,7 @@ Cribyn-TEX is the texture L1 cache of one GPU streaming multiprocessor. It takes
 
 The picture is the routed top of run top-route-03: the four banks with the channels between them, the front end in the west strip, the miss and fill logic with the fill buffer at the north of the east strip, the return path and the two lane-mask register files below them. The resizer's hold buffers are orange; the detailed router's 663 remaining violations (black) all lie in the wedge of hold buffers at the north end of the east strip, between the north-east bank and the fill buffer. The placed top is in `runs/top-place-02.png`, the placed bank in `runs/bank-place-02.png`.
 
-**Status: not signed off.** The first full pass routed both levels and judged them with whole `signoff run`s (signoff-bank-03, signoff-top-01), and both failed, mostly on their clock trees and the hold buffers that the trees called for. The second pass rebuilds both levels with LVT clock trees to the clock plan of the specification. Its latest bank was built from an empty build folder by `make signoff` (signoff-bank-08): the detailed route finished clean after 12 iterations in 1 h 41 min at 12 threads, and the recorded sign-off run passes setup (+16.6 ps at SS), hold (+6.6 ps at FF), the clocks (port-register skew 36.9 ps against 45.5), routing, the metal trace, DRC and the drop (0.51%), and reads SIGNOFF OPEN only on slew: 9 pins over 320 ps at SS (worst 331.3 ps), all loads of one INVx6 net that came out 24% over its global-route estimate. The bank is being routed again with a 30% slew margin at the global route (bank-grt-09). The top has no sign-off run of the second pass; `make signoff` was stopped at the top's placement to route the bank again. On bank-route-09's views the top read -20.0 ps and hold -9.6 ps after its global route's repair, on 18 endpoints, mostly the input ports' first stages (top-grt-18). A trial top traced those to the tree: the pass-through flops hang on leaves fed from 70 to 120 um away, so they stand late and spread over 127 ps, and their hold repair put cells on the inputs that cost three times as much at SS as at FF (top-grt-19). Balanced trees of their own bring each edge within 3 ps and take that class out, but the trial read worse elsewhere (-98.5 against -55.7 ps), so the option is off (top-grt-20). On that trial, repairing slew once more after the global route's hold repair, and hold after that, took setup from -98.5 to -53.6 ps and hold to +9.4 ps (top-grt-21, top-grt-22); the flow keeps both repairs, but without the edge trees the second hold repair leaves 53 `lsu_in` first stages missing setup against 20 (top-grt-23). Figures of the targets table are the first pass's unless a row names a run of the second. Open items stand in `signoff/pending` and at the end of this page.
+**Status: not signed off.** The first full pass routed both levels and judged them with whole `signoff run`s (signoff-bank-03, signoff-top-01), and both failed, mostly on their clock trees and the hold buffers that the trees called for. The second pass rebuilds both levels with LVT clock trees to the clock plan of the specification. Its latest bank was built from an empty build folder by `make signoff` (signoff-bank-08): the detailed route finished clean after 12 iterations in 1 h 41 min at 12 threads, and the recorded sign-off run passes setup (+16.6 ps at SS), hold (+6.6 ps at FF), the clocks (port-register skew 36.9 ps against 45.5), routing, the metal trace, DRC and the drop (0.51%), and reads SIGNOFF OPEN only on slew: 9 pins over 320 ps at SS (worst 331.3 ps), all loads of one INVx6 net that came out 24% over its global-route estimate. Routed again with a 30% slew margin at the global route (bank-grt-09), the bank meets slew (worst 270 ps), setup (+2.2 ps at SS after the ECO stage's threshold swaps) and every other check but one: the router left one M3 spacing violation between VSS and a signal in the west column, so its sign-off run reads SIGNOFF FAIL on routing (signoff-bank-09). The top has no sign-off run of the second pass; `make signoff` was stopped at the top's placement to route the bank again. On bank-route-09's views the top read -20.0 ps and hold -9.6 ps after its global route's repair, on 18 endpoints, mostly the input ports' first stages (top-grt-18). A trial top traced those to the tree: the pass-through flops hang on leaves fed from 70 to 120 um away, so they stand late and spread over 127 ps, and their hold repair put cells on the inputs that cost three times as much at SS as at FF (top-grt-19). Balanced trees of their own bring each edge within 3 ps and take that class out, but the trial read worse elsewhere (-98.5 against -55.7 ps), so the option is off (top-grt-20). On that trial, repairing slew once more after the global route's hold repair, and hold after that, took setup from -98.5 to -53.6 ps and hold to +9.4 ps (top-grt-21, top-grt-22); the flow keeps both repairs, but without the edge trees the second hold repair leaves 53 `lsu_in` first stages missing setup against 20 (top-grt-23). Figures of the targets table are the first pass's unless a row names a run of the second. Open items stand in `signoff/pending` and at the end of this page.
 
 ## Targets and results
 
@@ -84,7 +84,7 @@ The project needs the installed sign-off command `signoff`, which judges every l
 
 Closed: the function on the RTL (bench, coverage, mutants), and in the first pass's sign-off runs the equivalence and gate simulation of that pass's netlists, the cell list and SLVT share, the outlines, and the bank's DRC, metal trace and drop. In the second pass, on the bank built from an empty build folder (signoff-bank-08, as on bank-route-09 in signoff-bank-07): setup and hold at every corner in both modes, the clock tree (port-register skew and clock slew at every corner), routing and the metal trace (0 shorts, 0 opens), DRC, the drop, and the bench, gate simulation, equivalence, coverage and mutants. A trial synthesis that stored inverted state failed sign-off's RTL comparison (synth-01) and was withdrawn; the second pass keeps the RTL's polarity. Open, each with its figure in `signoff/pending` and the run records:
 
-- The bank's slew: 9 pins over 320 ps at SS (worst 331.3 ps) and 4 at FF, all loads of one INVx6 SLVT net into 26 OAI21 pins (signoff-bank-08). The 20% margin at the global route (bank-grt-08) cleared the 28 scan_en pins of signoff-bank-07; this net came out 24% over its estimate, so the margin is now 30% (bank-grt-09: 181 buffers in 99 nets, setup +8.7 ps and hold +10.0 ps at the global route). Threshold swaps do not reach the driver, and a route of buffered nets took up the whole bank twice (bank-eco-06, bank-eco-08).
+- The bank's route: at the 30% slew margin the detailed route ended after iteration 13 with 2 metal spacing violations between supply straps and signals in the west column, where the tag array and its clock gates stand and the new slew buffers went; sign-off's routing check counts one, VSS against `net4388` on M3 (signoff-bank-09). Slew passes there (0 pins over, worst 270 ps), against 9 pins at the 20% margin (signoff-bank-08). Setup after the route was -32.2 ps at SS, +2.2 ps after the ECO stage's swaps.
 - The top's global route: with the register files 20 um east of the bank array it clears with no overflow (top-grt-11 to top-grt-20). On bank-route-09's views setup reads -20.0 ps after the repair on 18 endpoints: 13 input-port paths (`lsu_in` into `lsu_stage1` to -20.0 ps, `l2_fill_data` into the fill unit to -6.3 ps), one output buffer gate copy from a bank output (-6.5 ps) and 3 register paths; hold -9.6 ps (top-grt-18). On bank-route-08's views it had read -76.2 ps, with the bank outputs into the output buffer's gate enables first (top-grt-16). Opening the output buffer's gates on registered state moved the misses onto the beat registers, and repair rounds on the rerouted nets made the top worse (top-grt-17); both were undone. The detailed route of top-grt-18 ended with the session that started it. On a trial top, the output buffer's gate enables miss by up to -73.2 ps through a NAND2x1 that drives 27.2 fF at 322.8 ps of slew after the hold repair (top-grt-20).
 - The top's port registers: the port budgets count from a reference register near the mean, with 5% derates on about 450 to 600 ps of tree that a port register does not share with it. The pass-through flops hang on tree leaves fed from 70 to 120 um away, which put the south edge 64 ps after the mean at SS and spread the top's port registers over 201.5 ps (top-grt-19, placement parasitics); the hold repair then puts two or three HB4xp67 on each input (about 118 ps each at SS, 40 at FF), and those paths miss setup. Edge trees of their own (`TOP_STRIP_TREES=1`) take the edges to 3 ps of spread and clear the class (top-grt-20); the registers at the other ports still spread 554.8 to 708.4 ps, so the port-register skew needs the same treatment beyond the two edges.
 - The top's ECO stage: a repair with a route of the changes took up the whole top again (top-eco-01, 23,645 violations after the first iteration), so the stage now swaps thresholds alone by default (`TOP_ECO_ROUNDS=0`); not yet run on a routed top.
