@@ -61,9 +61,14 @@ BANK_ROUTE_CORES ?= 12
 # The detailed route of bank-route-07 (10 threads) left 38 violations after
 # iteration 13 (3 h 40 min) and 34 after iterations 14 and 15 (40 more
 # minutes), and its iteration 16 had run 41 minutes when the session ended.
-# The route ends after iteration 13, and the ECO stage routes again the nets
-# that the router's report names (ECO_DRC_ROUNDS).
-BANK_DRT_END_ITERATION ?= 13
+# The detailed route of bank-grt-09 (12 threads) went from 13 violations
+# after iteration 12 to 2 after iteration 13 (4 to 14 minutes an iteration
+# from iteration 8 on), and was ended there. Routing the two nets again in
+# the ECO stage is no cheaper: the router routes the whole bank again
+# (bank-eco-10: 2,579 violations at 30% of its iteration 0 after two nets
+# had lost their wires). So the route runs on to iteration 20, where an
+# iteration with few violations costs a few minutes.
+BANK_DRT_END_ITERATION ?= 20
 bank-route: bank-cts $(BANK_RESULTS)/5_route.odb
 
 # The routed bank's scan_en wires into the tag clock gates came out up to 13%
@@ -125,9 +130,9 @@ $(VIEWS)/tex_bank_typical.lib: $(BANK_RESULTS)/3_place.odb
 # ECO stage on the routed bank (flow/tex_bank/eco.tcl): the base variant's
 # final database and extraction in, the eco variant's 6_1_fill.odb out, which
 # the flow's final stage and GDS merge take as they stand. It repairs by
-# threshold swaps alone, which keep the route's wires, so the final stage's
-# extraction is the route's. The bank is signed off, and its final views are
-# written, from the eco variant.
+# threshold swaps, which keep the route's wires, and routes again the nets
+# that the route's violations name; the final stage extracts again. The bank
+# is signed off, and its final views are written, from the eco variant.
 BANK_ECO_RESULTS := $(BANK_WORK)/results/asap7/tex_bank/eco
 BANK_ECO_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(REPOSITORY)/flow/tex_bank/config.mk \
@@ -140,11 +145,17 @@ bank-eco: $(BANK_ECO_RESULTS)/6_final.gds
 # 353 nets, 12,373 violations after the router's first iteration), so the
 # stage swaps thresholds alone unless BANK_ECO_SIZE=1.
 BANK_ECO_SIZE ?= 0
+# The route's own violations go in too, and are routed again in up to
+# BANK_ECO_DRC_ROUNDS rounds (flow/common/drc_reroute.tcl). Each round is a
+# route of the whole bank (bank-eco-10), so none by default.
+BANK_ECO_DRC_ROUNDS ?= 0
 $(BANK_ECO_RESULTS)/6_1_fill.odb: $(BANK_RESULTS)/6_final.odb $(REPOSITORY)/flow/tex_bank/eco.tcl \
-  $(REPOSITORY)/flow/common/vt_swap.tcl
+  $(REPOSITORY)/flow/common/vt_swap.tcl $(REPOSITORY)/flow/common/drc_reroute.tcl
 	mkdir -p $(BANK_ECO_RESULTS)
 	$(BANK_ECO_MAKE) CORNERS="slow typical fast" \
 	  ECO_IN_ODB=$(BANK_RESULTS)/6_final.odb ECO_IN_SPEF=$(BANK_RESULTS)/6_final.spef \
+	  ECO_IN_DRC=$(BANK_WORK)/reports/asap7/tex_bank/base/5_route_drc.rpt \
+	  ECO_DRC_ROUNDS=$(BANK_ECO_DRC_ROUNDS) \
 	  ECO_HOLD_MARGIN=5 ECO_SLVT_SHARE=0.20 ECO_REMOVED_CELLS=$(CELLS)/removed.txt \
 	  ECO_SIZE=$(BANK_ECO_SIZE) ECO_DRT_END_ITERATION=15 \
 	  RUN_SCRIPT=$(REPOSITORY)/flow/tex_bank/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
@@ -167,7 +178,9 @@ TOP_ECO_CORES ?= 3
 # Threshold swaps alone by default: a route of the changes took up the whole
 # top in top-eco-01.
 TOP_ECO_ROUNDS ?= 0
-TOP_ECO_DRC_ROUNDS ?= 3
+# Each round of routing the violations again is a route of the whole top,
+# as at the bank (bank-eco-10), so none by default.
+TOP_ECO_DRC_ROUNDS ?= 0
 TOP_ECO_TNS_PERCENT ?= 30
 TOP_ECO_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(REPOSITORY)/flow/cribyn_tex/config.mk \
@@ -177,7 +190,7 @@ TOP_ECO_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) \
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_BASE)/6_final.odb $(REPOSITORY)/flow/cribyn_tex/eco.tcl \
-  $(REPOSITORY)/flow/common/vt_swap.tcl
+  $(REPOSITORY)/flow/common/vt_swap.tcl $(REPOSITORY)/flow/common/drc_reroute.tcl
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_ECO_MAKE) CORNERS="slow typical fast" \
 	  'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(MEMORY_LIBS) $$(BANK_VIEWS)/tex_bank_typical.lib' \

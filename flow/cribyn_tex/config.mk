@@ -92,8 +92,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 # pass-through flops on balanced trees of their own, one an edge
-# (strip_clocks.tcl), with leaves of at most STRIP_LEAF_SINKS flops
-export TOP_STRIP_TREES ?= 0
+# (strip_clocks.tcl), with leaves of at most STRIP_LEAF_SINKS flops. On at
+# the global route's two repairs: top-grt-22 with the edge trees gave -53.6 ps
+# setup and +9.4 ps hold, top-grt-23 without them -55.6 ps (53 lsu_in
+# endpoints) and -5.2 ps hold.
+export TOP_STRIP_TREES ?= 1
 export STRIP_LEAF_SINKS = 17
 # Subtrees of at most CLOCK_BALANCE_SINKS sinks brought up to the quantile of
 # their mean arrivals by delay buffers (balance_subtrees); 0 leaves the

@@ -96,49 +96,7 @@ proc inst_masters {} {
   return $result
 }
 
-# Nets named in a router report. Clock nets are left as routed: the signal
-# net of the same violation is routed again around them.
-proc drc_nets {report_file} {
-  set channel [open $report_file r]
-  set report [read $channel]
-  close $channel
-  if {[string trim $report] ne "" && ![regexp {violation type} $report]} {
-    eco_fail "no violation found in the router report $report_file"
-  }
-  set block [ord::get_db_block]
-  set nets {}
-  set clock_names {}
-  foreach name [lsort -unique [regexp -all -inline {net:\S+} $report]] {
-    # the report writes a net as the database names it, escapes and all
-    set net [$block findNet [string range $name 4 end]]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ ""} [string range $name 4 end]]]
-    }
-    if {$net eq "NULL" || [$net isSpecial]} {
-      puts "top eco: $name is no net that can be routed again"
-    } elseif {[$net getSigType] eq "CLOCK"} {
-      lappend clock_names [$net getName]
-    } else {
-      lappend nets $net
-    }
-  }
-  if {[llength $clock_names] > 0} {
-    puts "top eco: clock nets in the router report, kept: [join $clock_names { }]"
-  }
-  return [list [regexp -all {violation type} $report] $nets]
-}
-
-proc clear_wires {nets} {
-  set cleared 0
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-  }
-  return $cleared
-}
+source $::env(TOP_FLOW)/../common/drc_reroute.tcl
 
 proc hold_slack_min {pins} {
   set worst 1e9
@@ -318,7 +276,7 @@ set before [net_signatures]
 set old_insts [inst_masters]
 
 # repair, route and extract, round by round
-set drt_args [list -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
+set drt_args [list -verbose 1 \
   -droute_end_iter [expr {[info exists ::env(ECO_DRT_END_ITERATION)] ? $::env(ECO_DRT_END_ITERATION) : 10}]]
 set drc_rounds [expr {[info exists ::env(ECO_DRC_ROUNDS)] ? $::env(ECO_DRC_ROUNDS) : 0}]
 set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
@@ -385,44 +343,21 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
   # The base route's own violations (top-route-04 ended after 10 iterations
   # with 11) go into the first round's route.
   if {$eco_round == 1 && [info exists ::env(ECO_IN_DRC)] && $::env(ECO_IN_DRC) ne ""} {
-    lassign [drc_nets $::env(ECO_IN_DRC)] count nets
+    lassign [drc_report_nets $::env(ECO_IN_DRC) "top eco"] count nets
     puts "top eco: the base route's $count violations name [llength $nets] signal nets; [clear_wires $nets] lose their wires"
   }
 
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$eco_round.rpt
   set route_start [clock seconds]
-  detailed_route {*}$drt_args
+  file delete -force $::env(REPORTS_DIR)/eco_drc.rpt
+  detailed_route {*}$drt_args -output_drc $::env(REPORTS_DIR)/eco_drc.rpt
   puts [format "top eco: detailed route of round %d, %.1f min" $eco_round [expr {([clock seconds] - $route_start) / 60.0}]]
 
   # Violations left: the nets that the report names lose their wires and are
   # routed again, up to ECO_DRC_ROUNDS times, until a round leaves no fewer
   # (bank-eco-03 added one a round).
-  set last_count -1
-  for {set round 1} {$round <= $drc_rounds} {incr round} {
-    lassign [drc_nets $::env(REPORTS_DIR)/eco_drc.rpt] count nets
-    if {$count == 0} {
-      puts "top eco: no router violation left before round $round"
-      break
-    }
-    if {$last_count >= 0 && $count >= $last_count} {
-      puts "top eco: $count router violations, no fewer than the $last_count before round [expr {$round - 1}]; no more rounds"
-      break
-    }
-    set last_count $count
-    global_route -start_incremental
-    set cleared [clear_wires $nets]
-    puts "top eco: $count router violations name [llength $nets] signal nets; $cleared lose their wires (round $round)"
-    if {$cleared == 0} {
-      utl::warn FLW 943 "top eco: the router's violations name no signal net that could be routed again; $count left"
-      global_route -end_incremental
-      break
-    }
-    global_route -end_incremental
-    set route_start [clock seconds]
-    detailed_route {*}$drt_args
-    puts [format "top eco: detailed route of violation round %d, %.1f min" $round [expr {([clock seconds] - $route_start) / 60.0}]]
-  }
-  lassign [drc_nets $::env(REPORTS_DIR)/eco_drc.rpt] count nets
+  set count [drc_reroute_rounds $::env(REPORTS_DIR)/eco_drc.rpt $::env(REPORTS_DIR)/eco_drc.rpt \
+    $drc_rounds $drt_args "top eco"]
   puts "top eco: $count router violations left in round $eco_round"
 
   # the round's own wires, extracted, are what the next round repairs

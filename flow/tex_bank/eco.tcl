@@ -7,16 +7,17 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(BANK_FLOW)/../common/vt_swap.tcl
+source $::env(BANK_FLOW)/../common/drc_reroute.tcl
 
 proc eco_fail {message} {
   utl::error FLW 970 "bank eco: $message"
 }
-foreach name {ECO_IN_ODB ECO_IN_SPEF ECO_HOLD_MARGIN ECO_SLVT_SHARE ECO_REMOVED_CELLS} {
+foreach name {ECO_IN_ODB ECO_IN_SPEF ECO_IN_DRC ECO_DRC_ROUNDS ECO_HOLD_MARGIN ECO_SLVT_SHARE ECO_REMOVED_CELLS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     eco_fail "$name is not set"
   }
 }
-foreach name {ECO_IN_ODB ECO_IN_SPEF ECO_REMOVED_CELLS} {
+foreach name {ECO_IN_ODB ECO_IN_SPEF ECO_IN_DRC ECO_REMOVED_CELLS} {
   if {![file exists $::env($name)]} {
     eco_fail "no file $::env($name)"
   }
@@ -95,16 +96,24 @@ for {set round 1} {$round <= 2} {incr round} {
   report_state "round $round, after hold restores"
 }
 
+# The global router as the route had it (flow/tex_bank/pre_grt.tcl), for
+# the nets that are routed again.
+source $::env(PLATFORM_DIR)/fastroute.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock M4-M5
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-M5 0.20
+set drt_args [list -verbose 1 -droute_end_iter $::env(ECO_DRT_END_ITERATION)]
+set block [ord::get_db_block]
+
 # Resizing, the scan output buffers and slew repair move cells and pins, so
 # they need a route. The detailed router keeps every net that still has its
 # wires and routes the others first (its first three iterations), then
 # repairs its violations where they are, the route's 38 among them.
 if {[info exists ::env(ECO_SIZE)] && $::env(ECO_SIZE)} {
-  set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   remove_fillers
-  source $::env(PLATFORM_DIR)/fastroute.tcl
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   global_route -start_incremental
   set before [net_signatures]
   set old_insts [dict create]
@@ -174,12 +183,24 @@ if {[info exists ::env(ECO_SIZE)] && $::env(ECO_SIZE)} {
   }
   puts "bank eco: $changed new or resized cells, $rerouted nets to route again"
   global_route -end_incremental
-  detailed_route -verbose 1 -droute_end_iter $::env(ECO_DRT_END_ITERATION) \
-    -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
+  file delete -force $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+  detailed_route {*}$drt_args -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+  set first_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+} else {
+  set first_report $::env(ECO_IN_DRC)
 }
+
+# The route's violations (signoff-bank-09: two metal spacings to the supply
+# straps in the tag array's column after 13 iterations) lose their nets'
+# wires and are routed again, in rounds, with the fillers out as in the
+# route.
+remove_fillers
+set left [drc_reroute_rounds $first_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+  $::env(ECO_DRC_ROUNDS) $drt_args "bank eco"]
+puts "bank eco: $left router violations left"
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
 
 lassign [vt_census] total slvt
 puts [format "bank eco: %d cells swapped, %d of %d logic cells SLVT (%.1f%%)" \
