@@ -194,13 +194,17 @@ if {[info exists ::env(ECO_SIZE)] && $::env(ECO_SIZE)} {
 # straps in the tag array's column after 13 iterations) lose their nets'
 # wires and are routed again, in rounds, with the fillers out as in the
 # route.
-remove_fillers
-set left [drc_reroute_rounds $first_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
-  $::env(ECO_DRC_ROUNDS) $drt_args "bank eco"]
+if {$::env(ECO_DRC_ROUNDS) > 0} {
+  remove_fillers
+  set left [drc_reroute_rounds $first_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+    $::env(ECO_DRC_ROUNDS) $drt_args "bank eco"]
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+} else {
+  set left [lindex [drc_report_nets $first_report "bank eco"] 0]
+}
 puts "bank eco: $left router violations left"
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
 
 lassign [vt_census] total slvt
 puts [format "bank eco: %d cells swapped, %d of %d logic cells SLVT (%.1f%%)" \
