@@ -185,6 +185,9 @@ if {[info exists ::env(ECO_SIZE)] && $::env(ECO_SIZE)} {
   global_route -end_incremental
   file delete -force $::env(REPORTS_DIR)/6_0_eco_drc.rpt
   detailed_route {*}$drt_args -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
   set first_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 } else {
   set first_report $::env(ECO_IN_DRC)
