@@ -93,10 +93,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 # pass-through flops on balanced trees of their own, one an edge
 # (strip_clocks.tcl), with leaves of at most STRIP_LEAF_SINKS flops. On at
-# the global route's two repairs: top-grt-22 with the edge trees gave -53.6 ps
-# setup and +9.4 ps hold, top-grt-23 without them -55.6 ps (53 lsu_in
-# endpoints) and -5.2 ps hold.
-export TOP_STRIP_TREES ?= 1
+# the global route's two repairs, on the bank's placed and tree views,
+# top-grt-22 with the edge trees gave -53.6 ps setup and +9.4 ps hold,
+# top-grt-23 without them -55.6 ps and -5.2 ps. On the routed bank's views
+# (the flow's own), the edge trees read -177.1 ps after the tree's repair and
+# -137.4 ps after the global route's (top-grt-24: the front end's skid and
+# stage 3 gate enables 214 to 244 ps early against stage4_valid), without
+# them -101.1 and -105.0 ps on data paths that repair can reach (top-grt-25),
+# so they are off.
+export TOP_STRIP_TREES ?= 0
 export STRIP_LEAF_SINKS = 17
 # Subtrees of at most CLOCK_BALANCE_SINKS sinks brought up to the quantile of
 # their mean arrivals by delay buffers (balance_subtrees); 0 leaves the
@@ -127,6 +132,8 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
 # -133.2 ps rerouted, so the top takes none.
 export TOP_GRT_ROUNDS = 0
 export TOP_GRT_SETUP_MARGIN = 20
+# setup rounds after the last hold repair (grt_repair.tcl)
+export TOP_GRT_CLOSING_ROUNDS ?= 2
 # The east strip beside the register files overflowed by 2,166 after ten
 # rounds and was still falling. The route goes on to the detailed router
 # with what is left, and the overflow is reported. top-grt-10 still had 26

@@ -72,6 +72,28 @@ utl::info FLW 966 [format "top global route, after the second slew repair: setup
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 grt_hold_repair congestion_post_repair_hold_2.rpt
 
+# The hold repair's legalisation moved cells up to 16.6 um and the second
+# slew repair's reroute lengthened wires that no setup repair saw again: in
+# top-grt-25 the setup repair had left -49.2 ps, and after the second slew
+# repair a NAND2x1 in the miss table drove 21 fF at 335.8 ps (-105.0 ps on
+# ten entry bits). So setup is repaired once more on the final wires, in up
+# to TOP_GRT_CLOSING_ROUNDS rerouted rounds, and hold after them if they
+# broke it.
+for {set round 1} {$round <= $::env(TOP_GRT_CLOSING_ROUNDS)} {incr round} {
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= 0} {
+    break
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0 -repair_tns 30 -max_iterations 800
+  grt_reroute_end congestion_post_closing_$round.rpt
+  utl::info FLW 978 [format "top global route, closing round %d, rerouted: setup %.1f ps, hold %.1f ps, %d setup endpoints failing" \
+    $round [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::endpoint_violation_count max]]
+}
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+  grt_hold_repair congestion_post_repair_hold_3.rpt
+}
+
 utl::info FLW 983 "global route after repair: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 report_tns
 
