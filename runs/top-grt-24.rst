@@ -1,0 +1,41 @@
+top-grt-24, top-grt-25: the top's tree and global route on the routed bank's views, with and without edge trees
+==============================================================================================================
+
+Both start from the top that the closing ``make signoff`` of the last session had synthesized and placed on the routed bank's views (build folder ``cribyn_tex``, commit 85fd6cc's flow; placement unchanged here). The tree reads signoff-bank-09's final views, with the bank pins hung by that bank's mean register arrival at SS, 304.7 ps (``build/checks/bank_clock/tex_bank_slow.log``). Both ran ``make -C flow top-grt`` with ``TOP_TREE_INPUTS=`` given on the command line, so that the run did not start the bank's ECO stage, which was in progress beside it: top-grt-24 with the edge trees (``TOP_STRIP_TREES=1``, four threads), top-grt-25 without them (variant ``nostrip``, a copy of the placed top, six threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS, tool's own)
+     - top-grt-24, edge trees
+     - top-grt-25, no edge trees
+   * - tree: flops' mean, delay buffers
+     - 713 ps, 48 (edges 544 flops each, 204.0 and 186.7 ps below their roots)
+     - 657 ps, 36
+   * - after the tree's repair: setup WNS / TNS
+     - -177.1 ps / -12.36 ns
+     - -101.1 ps / -8.17 ns
+   * - hold buffers after the tree
+     - 3,677
+     - 3,873
+   * - global route before repair: setup / hold
+     - -233.3 / -40.6 ps
+     - -210.6 / -18.5 ps
+   * - after the global route's repairs: setup / hold
+     - -137.4 / -17.2 ps
+     - -105.0 / -7.3 ps
+   * - setup TNS after the repairs
+     - -14.12 ns
+     - -3.26 ns
+   * - failing endpoints in the skew split
+     - 303
+     - 230
+   * - overflow
+     - 0
+     - 0
+
+**top-grt-24.** The worst misses are the front end's skid and stage 3 clock gate enables from ``u_front.stage4_valid``: the launching flop is clocked at 867.7 ps (its leaf behind a ``repair_clock_nets`` buffer that takes 122.6 ps), the gate at 540.7 ps, so the skew costs 214 to 244 ps against a zero-skew slack of +100 to +130 ps. Behind them come ``u_front.u_dispatch.disp_set`` (47 endpoints) from ``bank_cycle[1]``, whose output carries a hold cell of 134.7 ps at SS (zero-skew -114.6 ps), and stage 3's adders (53).
+
+**top-grt-25.** The worst misses are data paths: ten ``u_miss.u_table.entry[1]`` bits from ``used[19]`` at -105.0 ps (zero-skew -153.9 ps), where a ``NAND2x1`` drives 21.0 fF at 335.8 ps of slew, over the limit, and a ``NOR2x1`` behind it takes 173.7 ps. The setup repair had reached -49.2 ps on that database; the hold repair's legalisation then moved cells by up to 16.6 um, and the second slew repair's reroute left these paths where no setup repair saw them again. Then come ``lsu_stage1`` (109 endpoints, -35.2 ps worst) and ``u_miss.u_fill.arrive_data`` (70, -36.8 ps), port paths.
+
+Decision: the edge trees are off again (commit c7b2d10), and the global route's repair ends with setup rounds on the final wires (``TOP_GRT_CLOSING_ROUNDS``, ``flow/cribyn_tex/grt_repair.tcl``): top-grt-26. Neither database was routed: both are far from the 5% of the period within which a detailed route starts.
