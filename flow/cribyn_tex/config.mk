@@ -132,8 +132,11 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
 # -133.2 ps rerouted, so the top takes none.
 export TOP_GRT_ROUNDS = 0
 export TOP_GRT_SETUP_MARGIN = 20
-# setup rounds after the last hold repair (grt_repair.tcl)
-export TOP_GRT_CLOSING_ROUNDS ?= 2
+# setup rounds after the last hold repair (grt_repair.tcl). In top-grt-26
+# the first took setup from -105.0 to -50.3 ps, and the second stopped the
+# global router in its first move (GRT-0229, a vertical edge usage of 65535,
+# the unsigned count gone below zero), so there is one.
+export TOP_GRT_CLOSING_ROUNDS ?= 1
 # The east strip beside the register files overflowed by 2,166 after ten
 # rounds and was still falling. The route goes on to the detailed router
 # with what is left, and the overflow is reported. top-grt-10 still had 26
