@@ -39,3 +39,16 @@ Both start from the top that the closing ``make signoff`` of the last session ha
 **top-grt-25.** The worst misses are data paths: ten ``u_miss.u_table.entry[1]`` bits from ``used[19]`` at -105.0 ps (zero-skew -153.9 ps), where a ``NAND2x1`` drives 21.0 fF at 335.8 ps of slew, over the limit, and a ``NOR2x1`` behind it takes 173.7 ps. The setup repair had reached -49.2 ps on that database; the hold repair's legalisation then moved cells by up to 16.6 um, and the second slew repair's reroute left these paths where no setup repair saw them again. Then come ``lsu_stage1`` (109 endpoints, -35.2 ps worst) and ``u_miss.u_fill.arrive_data`` (70, -36.8 ps), port paths.
 
 Decision: the edge trees are off again (commit c7b2d10), and the global route's repair ends with setup rounds on the final wires (``TOP_GRT_CLOSING_ROUNDS``, ``flow/cribyn_tex/grt_repair.tcl``): top-grt-26. Neither database was routed: both are far from the 5% of the period within which a detailed route starts.
+
+top-grt-26: setup repaired again on the final wires
+---------------------------------------------------
+
+top-grt-25's tree (variant ``nostrip``, six threads), with the global route's repair ending in setup rounds after the last hold repair (commit c7b2d10, two rounds):
+
+::
+
+    [INFO FLW-0966] top global route, after the second slew repair: setup -105.0 ps, hold -10.5 ps
+    [INFO FLW-0978] top global route, closing round 1, rerouted: setup -50.3 ps, hold -17.2 ps, 17 setup endpoints failing
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (404, 60) usage=65535 limit=3400
+
+The first round took setup from -105.0 to -50.3 ps on 17 endpoints. The second stopped in the repair's first move, when the incremental global route read an edge usage of 65535, an unsigned count gone below zero; the run ended without a database. The rounds are now one (``TOP_GRT_CLOSING_ROUNDS``), followed by the hold repair: top-grt-27.
