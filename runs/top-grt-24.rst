@@ -52,3 +52,19 @@ top-grt-25's tree (variant ``nostrip``, six threads), with the global route's re
     [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (404, 60) usage=65535 limit=3400
 
 The first round took setup from -105.0 to -50.3 ps on 17 endpoints. The second stopped in the repair's first move, when the incremental global route read an edge usage of 65535, an unsigned count gone below zero; the run ended without a database. The rounds are now one (``TOP_GRT_CLOSING_ROUNDS``), followed by the hold repair: top-grt-27.
+
+top-grt-27: one closing round, then hold
+----------------------------------------
+
+The same, with one closing round (commit of ``TOP_GRT_CLOSING_ROUNDS ?= 1``); the run repeats top-grt-26 exactly up to that round at the same six threads:
+
+::
+
+    [INFO FLW-0966] top global route, after the second slew repair: setup -105.0 ps, hold -10.5 ps
+    [INFO FLW-0978] top global route, closing round 1, rerouted: setup -50.3 ps, hold -17.2 ps, 17 setup endpoints failing
+    [INFO RSZ-0046] Found 263 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 33 hold buffers.
+    [INFO FLW-0983] global route after repair: setup -50.3 ps, hold -19.8 ps
+
+The closing round resized 159 instances (151 of them threshold swaps) and inserted 4 buffers. Left: 59 failing setup endpoints, of which 25 ``u_miss.u_fill.arrive_data`` and 16 ``lsu_stage1`` port paths (worst -38.1 ps), and 15 of the output buffer's gate enables from ``u_bank2/tap_valid`` (worst -50.3 ps, the bank output into a gate whose clock pin is early). Hold -19.8 ps is on ``lsu_in`` into ``lsu_stage1``. Overflow 0. Setup is within about 5.5% of the period, so the detailed route started from this database (top-route-05), after its variant folder was moved to ``base``, which the flow and sign-off read.
