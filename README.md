@@ -50,7 +50,7 @@ The project needs the installed sign-off command `signoff`, which judges every l
 | `make -C flow bank-place`, `make -C flow bank-report` | bank synthesis to placement, and its placed timing |
 | `make -C flow bank-views top-place top-report` | the bank's timing views and abstract, the top through placement, and its placed timing |
 | `make -C flow bank-cts bank-route bank-final` | the bank's clock tree, route and final stage (GDS, netlist, SPEF) |
-| `make -C flow bank-eco` | the scripted ECO stage on the routed bank (`flow/tex_bank/eco.tcl`): threshold swaps at three corners, which keep every wire; with `BANK_ECO_SIZE=1` also buffering and resizing with a route of the changed nets; then the final stage and GDS of the flow variant `eco`, which sign-off and the hand-off read |
+| `make -C flow bank-eco` | the scripted ECO stage on the routed bank (`flow/tex_bank/eco.tcl`): threshold swaps at three corners, which keep every wire; with `BANK_ECO_SIZE=1` also buffering and resizing with a route of the changed nets, and with `BANK_ECO_DRC_ROUNDS` above 0 the route's violating nets routed again (`flow/common/drc_reroute.tcl`; the router then routes the whole bank again, bank-eco-10); then the final stage and GDS of the flow variant `eco`, which sign-off and the hand-off read |
 | `make -C flow bank-cts-views`, `bank-final-views` | the bank's views with its own tree, from its tree database or from the routed bank, one corner a session |
 | `make -C flow top-cts top-grt top-route top-final` | the top's clock tree (bank pins hung by the bank's insertion delay), global route, detailed route and final stage; the banks are routed over with their M5 obstruction held by the top (`flow/cribyn_tex/bank_route_abstract.tcl`) |
 | `make -C flow top-eco` | the scripted ECO stage on the routed top (`flow/cribyn_tex/eco.tcl`): a trim of hold buffers on setup misses, repairs at three corners, incremental route with the banks' routing cell, extraction, into the flow variant `eco` |
