@@ -475,7 +475,7 @@ Each item below stands in the sign-off pending list or comes from the project's 
      - 44,166 logic cells in the final netlist against 34,000 planned, within the 51,000 of the size check
      - signoff-top-01
    * - second pass
-     - The second pass, which replaces the first pass's figures once it is signed off, builds both levels' clock trees of LVT cells. Its bank, built from an empty build folder and routed clean, passes setup (+16.6 ps at SS), hold (+6.6 ps at FF), port-register skew (36.9 ps at SS), clock slew (49.3 ps at TT), routing, the metal trace, DRC and drop (0.51% at 22.93 mW), and is open only on 9 slew pins at SS on one logic net (signoff-bank-08); routed again with a 30% slew margin it meets slew and setup (+2.2 ps at SS) and fails only on one M3 spacing violation that the router left (signoff-bank-09). Its top, routed on an earlier bank's tree views without an ECO stage, read in sign-off's timing checks setup -109.1 ps at SS (TT and FF pass), hold -10.4 ps in func, port-register skew 68.6 ps and 267 pins over the slew limit, with 11 router violations left (top-route-04). On the routed bank's views and abstract of bank-route-09 the top reaches its global route with no overflow and setup -20.0 ps after the repair (top-grt-18). Three RTL changes inside the top (design review rows L1 to L3) change no port behaviour.
+     - The second pass, which replaces the first pass's figures once it is signed off, builds both levels' clock trees of LVT cells. Its bank, built from an empty build folder and routed clean, passes setup (+16.6 ps at SS), hold (+6.6 ps at FF), port-register skew (36.9 ps at SS), clock slew (49.3 ps at TT), routing, the metal trace, DRC and drop (0.51% at 22.93 mW), and is open only on 9 slew pins at SS on one logic net (signoff-bank-08); routed again with a 30% slew margin it meets slew and setup (+2.3 ps at SS) and every check but routing, where one M3 spacing violation between a supply via stack's pad and a signal in the tag column stayed through 20 router iterations (signoff-bank-10, bank-route-11; pending). Its top, routed on an earlier bank's tree views without an ECO stage, read in sign-off's timing checks setup -109.1 ps at SS (TT and FF pass), hold -10.4 ps in func, port-register skew 68.6 ps and 267 pins over the slew limit, with 11 router violations left (top-route-04). On the routed bank's views and abstract of bank-route-09 the top reaches its global route with no overflow and setup -20.0 ps after the repair (top-grt-18). Three RTL changes inside the top (design review rows L1 to L3) change no port behaviour.
      - signoff-bank-08, top-route-04, top-grt-18
    * - hand-off
      - No view of a release exists, because the closing ``make signoff`` from a clean checkout has not been run to its end. ``make handoff-tex_bank`` wrote the bank's views, the netlist with supply pins among them, from the bank of signoff-bank-08.

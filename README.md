@@ -6,7 +6,7 @@ Cribyn-TEX is the texture L1 cache of one GPU streaming multiprocessor. It takes
 
 The picture is the routed top of run top-route-03: the four banks with the channels between them, the front end in the west strip, the miss and fill logic with the fill buffer at the north of the east strip, the return path and the two lane-mask register files below them. The resizer's hold buffers are orange; the detailed router's 663 remaining violations (black) all lie in the wedge of hold buffers at the north end of the east strip, between the north-east bank and the fill buffer. The placed top is in `runs/top-place-02.png`, the placed bank in `runs/bank-place-02.png`.
 
-**Status: not signed off.** The first full pass routed both levels and judged them with whole `signoff run`s (signoff-bank-03, signoff-top-01), and both failed, mostly on their clock trees and the hold buffers that the trees called for. The second pass rebuilds both levels with LVT clock trees to the clock plan of the specification. Its latest bank was built from an empty build folder by `make signoff` (signoff-bank-08): the detailed route finished clean after 12 iterations in 1 h 41 min at 12 threads, and the recorded sign-off run passes setup (+16.6 ps at SS), hold (+6.6 ps at FF), the clocks (port-register skew 36.9 ps against 45.5), routing, the metal trace, DRC and the drop (0.51%), and reads SIGNOFF OPEN only on slew: 9 pins over 320 ps at SS (worst 331.3 ps), all loads of one INVx6 net that came out 24% over its global-route estimate. Routed again with a 30% slew margin at the global route (bank-grt-09), the bank meets slew (worst 270 ps), setup (+2.2 ps at SS after the ECO stage's threshold swaps) and every other check but one: the router left one M3 spacing violation between VSS and a signal in the west column, so its sign-off run reads SIGNOFF FAIL on routing (signoff-bank-09). The top has no sign-off run of the second pass; `make signoff` was stopped at the top's placement to route the bank again. On bank-route-09's views the top read -20.0 ps and hold -9.6 ps after its global route's repair, on 18 endpoints, mostly the input ports' first stages (top-grt-18). A trial top traced those to the tree: the pass-through flops hang on leaves fed from 70 to 120 um away, so they stand late and spread over 127 ps, and their hold repair put cells on the inputs that cost three times as much at SS as at FF (top-grt-19). Balanced trees of their own bring each edge within 3 ps and take that class out, but the trial read worse elsewhere (-98.5 against -55.7 ps), so the option is off (top-grt-20). On that trial, repairing slew once more after the global route's hold repair, and hold after that, took setup from -98.5 to -53.6 ps and hold to +9.4 ps (top-grt-21, top-grt-22); the flow keeps both repairs, but without the edge trees the second hold repair leaves 53 `lsu_in` first stages missing setup against 20 (top-grt-23). Figures of the targets table are the first pass's unless a row names a run of the second. Open items stand in `signoff/pending` and at the end of this page.
+**Status: not signed off.** The first full pass routed both levels and judged them with whole `signoff run`s (signoff-bank-03, signoff-top-01), and both failed, mostly on their clock trees and the hold buffers that the trees called for. The second pass rebuilds both levels with LVT clock trees to the clock plan of the specification. Its bank reads SIGNOFF OPEN on one item alone (signoff-bank-10): the router leaves one M3 spacing violation, where the via stack from a supply rail to an M5 stripe leaves a VSS pad on M3 that the tag array's write data passes, in the west column; three attempts left it (the route to iteration 13, a route of its nets in the ECO stage, and the route to iteration 20, bank-route-11), so it stands in `signoff/pending` with its cause. Every other check of that run passes: setup +2.3 ps at SS after the ECO stage's threshold swaps (+168.0 TT, +232.3 FF), hold +7.6 ps at FF, port-register skew 36.3 ps against 45.5, clock slew 48.9 ps against 60, slew and capacitance, the metal trace (0 shorts, 0 opens), DRC (258 rules), the drop (0.51%), bench, gate simulation, equivalence, coverage and mutants. The top has no sign-off run of the second pass. On the routed bank's views its tree and global route read -137.4 ps with edge trees for the pass-through flops (front-end gate enables 214 to 244 ps early) and -105.0 ps without (top-grt-24, top-grt-25), so the edge trees are off; one more setup repair on the global route's final wires took it to -50.3 ps, hold -19.8 ps on `lsu_in` into `lsu_stage1`, no overflow (top-grt-27), and its detailed route (top-route-05) was running at this landing. Figures of the targets table are the first pass's unless a row names a run of the second. Open items stand in `signoff/pending` and at the end of this page.
 
 ## Targets and results
 
@@ -15,9 +15,9 @@ The picture is the routed top of run top-route-03: the four banks with the chann
 | Throughput, all hits, no conflict | 1.0 cycle per quad | 1.000 | bench `+test=workload`, commit a6e9a4e, sign-off bench check |
 | Throughput, one conflict per quad | 2.0 cycles per quad | 1.977 | same |
 | Hit latency | at most 12 cycles | 10 | same |
-| tex_clk setup, SS 0.63 V 100 C, OCV 5%, 27 ps uncertainty | slack >= 0 | bank, second pass, from an empty build folder: +16.6 ps func SS, +158.7 TT, +218.6 FF (signoff-bank-08; bank-route-09: +6.6 ps). Top, second pass, at the global route on bank-route-09's views: -20.0 ps after the repair (top-grt-18; on earlier bank views -76.2 ps, top-grt-16); routed on the bank's tree views with no ECO stage: -109.1 ps func SS (top-route-04); first pass -349.0 ps; flat across the first pass's hierarchy: -366.1 ps | signoff-bank-08, signoff-bank-07, top-grt-18, top-grt-16, top-route-04 (timing checks only), signoff-top-01, `make flat-timing` |
-| Hold, fast corner, 8 ps uncertainty | slack >= 0 | bank, second pass, from an empty build folder: +6.6 ps FF, +14.9 TT, +24.1 SS, both modes (signoff-bank-08). Top, second pass: -9.6 ps at the global route after the repair (top-grt-18), -39.6 ps on one scan hop in top-grt-16; routed: -10.4 ps func FF on 4 endpoints, -56.1 ps shift on scan enables (top-route-04); first pass -211.2 ps FF | signoff-bank-08, top-grt-18, top-grt-16, top-route-04 (timing checks only), signoff-top-01 |
-| Clock skew, port registers | within 45.5 ps (5% of the period) of their mean, every corner | bank, second pass, from an empty build folder: 36.9 ps SS, 30.1 TT, 26.9 FF, none over (port registers' mean 304.2 ps at SS; clock slew 49.3 ps at TT; signoff-bank-08); top, second pass, routed on the bank's tree views: 68.6 ps SS (581 of 2,821 over); first pass: bank 98.9 ps, top 219 ps | signoff-bank-08, signoff-bank-04, top-route-04 (timing checks only), signoff-bank-03, signoff-top-01 |
+| tex_clk setup, SS 0.63 V 100 C, OCV 5%, 27 ps uncertainty | slack >= 0 | bank, second pass, latest: +2.3 ps func SS after the ECO stage's swaps, +168.0 TT, +232.3 FF (signoff-bank-10); from an empty build folder: +16.6 ps func SS, +158.7 TT, +218.6 FF (signoff-bank-08). Top, second pass, at the global route on bank-route-09's views: -20.0 ps after the repair (top-grt-18; on earlier bank views -76.2 ps, top-grt-16); routed on the bank's tree views with no ECO stage: -109.1 ps func SS (top-route-04); first pass -349.0 ps; flat across the first pass's hierarchy: -366.1 ps | signoff-bank-10, signoff-bank-08, signoff-bank-07, top-grt-18, top-grt-16, top-route-04 (timing checks only), signoff-top-01, `make flat-timing` |
+| Hold, fast corner, 8 ps uncertainty | slack >= 0 | bank, second pass, latest: +7.6 ps FF, +14.5 TT, +23.6 SS, both modes (signoff-bank-10); from an empty build folder: +6.6 ps FF, +14.9 TT, +24.1 SS (signoff-bank-08). Top, second pass: -9.6 ps at the global route after the repair (top-grt-18), -39.6 ps on one scan hop in top-grt-16; routed: -10.4 ps func FF on 4 endpoints, -56.1 ps shift on scan enables (top-route-04); first pass -211.2 ps FF | signoff-bank-10, signoff-bank-08, top-grt-18, top-grt-16, top-route-04 (timing checks only), signoff-top-01 |
+| Clock skew, port registers | within 45.5 ps (5% of the period) of their mean, every corner | bank, second pass, latest: 36.3 ps SS, 29.4 TT, 26.1 FF, none over, clock slew 48.9 ps at TT (signoff-bank-10); from an empty build folder: 36.9 ps SS, 30.1 TT, 26.9 FF, none over (port registers' mean 304.2 ps at SS; clock slew 49.3 ps at TT; signoff-bank-08); top, second pass, routed on the bank's tree views: 68.6 ps SS (581 of 2,821 over); first pass: bank 98.9 ps, top 219 ps | signoff-bank-10, signoff-bank-08, signoff-bank-04, top-route-04 (timing checks only), signoff-bank-03, signoff-top-01 |
 | Cell list, every level | 0 instances off the list | bank: 0 of 30,367; top: 0 of 65,513 (final netlists) | `scripts/cell_audit.tcl` on the final netlists of signoff-bank-03 and signoff-top-01 |
 | SLVT share | at most 25% | bank, second pass, from an empty build folder: 619 of 28,021 logic cells (2.2%, the ECO stage's own count, signoff-bank-08); after bank-route-08's ECO stage 12.2%; first pass: bank 2.18%, top 1.28% (final netlists) | signoff-bank-08, bank-eco-07; `scripts/cell_audit.tcl` on the final netlists of signoff-bank-03 and signoff-top-01 |
 | Bank size | estimate 22,000, limit 44,000 | 23,629 synthesized; 22,121 logic cells in the first pass's final netlist | synth-01, signoff-bank-03 |
@@ -26,7 +26,7 @@ The picture is the routed top of run top-route-03: the four banks with the chann
 | Top outline | near-square, aspect at most 1.15, channels at most 12 um | 272.16 x 304.56 um (1.12), core 267.84 x 300.24 um, channels 11.988 um; 31.05% of the core beside the macros routed (`scripts/utilization.tcl`) | top-place-02, top-route-03 |
 | Static IR drop | 2.0% top, 1.0% bank | bank, second pass, from an empty build folder: 0.25% VDD, 0.51% VSS (3.6 mV) at 22.93 mW (signoff-bank-08); top: 2.16% VDD, 2.39% VSS (over) on the first pass's grid, 1.36% and 1.41% with the new grid in a scratch analysis of the same routed top, not yet through the flow or sign-off | signoff-bank-08, signoff-top-01, top-ir-01 |
 | Global route overflow | zero | bank: 0 (bank-grt-07); top: 0 (top-grt-18, on bank-route-09's views) | bank-grt-07, top-grt-18 |
-| DRC, LVS | clean | bank, second pass, from an empty build folder: DRC 0 (258 rules), routing check 0 violations, 0 shorts, 0 opens, metal trace 0 shorts, 0 opens (signoff-bank-08; also signoff-bank-07 on bank-route-09); before it 7 shorts from bank-route-08; first pass: DRC 0, 0 shorts, one M2 spacing; top, first pass: the router left 663 violations, and the metal trace finds 46 shorts; second pass: 11 router violations (top-route-04), no DRC or trace run | signoff-bank-08, signoff-bank-07, signoff-bank-03, signoff-top-01, top-route-03, top-route-04 |
+| DRC, LVS | clean | bank, second pass, latest: DRC 0 (258 rules), metal trace 0 shorts, 0 opens, routing check 1 M3 spacing (signoff-bank-10); from an empty build folder: DRC 0 (258 rules), routing check 0 violations, 0 shorts, 0 opens, metal trace 0 shorts, 0 opens (signoff-bank-08; also signoff-bank-07 on bank-route-09); before it 7 shorts from bank-route-08; first pass: DRC 0, 0 shorts, one M2 spacing; top, first pass: the router left 663 violations, and the metal trace finds 46 shorts; second pass: 11 router violations (top-route-04), no DRC or trace run | signoff-bank-10, signoff-bank-08, signoff-bank-07, signoff-bank-03, signoff-top-01, top-route-03, top-route-04 |
 | Mutants | 26 of 30, 14 of 20 control | top: 30 of 30, 19 of 20 control; the survivor (`retry` stuck at 0 in the replay engine's wake-up flag) changes only a beat's return cycle after a fill | sign-off function run function-02, RTL of commit ff580a2; bank: 29 of 30, 20 of 20 control (mutants-02, signoff-bank-06) |
 | Coverage | 90% lines and branches | 99.77% lines (867 of 869), 99.67% branches (299 of 300) | sign-off coverage check, function-02, RTL of commit ff580a2; in CI |
 | Scan | eight balanced chains per level | bank 8 x 561/562 flops; top 8 x 1,129/1,130 and the banks' 32 at its ports; all 40 flushed in simulation through the final netlists, banks linked from theirs (26,999 flops) | `make scan-flush-final` on the final netlists of this pass |
@@ -82,12 +82,12 @@ The project needs the installed sign-off command `signoff`, which judges every l
 
 ## Closed and open
 
-Closed: the function on the RTL (bench, coverage, mutants), and in the first pass's sign-off runs the equivalence and gate simulation of that pass's netlists, the cell list and SLVT share, the outlines, and the bank's DRC, metal trace and drop. In the second pass, on the bank built from an empty build folder (signoff-bank-08, as on bank-route-09 in signoff-bank-07): setup and hold at every corner in both modes, the clock tree (port-register skew and clock slew at every corner), routing and the metal trace (0 shorts, 0 opens), DRC, the drop, and the bench, gate simulation, equivalence, coverage and mutants. A trial synthesis that stored inverted state failed sign-off's RTL comparison (synth-01) and was withdrawn; the second pass keeps the RTL's polarity. Open, each with its figure in `signoff/pending` and the run records:
+Closed: the function on the RTL (bench, coverage, mutants), and in the first pass's sign-off runs the equivalence and gate simulation of that pass's netlists, the cell list and SLVT share, the outlines, and the bank's DRC, metal trace and drop. In the second pass, on the bank built from an empty build folder (signoff-bank-08, as on bank-route-09 in signoff-bank-07, and again, but for one routing violation, in signoff-bank-10): setup and hold at every corner in both modes, the clock tree (port-register skew and clock slew at every corner), routing and the metal trace (0 shorts, 0 opens), DRC, the drop, and the bench, gate simulation, equivalence, coverage and mutants. A trial synthesis that stored inverted state failed sign-off's RTL comparison (synth-01) and was withdrawn; the second pass keeps the RTL's polarity. Open, each with its figure in `signoff/pending` and the run records:
 
-- The bank's route: at the 30% slew margin the detailed route ended after iteration 13 with 2 metal spacing violations between supply straps and signals in the west column, where the tag array and its clock gates stand and the new slew buffers went; sign-off's routing check counts one, VSS against `net4388` on M3 (signoff-bank-09). Slew passes there (0 pins over, worst 270 ps), against 9 pins at the 20% margin (signoff-bank-08). Setup after the route was -32.2 ps at SS, +2.2 ps after the ECO stage's swaps.
-- The top's global route: with the register files 20 um east of the bank array it clears with no overflow (top-grt-11 to top-grt-20). On bank-route-09's views setup reads -20.0 ps after the repair on 18 endpoints: 13 input-port paths (`lsu_in` into `lsu_stage1` to -20.0 ps, `l2_fill_data` into the fill unit to -6.3 ps), one output buffer gate copy from a bank output (-6.5 ps) and 3 register paths; hold -9.6 ps (top-grt-18). On bank-route-08's views it had read -76.2 ps, with the bank outputs into the output buffer's gate enables first (top-grt-16). Opening the output buffer's gates on registered state moved the misses onto the beat registers, and repair rounds on the rerouted nets made the top worse (top-grt-17); both were undone. The detailed route of top-grt-18 ended with the session that started it. On a trial top, the output buffer's gate enables miss by up to -73.2 ps through a NAND2x1 that drives 27.2 fF at 322.8 ps of slew after the hold repair (top-grt-20).
+- The bank's route: one M3 spacing violation, VSS against `net4388` at (17.63, 54.00) um, where the via stack from the M2 rail to the M5 stripe at x 17.52 um leaves a VSS pad on M3 and the write data of `tag[22]` into twelve tag lines passes it (signoff-bank-10). The route to iteration 13 left it and one M4 spacing (signoff-bank-09); clearing the two nets in the ECO stage made the router route the whole bank (bank-eco-10); the route to iteration 20 repaired the M4 one and kept this (bank-route-11). Not tried: an M3 keep-out round the supply via stacks in the tag column, which needs a new floorplan and route. Setup margin after the ECO stage is +2.3 ps at SS.
+- The top's global route on the routed bank's views (signoff-bank-09's): -50.3 ps setup on 59 endpoints and -19.8 ps hold after the repairs, no overflow (top-grt-27). Left: 25 `l2_fill_data` and 16 `lsu_in` port paths (worst -38.1 ps), 15 output-buffer gate enables from `u_bank2/tap_valid` (worst -50.3 ps), and hold on `lsu_in` into `lsu_stage1`. With edge trees the front end's gate enables stood 214 to 244 ps early against `stage4_valid` (top-grt-24). A second closing setup round stops the global router (GRT-0229, an edge usage of 65535; top-grt-26). Earlier, on bank-route-09's views, -20.0 ps (top-grt-18).
 - The top's port registers: the port budgets count from a reference register near the mean, with 5% derates on about 450 to 600 ps of tree that a port register does not share with it. The pass-through flops hang on tree leaves fed from 70 to 120 um away, which put the south edge 64 ps after the mean at SS and spread the top's port registers over 201.5 ps (top-grt-19, placement parasitics); the hold repair then puts two or three HB4xp67 on each input (about 118 ps each at SS, 40 at FF), and those paths miss setup. Edge trees of their own (`TOP_STRIP_TREES=1`) take the edges to 3 ps of spread and clear the class (top-grt-20); the registers at the other ports still spread 554.8 to 708.4 ps, so the port-register skew needs the same treatment beyond the two edges.
 - The top's ECO stage: a repair with a route of the changes took up the whole top again (top-eco-01, 23,645 violations after the first iteration), so the stage now swaps thresholds alone by default (`TOP_ECO_ROUNDS=0`); not yet run on a routed top.
 - The top's scan enables: 3,149 hung on held nets of scan_en's tree, which the hold repair could not pad (top-cts-12's tree); the flow now splits them off first, and at top-grt-10's global route the hold repair no longer ends on them. Not yet routed or signed off.
 - One of the bank's 30 mutants survives the bench: bit 17 of the lookup queue's second entry inverted, which changes only a live read that the top never takes, so no test at the top's ports can catch it (Specification, Verification plan). The other three survivors of signoff-bank-04 (one line's state clear stuck at 0, a constant bit of the PLRU read address, the PLRU update's condition inverted) are caught by the refill after an invalidate (`+test=registers`) and the victim order (`+test=misses`); the mutation check reads 29 of 30 and 20 of 20 control (mutants-02). Only a bench of the bank alone could see the survivor.
-- The top's detailed route on the routed bank's views, its DRC, metal trace and drop on this pass's grid (1.36% and 1.41% in a scratch analysis, top-ir-01; 2.79% and 2.93% with the banks' own power, which no check judges), hand-off views from a closing run, and a clean `make signoff` with release 1.0.
+- The top's detailed route on the routed bank's views (top-route-05, running at this landing), its DRC, metal trace and drop on this pass's grid (1.36% and 1.41% in a scratch analysis, top-ir-01; 2.79% and 2.93% with the banks' own power, which no check judges), hand-off views from a closing run, and a clean `make signoff` with release 1.0.
