@@ -16,3 +16,14 @@ one M4 end-of-line keep-out in the return path beside the lane-mask register fil
 .. image:: top-route-05.png
 
 The picture is the top's final database (``scripts/layout_shapes.tcl``, ``scripts/layout_picture.py``, 2 pixels a micron): the four banks with the channels between them, the front end in the west strip, the miss and fill logic with the fill buffer at the north of the east strip and the two lane-mask register files below it, coloured by unit as the script lists them (hold cells, ``u_cfg_reset``, ``u_front``, ``u_miss``, ``u_regs``, ``u_return``, ``u_tex_reset``). No wedge of hold buffers is left.
+
+signoff-top-02
+--------------
+
+``signoff run signoff/cribyn_tex.toml -j 6 --record --out build/signoff/cribyn_tex_02`` on this top (45 min; runs/signoff.csv renewed):
+
+::
+
+    SIGNOFF FAIL cribyn_tex (not signed off): 20 passed; failed: macros, drc, lvs; open: routing, ir, slack, clocks, electrical, levels
+
+The three failures are pending rows under which nothing failed any more (macros, DRC on 174 of 868 windows, metal trace 0 shorts and 0 opens); the rows are removed. Open, each renewed in ``signoff/pending``: setup func SS -82.1 ps (181 of 20,518 endpoints, -2.76 ns; ``u_bank2/res_seq[0]`` into an output-buffer gate enable), hold FF -37.8 ps (334 endpoints; ``lsu_in[404]`` into ``lsu_stage1[404]``), TT -23.4 ps; port-register skew 89.6 / 81.4 / 76.6 ps at SS/TT/FF against 45.5 (579 of 2,792 over at SS); slew 217 / 23 / 39 pins over at SS/TT/FF (worst 423.3 ps); drop 3.20% VDD and 3.36% VSS against 2%, peaks over ``u_bank3`` and ``u_bank1``, at 148.88 mW; routing 1 violation (above); levels, while the bank's run reads OPEN. Synthesized cells 46,760. No ECO stage ran on this route.

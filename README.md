@@ -6,7 +6,7 @@ Cribyn-TEX is the texture L1 cache of one GPU streaming multiprocessor. It takes
 
 The picture is the routed top of run top-route-03: the four banks with the channels between them, the front end in the west strip, the miss and fill logic with the fill buffer at the north of the east strip, the return path and the two lane-mask register files below them. The resizer's hold buffers are orange; the detailed router's 663 remaining violations (black) all lie in the wedge of hold buffers at the north end of the east strip, between the north-east bank and the fill buffer. The placed top is in `runs/top-place-02.png`, the placed bank in `runs/bank-place-02.png`.
 
-**Status: not signed off.** The first full pass routed both levels and judged them with whole `signoff run`s (signoff-bank-03, signoff-top-01), and both failed, mostly on their clock trees and the hold buffers that the trees called for. The second pass rebuilds both levels with LVT clock trees to the clock plan of the specification. Its bank reads SIGNOFF OPEN on one item alone (signoff-bank-10): the router leaves one M3 spacing violation, where the via stack from a supply rail to an M5 stripe leaves a VSS pad on M3 that the tag array's write data passes, in the west column; three attempts left it (the route to iteration 13, a route of its nets in the ECO stage, and the route to iteration 20, bank-route-11), so it stands in `signoff/pending` with its cause. Every other check of that run passes: setup +2.3 ps at SS after the ECO stage's threshold swaps (+168.0 TT, +232.3 FF), hold +7.6 ps at FF, port-register skew 36.3 ps against 45.5, clock slew 48.9 ps against 60, slew and capacitance, the metal trace (0 shorts, 0 opens), DRC (258 rules), the drop (0.51%), bench, gate simulation, equivalence, coverage and mutants. The top has no sign-off run of the second pass. On the routed bank's views its tree and global route read -137.4 ps with edge trees for the pass-through flops (front-end gate enables 214 to 244 ps early) and -105.0 ps without (top-grt-24, top-grt-25), so the edge trees are off; one more setup repair on the global route's final wires took it to -50.3 ps, hold -19.8 ps on `lsu_in` into `lsu_stage1`, no overflow (top-grt-27), and its detailed route ended after 10 iterations with one M4 end-of-line violation in the return path and no hold-buffer wedge (top-route-05, 2 h 23 min at 11 threads). Its first sign-off run of the second pass, with no ECO stage (signoff-top-02), passes macros, the metal trace, equivalence, bench, gate simulation, coverage, mutants, power and the constraints checks, and is open on setup (-82.1 ps at SS, 181 endpoints, bank outputs into the output buffer's gate enables first), hold (-37.8 ps at FF on `lsu_in` into `lsu_stage1`), port-register skew (89.6 ps at SS against 45.5), slew (217 pins at SS), the drop (3.20% VDD, 3.36% VSS, peaks over the banks) and that one routing violation. Figures of the targets table are the first pass's unless a row names a run of the second. Open items stand in `signoff/pending` and at the end of this page.
+**Status: not signed off.** The first full pass routed both levels and judged them with whole `signoff run`s (signoff-bank-03, signoff-top-01), and both failed, mostly on their clock trees and the hold buffers that the trees called for. The second pass rebuilds both levels with LVT clock trees to the clock plan of the specification. Its bank reads SIGNOFF OPEN on one item alone (signoff-bank-10): the router leaves one M3 spacing violation, where the via stack from a supply rail to an M5 stripe leaves a VSS pad on M3 that the tag array's write data passes, in the west column; three attempts left it (the route to iteration 13, a route of its nets in the ECO stage, and the route to iteration 20, bank-route-11), so it stands in `signoff/pending` with its cause. Every other check of that run passes: setup +2.3 ps at SS after the ECO stage's threshold swaps (+168.0 TT, +232.3 FF), hold +7.6 ps at FF, port-register skew 36.3 ps against 45.5, clock slew 48.9 ps against 60, slew and capacitance, the metal trace (0 shorts, 0 opens), DRC (258 rules), the drop (0.51%), bench, gate simulation, equivalence, coverage and mutants. The top has no sign-off run of the second pass. On the routed bank's views its tree and global route read -137.4 ps with edge trees for the pass-through flops (front-end gate enables 214 to 244 ps early) and -105.0 ps without (top-grt-24, top-grt-25), so the edge trees are off; one more setup repair on the global route's final wires took it to -50.3 ps, hold -19.8 ps on `lsu_in` into `lsu_stage1`, no overflow (top-grt-27), and its detailed route ended after 10 iterations with one M4 end-of-line violation in the return path and no hold-buffer wedge (top-route-05, 2 h 23 min at 11 threads). Its first sign-off run of the second pass, with no ECO stage (signoff-top-02), passes macros, the metal trace, DRC (174 of the die's 868 windows, the deck's own draw), equivalence, bench, gate simulation, coverage, mutants, power and the constraints checks, and is open on setup (-82.1 ps at SS, 181 endpoints, bank outputs into the output buffer's gate enables first), hold (-37.8 ps at FF on `lsu_in` into `lsu_stage1`), port-register skew (89.6 ps at SS against 45.5), slew (217 pins at SS), the drop (3.20% VDD, 3.36% VSS, peaks over the banks) and that one routing violation; its levels check is open while the bank is. Its verdict reads SIGNOFF FAIL only because three pending rows (macros, DRC, metal trace) no longer failed and had to go; they are removed. Figures of the targets table are the first pass's unless a row names a run of the second. Open items stand in `signoff/pending` and at the end of this page.
 
 ## Targets and results
 
