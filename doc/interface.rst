@@ -286,11 +286,11 @@ The register port is a four-phase handshake on ``cfg_clk``:
 #. The requester drops ``cfg_req``.
 #. The block drops ``cfg_ack``. The next request may then start.
 
-Each request is acknowledged once, including writes to read-only or unused addresses. A tex_clk reset while ``cfg_ack`` is high is the one exception to this order. ``cfg_ack`` can then fall while ``cfg_req`` is still high, and the request is then performed and acknowledged again. The time from ``cfg_req`` to ``cfg_ack`` is not fixed, because the request crosses to ``tex_clk`` and back, and an invalidate waits for the traffic in flight.
+Each request is acknowledged once, including writes to read-only or unused addresses. A tex_clk reset while ``cfg_ack`` is high is the one exception to this order. ``cfg_ack`` can then fall while ``cfg_req`` is still high, and the request is then performed and acknowledged again. The time from ``cfg_req`` to ``cfg_ack`` is not fixed, because the request crosses to ``tex_clk`` and back, and an invalidate waits for the traffic in flight. At the rated clocks an access is acknowledged within 8 ``cfg_clk`` cycles of ``cfg_req``, and an invalidate within 8 ``cfg_clk`` cycles after the last beat that it waits for, unless a reset, or an invalidate that a ``cfg_clk`` reset cut, delays it.
 
 A descriptor write takes effect before ``cfg_ack`` rises. Quads accepted after ``cfg_ack`` rises use the new value. Quads accepted before then use the old or the new value, and this order is free.
 
-An invalidate holds ``quad_ready`` low from its start. It waits until all quads accepted before it have returned their beats and all outstanding L2 requests have been filled, then clears all sectors in the four banks, allows quads again and acknowledges. Quads accepted before the invalidate are served as if it had not been requested. Quads accepted after it find the cache empty. Holding ``texel_ready`` low or withholding fills delays the acknowledge.
+An invalidate holds ``quad_ready`` low from its start. It starts, and ``quad_ready`` falls, within 2 ``cfg_clk`` cycles and 8 ``tex_clk`` cycles after ``cfg_req`` rises. It waits until all quads accepted before it have returned their beats and all outstanding L2 requests have been filled, then clears all sectors in the four banks, allows quads again and acknowledges. Quads accepted before the invalidate are served as if it had not been requested. Quads accepted after it find the cache empty. Holding ``texel_ready`` low or withholding fills delays the acknowledge.
 
 Register map
 ------------
@@ -345,8 +345,8 @@ Latency and throughput
 
    * - Case
      - Cycles of ``tex_clk``
-   * - isolated quad, all sectors valid, no conflict, ``texel_ready`` high, from the quad transfer to ``texel_valid``
-     - 10 (limit 12)
+   * - isolated quad, all sectors valid, no conflict, ``texel_ready`` high, from the quad transfer to the beat's
+     - 10 rising edges (``texel_valid`` is high at the 10th), limit 12
    * - sustained quads, all sectors valid, no conflict
      - one quad per cycle
    * - quad whose busiest bank needs n different sectors (n - 1 bank conflicts)
@@ -374,7 +374,7 @@ Each reset pin is synchronized in the domain of its clock. A pin must be held lo
    * - ``tex_rst_n`` alone
      - While the port is closed, ``quad_ready``, ``texel_valid`` and ``l2_req_valid`` are low and fills are ignored. The quads accepted before the reset are discarded without a beat. Descriptors return to 0, the cache is empty, and credits return to ``L2_CREDITS``. A register request seen during the reset is acknowledged only after the reset ends, and a request still high then is performed again. ``lsu_out`` keeps following ``lsu_in`` two cycles later.
    * - ``cfg_rst_n`` alone
-     - While the port is closed, ``cfg_ack`` is low. A register operation that had started completes without an acknowledge. The block takes a new request only after that operation has finished and it has seen the request low. The reset itself shows the request low, so a ``cfg_req`` held high through it is taken again (see Requests that meet). Quad, texel, L2 and pass-through traffic is not affected.
+     - While the port is closed, ``cfg_ack`` is low. A register operation that had started completes without an acknowledge (see the row for a cfg_clk reset during a descriptor access in Requests that meet). The block takes a new request only after that operation has finished and it has seen the request low. The reset itself shows the request low, so a ``cfg_req`` held high through it is taken again (see Requests that meet). Quad, texel, L2 and pass-through traffic is not affected.
 
 Requests that meet
 ------------------
@@ -436,4 +436,4 @@ Every outcome below keeps the rule of the quad and texel ports that each accepte
    * - a cfg_clk reset during an invalidate
      - The invalidate completes (the cache is cleared and quads are accepted again) without an acknowledge. A request raised after the reset is taken only after the invalidate has finished, and its acknowledge belongs to it.
    * - a cfg_clk reset during a descriptor access
-     - A write completes without an acknowledge. A read has no effect.
+     - A write completes without an acknowledge. A write may or may not have been performed, so the requester writes it again. A read has no effect.

@@ -364,7 +364,7 @@ There is no global stall. A bank-cycle is dispatched only when all of the follow
 
 ``room_rr`` is a register. It is high while fewer than 127 bank-cycles are dispatched and not completed and the record assembler holds fewer than 7 entries, which leaves room for the bank-cycle being dispatched and the one being decided. The completion and the record write of the current cycle are left out of it, to keep ``texel_ready`` off the dispatch path.
 
-The front end stalls as a whole and does not collapse bubbles. Two hold signals come from registered state. While FE5 cannot dispatch, or has more bank-cycles of its pass to issue, FE1 to FE4 and the skid buffer hold. A quad split into per-lane passes stays in FE3 until its last pass has left, and FE1, FE2 and the skid buffer hold meanwhile. ``quad_ready`` is a register behind the two-entry skid buffer, ANDed with the port-open signal of the tex_clk reset synchronizer, with no combinational path from the hold signals. ``disp_banks`` is zero while ``disp_valid`` is 0, and ``disp_set`` and ``disp_tile`` carry values on banks that the bank-cycle does not use. The other dispatch fields change while ``disp_valid`` is 0 (the dispatch register loads whenever FE4 holds a quad), and are unknown after reset until the first quad reaches FE4, so every user reads them only with ``disp_valid`` or ``disp_banks``.
+The front end stalls as a whole. During a hold a quad still enters the skid buffer's head, which FE1 reads, when it is empty; bubbles in FE2 to FE4 are kept. Two hold signals come from registered state. While FE5 cannot dispatch, or has more bank-cycles of its pass to issue, FE1 to FE4 and the skid buffer hold. A quad split into per-lane passes stays in FE3 until its last pass has left, and FE1, FE2 and the skid buffer hold meanwhile. ``quad_ready`` is a register behind the two-entry skid buffer, ANDed with the port-open signal of the tex_clk reset synchronizer, with no combinational path from the hold signals. ``disp_banks`` is zero while ``disp_valid`` is 0, and ``disp_set`` and ``disp_tile`` carry values on banks that the bank-cycle does not use. The other dispatch fields change while ``disp_valid`` is 0 (the dispatch register loads whenever FE4 holds a quad), and are unknown after reset until the first quad reaches FE4, so every user reads them only with ``disp_valid`` or ``disp_banks``.
 
 When ``texel_ready`` is low, the two-entry output buffer absorbs the results already on their way. A longer stall drops live results into replay, and the FIFO fills until dispatch stops.
 
@@ -567,7 +567,7 @@ Clocks and test
 Clock plan
 ~~~~~~~~~~
 
-Both clocks enter the top at the north edge, west of its centre (``pins_north_control.txt``), and ``tex_clk`` enters each bank at the middle of its west edge. The skew targets follow from the period. The registers on port paths must stay within 45.5 ps (5% of 909 ps) of their mean arrival at every corner, which is the sign-off bar, and the plan holds every register of a level to the same band, so that its spread is at most 91 ps early to late. Register clock pins must see at most 60 ps of slew at TT.
+``tex_clk`` enters the top at the north edge just west of its centre (``pins_north_control.txt``) and ``cfg_clk`` just east of it (``pins_north_link.txt``), and ``tex_clk`` enters each bank at the middle of its west edge. The skew targets follow from the period. The registers on port paths must stay within 45.5 ps (5% of 909 ps) of their mean arrival at every corner, which is the sign-off bar, and the plan holds every register of a level to the same band, so that its spread is at most 91 ps early to late. Register clock pins must see at most 60 ps of slew at TT.
 
 In the bank, one buffer for each region takes ``tex_clk`` from the pin to the west column, the east column and the south band, because the data macros leave no horizontal track between the columns and a clock net must not cross them. The tree builder grows each region's tree from BUFx4f to BUFx12f cells, with clock wires estimated and routed on M4 and M5. The tree's buffers and clock gates are LVT at both levels: every picosecond of the bank's insertion delay is carried by the top's tree, and the derates on that tree are what the top's port paths miss by. Each clock gate of the RTL is copied beside every group of at most 12 of its registers (about 405 gates in all), and its registers stay on it while the tree is built, so that the builder balances each copy by the shallow subtree below it. The data macros leave the tree while it is built and are hung on the nearest register leaf of their column. The insertion delay at SS is 371.7 ps on average at the global route with the LVT tree (bank-route-07, global-route parasitics), against 481.7 ps with the RVT tree of bank-route-06; the routed figure, which the top's tree is balanced against, comes from the bank's clock report on its final database.
 
