@@ -10,6 +10,9 @@ BANK_RESULTS := $(BUILD)/tex_bank/results/asap7/tex_bank/base
 # on final databases
 BANK_FINAL_RESULTS := $(BUILD)/tex_bank/results/asap7/tex_bank/eco
 TOP_RESULTS := $(BUILD)/cribyn_tex/results/asap7/cribyn_tex/base
+# the routed top after its ECO stage (flow/cribyn_tex/eco.tcl), for the checks
+# on final databases
+TOP_FINAL_RESULTS := $(BUILD)/cribyn_tex/results/asap7/cribyn_tex/eco
 
 .PHONY: cell-audit-final all lint sim bench function model bank-place bank top-place checks \
         xcheck late-select-equiv scan-flush floorplan-check floorplan-check-top placed-check cell-audit early flow-ci ci \
@@ -93,11 +96,11 @@ TOP_FLOORPLAN_CHECK_ARGS = -config flow/cribyn_tex/config.mk \
 
 floorplan-check-top:
 	mkdir -p $(BUILD)/checks/floorplan_top
-	SWAP_PINS_ARGS="$(call newest_database,$(TOP_RESULTS)) $(BUILD)/checks/floorplan_top/swapped.odb lsu_out[7] lsu_out[8]" \
+	SWAP_PINS_ARGS="$(call newest_database,$(TOP_FINAL_RESULTS)) $(BUILD)/checks/floorplan_top/swapped.odb lsu_out[7] lsu_out[8]" \
 	  openroad -no_init -no_splash -exit tests/cases/floorplan_swap_pins.tcl
 	! FLOORPLAN_CHECK_ARGS="-odb $(BUILD)/checks/floorplan_top/swapped.odb -area_odb $(TOP_RESULTS)/2_1_floorplan.odb \
 	  $(TOP_FLOORPLAN_CHECK_ARGS)" openroad -no_init -no_splash -exit scripts/floorplan_check.tcl
-	FLOORPLAN_CHECK_ARGS="-odb $(call newest_database,$(TOP_RESULTS)) -area_odb $(TOP_RESULTS)/2_1_floorplan.odb \
+	FLOORPLAN_CHECK_ARGS="-odb $(call newest_database,$(TOP_FINAL_RESULTS)) -area_odb $(TOP_RESULTS)/2_1_floorplan.odb \
 	  $(TOP_FLOORPLAN_CHECK_ARGS)" openroad -no_init -no_splash -exit scripts/floorplan_check.tcl
 
 placed-check:
@@ -121,7 +124,7 @@ cell-audit-final:
 	! tclsh scripts/cell_audit.tcl -approved $(BUILD)/cells/approved.txt tex_bank=tests/cases/cell_bad_netlist.v
 	! tclsh scripts/cell_audit.tcl -approved $(BUILD)/cells/approved.txt tex_bank=tests/cases/cell_slvt_netlist.v
 	tclsh scripts/cell_audit.tcl -approved $(BUILD)/cells/approved.txt \
-	  tex_bank=$(BANK_FINAL_RESULTS)/6_final.v cribyn_tex=$(TOP_RESULTS)/6_final.v
+	  tex_bank=$(BANK_FINAL_RESULTS)/6_final.v cribyn_tex=$(TOP_FINAL_RESULTS)/6_final.v
 
 checks: xcheck late-select-equiv scan-flush floorplan-check placed-check cell-audit
 
@@ -142,14 +145,14 @@ ci:
 
 # timing across the hierarchy, each mode at each corner
 FLAT_TIMING_RUN = sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl
-FLAT_TIMING_NETLISTS = -top_netlist $(TOP_RESULTS)/6_final.v -bank_netlist $(BANK_FINAL_RESULTS)/6_final.v
+FLAT_TIMING_NETLISTS = -top_netlist $(TOP_FINAL_RESULTS)/6_final.v -bank_netlist $(BANK_FINAL_RESULTS)/6_final.v
 
 flat-timing:
-	! FLAT_TIMING_ARGS="$(FLAT_TIMING_NETLISTS) -top_spef $(TOP_RESULTS)/6_final.spef \
+	! FLAT_TIMING_ARGS="$(FLAT_TIMING_NETLISTS) -top_spef $(TOP_FINAL_RESULTS)/6_final.spef \
 	  -bank_spef tests/cases/flat_bank_one_net.spef -sdc flow/cribyn_tex/func.sdc -corner slow" $(FLAT_TIMING_RUN)
 	status=0; \
 	for mode in func shift; do for corner in slow fast typical; do \
-	  FLAT_TIMING_ARGS="$(FLAT_TIMING_NETLISTS) -top_spef $(TOP_RESULTS)/6_final.spef \
+	  FLAT_TIMING_ARGS="$(FLAT_TIMING_NETLISTS) -top_spef $(TOP_FINAL_RESULTS)/6_final.spef \
 	    -bank_spef $(BANK_FINAL_RESULTS)/6_final.spef -sdc flow/cribyn_tex/$$mode.sdc -corner $$corner" \
 	    $(FLAT_TIMING_RUN) || status=1; \
 	done; done; exit $$status
@@ -171,7 +174,7 @@ clock-report:
 	  CLOCK_REPORT_ARGS="-odb $(call tree_database,$(BANK_FINAL_RESULTS)) $(call tree_parasitics,$(BANK_FINAL_RESULTS)) \
 	    -sdc flow/tex_bank/func.sdc -corner $$corner -skew $(CLOCK_SKEW)" \
 	    $(CLOCK_REPORT_RUN) | tee $(BUILD)/checks/clock_report/tex_bank_$$corner.log || status=1; \
-	  CLOCK_REPORT_ARGS="-odb $(call tree_database,$(TOP_RESULTS)) $(call tree_parasitics,$(TOP_RESULTS)) \
+	  CLOCK_REPORT_ARGS="-odb $(call tree_database,$(TOP_FINAL_RESULTS)) $(call tree_parasitics,$(TOP_FINAL_RESULTS)) \
 	    -sdc flow/cribyn_tex/func.sdc -corner $$corner -libs build/tex_bank_final_views/tex_bank_$$corner.lib \
 	    -bank_insertion $(BUILD)/checks/clock_report/tex_bank_$$corner.log -skew $(CLOCK_SKEW)" \
 	    $(CLOCK_REPORT_RUN) || status=1; \
@@ -188,7 +191,7 @@ utilization:
 	  openroad -no_init -no_splash -exit tests/cases/util_unplaced_cell.tcl
 	! UTILIZATION_ARGS="-odb $(BUILD)/checks/utilization/unplaced.odb -max 100" $(UTILIZATION_RUN)
 	UTILIZATION_ARGS="-odb $(call newest_database,$(BANK_FINAL_RESULTS)) -max $(UTILIZATION_LIMIT)" $(UTILIZATION_RUN)
-	UTILIZATION_ARGS="-odb $(call newest_database,$(TOP_RESULTS)) -max $(UTILIZATION_LIMIT)" $(UTILIZATION_RUN)
+	UTILIZATION_ARGS="-odb $(call newest_database,$(TOP_FINAL_RESULTS)) -max $(UTILIZATION_LIMIT)" $(UTILIZATION_RUN)
 
 include mk/handoff.mk
 

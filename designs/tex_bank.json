@@ -48,7 +48,8 @@
       "+test=backpressure",
       "+test=reset",
       "+test=registers",
-      "+test=passthrough"
+      "+test=passthrough",
+      "+test=hold"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,8 +5,9 @@ HANDOFF_CORNERS := slow fast typical
 HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 2
 
-# the bank is taken after its ECO round (flow/tex_bank/eco.tcl)
-level_results = $(BUILD)/$(1)/results/asap7/$(1)/$(if $(filter tex_bank,$(1)),eco,base)
+# each level is taken after its ECO stage (flow/tex_bank/eco.tcl,
+# flow/cribyn_tex/eco.tcl), the variant that the flow finishes with
+level_results = $(BUILD)/$(1)/results/asap7/$(1)/eco
 
 .PHONY: handoff handoff-tex_bank handoff-cribyn_tex signoff scan-flush-final
 
@@ -90,6 +91,7 @@ signoff:
 	$(MAKE) -C flow bank-eco
 	$(MAKE) -C flow bank-final-views
 	$(MAKE) -C flow top-final
+	$(MAKE) -C flow top-eco
 	signoff run signoff/tex_bank.toml -j $(THREADS) --out $(BUILD)/signoff/tex_bank
 	signoff run signoff/cribyn_tex.toml -j $(THREADS) --out $(BUILD)/signoff/cribyn_tex
 	$(MAKE) xcheck

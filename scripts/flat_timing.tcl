@@ -162,6 +162,16 @@ set ::clock_tree_built 1
 read_sdc $option(-sdc)
 set_propagated_clock [all_clocks]
 
+# The banks' data macros are leaf cells here, and have only a typical view,
+# so they get the bank's own 10% on each side. The top's constraints cannot
+# name them, since the top's own runs see the bank as one cell.
+set bank_macros [get_lib_cells -quiet */fakeram_256x128]
+if {[llength $bank_macros] == 0} {
+  fail "no fakeram_256x128 in the flat netlist"
+}
+set_timing_derate -early 0.90 -cell_delay $bank_macros
+set_timing_derate -late 1.10 -cell_delay $bank_macros
+
 # results
 set results {}
 foreach {check side} {setup max hold min} {

@@ -5,12 +5,14 @@ patience = 6
 # the bank's views: the routed bank's, with its clock tree in the arcs
 # (make -C flow bank-final-views); early runs before the bank is routed give
 # -D BANK_VIEWS=build/tex_bank_views, the placed bank's
-vars = { BANK_VIEWS = "build/tex_bank_final_views" }
+# The routed top after its ECO stage (make -C flow top-eco); -D
+# TOP_VARIANT=base judges the routed top before it.
+vars = { BANK_VIEWS = "build/tex_bank_final_views", TOP_VARIANT = "eco" }
 
 [files]
 synth = "build/cribyn_tex/results/asap7/cribyn_tex/base/1_2_yosys.v"
-odb = "build/cribyn_tex/results/asap7/cribyn_tex/base/6_final.odb"
-gds = "build/cribyn_tex/results/asap7/cribyn_tex/base/6_final.gds"
+odb = "build/cribyn_tex/results/asap7/cribyn_tex/$TOP_VARIANT/6_final.odb"
+gds = "build/cribyn_tex/results/asap7/cribyn_tex/$TOP_VARIANT/6_final.gds"
 
 [[mode]]
 name = "func"
