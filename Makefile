@@ -15,7 +15,7 @@ TOP_RESULTS := $(BUILD)/cribyn_tex/results/asap7/cribyn_tex/base
 TOP_FINAL_RESULTS := $(BUILD)/cribyn_tex/results/asap7/cribyn_tex/eco
 
 .PHONY: cell-audit-final all lint sim bench function model bank-place bank top-place checks \
-        xcheck late-select-equiv scan-flush floorplan-check floorplan-check-top placed-check cell-audit early flow-ci ci \
+        xcheck late-select-equiv scan-flush floorplan-check floorplan-check-top placed-check cell-audit supply-stack-trim early flow-ci ci \
         flat-timing clock-report utilization feed-points
 
 all: lint bench
@@ -126,7 +126,13 @@ cell-audit-final:
 	tclsh scripts/cell_audit.tcl -approved $(BUILD)/cells/approved.txt \
 	  tex_bank=$(BANK_FINAL_RESULTS)/6_final.v cribyn_tex=$(TOP_FINAL_RESULTS)/6_final.v
 
-checks: xcheck late-select-equiv scan-flush floorplan-check placed-check cell-audit
+# the ECO stage's removal of supply via stacks at router markers, on the
+# placed bank's grid
+supply-stack-trim:
+	SUPPLY_STACK_TRIM_ARGS="$(BANK_RESULTS)/3_place.odb $(BUILD)/checks/supply_stack_trim" \
+	  openroad -no_init -no_splash -exit tests/cases/supply_stack_trim.tcl
+
+checks: xcheck late-select-equiv scan-flush floorplan-check placed-check cell-audit supply-stack-trim
 
 # constraints and taps before routing
 early:

@@ -130,8 +130,10 @@ $(VIEWS)/tex_bank_typical.lib: $(BANK_RESULTS)/3_place.odb
 # ECO stage on the routed bank (flow/tex_bank/eco.tcl): the base variant's
 # final database and extraction in, the eco variant's 6_1_fill.odb out, which
 # the flow's final stage and GDS merge take as they stand. It repairs by
-# threshold swaps, which keep the route's wires, and routes again the nets
-# that the route's violations name; the final stage extracts again. The bank
+# threshold swaps, which keep the route's wires, and can route again the nets
+# that the route's violations name. A supply via stack whose pad the route
+# left a marker against is removed (flow/common/supply_stack_trim.tcl). The
+# final stage extracts again. The bank
 # is signed off, and its final views are written, from the eco variant.
 BANK_ECO_RESULTS := $(BANK_WORK)/results/asap7/tex_bank/eco
 BANK_ECO_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) \
@@ -150,7 +152,8 @@ BANK_ECO_SIZE ?= 0
 # route of the whole bank (bank-eco-10), so none by default.
 BANK_ECO_DRC_ROUNDS ?= 0
 $(BANK_ECO_RESULTS)/6_1_fill.odb: $(BANK_RESULTS)/6_final.odb $(REPOSITORY)/flow/tex_bank/eco.tcl \
-  $(REPOSITORY)/flow/common/vt_swap.tcl $(REPOSITORY)/flow/common/drc_reroute.tcl
+  $(REPOSITORY)/flow/common/vt_swap.tcl $(REPOSITORY)/flow/common/drc_reroute.tcl \
+  $(REPOSITORY)/flow/common/supply_stack_trim.tcl
 	mkdir -p $(BANK_ECO_RESULTS)
 	$(BANK_ECO_MAKE) CORNERS="slow typical fast" \
 	  ECO_IN_ODB=$(BANK_RESULTS)/6_final.odb ECO_IN_SPEF=$(BANK_RESULTS)/6_final.spef \

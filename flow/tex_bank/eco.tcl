@@ -8,6 +8,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(BANK_FLOW)/../common/vt_swap.tcl
 source $::env(BANK_FLOW)/../common/drc_reroute.tcl
+source $::env(BANK_FLOW)/../common/supply_stack_trim.tcl
 
 proc eco_fail {message} {
   utl::error FLW 970 "bank eco: $message"
@@ -204,10 +205,16 @@ if {$::env(ECO_DRC_ROUNDS) > 0} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
+  set last_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 } else {
   set left [lindex [drc_report_nets $first_report "bank eco"] 0]
+  set last_report $first_report
 }
 puts "bank eco: $left router violations left"
+
+# supply pads that the route left markers against
+set trimmed [trim_supply_stacks $last_report {M3 M4} M2 M5 "bank eco"]
+puts "bank eco: [llength $trimmed] supply via stacks removed at router markers"
 
 lassign [vt_census] total slvt
 puts [format "bank eco: %d cells swapped, %d of %d logic cells SLVT (%.1f%%)" \
