@@ -45,7 +45,8 @@
       "+test=reset",
       "+test=registers",
       "+test=passthrough",
-      "+test=hold"
+      "+test=hold",
+      "+test=regreset"
     ]
   },
   "spec": "doc/specification.rst",

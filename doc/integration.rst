@@ -111,7 +111,7 @@ The block has two clocks, asynchronous to each other. Both enter on the north ed
      - north, x 138.444 um
      - 4.0 ns
      - 10 ns
-     - the request, acknowledge and read-data registers of the register port and the cfg_clk reset synchronizer
+     - the request, handshake state, acknowledge and read-data registers of the register port, its acknowledge and settled synchronizers, and the cfg_clk reset synchronizer
 
 The external delay of every port counts from the mean clock arrival at the registers of the block, not from the clock pin (see Port budgets). The chip clock tree must therefore bring each clock to its pin early by the insertion delay of the block, which the hand-off Liberty carries at the clock pins. The insertion delay of the routed top, as the mean arrival at its own registers, is:
 
@@ -180,7 +180,7 @@ Each reset pin is active low, asynchronous to the block and synchronized by thre
      - holds ``cfg_ack`` low and clears the request, acknowledge and read-data registers. A register operation that has started completes in the tex_clk domain without an acknowledge. Quad, texel, L2 and pass-through traffic is not affected.
      - A new request is taken once the old operation has finished and the request has been seen low.
 
-The L2 side of the link must be reset together with ``tex_rst_n``, because the block forgets its outstanding requests and must not receive their fills afterwards. A ``tex_rst_n`` pulse while ``cfg_ack`` is high can lower ``cfg_ack`` before ``cfg_req`` falls. The request is then performed and acknowledged again. A register requester that is reset alone while a request is open must drop ``cfg_req`` and wait for ``cfg_ack`` to fall before it starts the next request. *Cribyn-TEX interface*, sections Resets and Requests that meet, gives the outcome at the ports for each case.
+The L2 side of the link must be reset together with ``tex_rst_n``, because the block forgets its outstanding requests and must not receive their fills afterwards. A register access that a ``tex_rst_n`` pulse meets before its acknowledge is performed again after the reset and acknowledged only then, unless the pin falls less than one ``cfg_clk`` cycle and four ``tex_clk`` cycles before the acknowledge. A ``tex_rst_n`` pulse while ``cfg_ack`` is high can lower ``cfg_ack`` before ``cfg_req`` falls. The request is then performed and acknowledged again. A register requester that is reset alone while a request is open must drop ``cfg_req`` and wait for ``cfg_ack`` to fall before it starts the next request. *Cribyn-TEX interface*, sections Resets and Requests that meet, gives the outcome at the ports for each case.
 
 Port budgets
 ------------

@@ -286,7 +286,9 @@ The register port is a four-phase handshake on ``cfg_clk``:
 #. The requester drops ``cfg_req``.
 #. The block drops ``cfg_ack``. The next request may then start.
 
-Each request is acknowledged once, including writes to read-only or unused addresses. A tex_clk reset while ``cfg_ack`` is high is the one exception to this order. ``cfg_ack`` can then fall while ``cfg_req`` is still high, and the request is then performed and acknowledged again. The time from ``cfg_req`` to ``cfg_ack`` is not fixed, because the request crosses to ``tex_clk`` and back, and an invalidate waits for the traffic in flight. At the rated clocks an access is acknowledged within 8 ``cfg_clk`` cycles of ``cfg_req``, and an invalidate within 8 ``cfg_clk`` cycles after the last beat that it waits for, unless a reset, or an invalidate that a ``cfg_clk`` reset cut, delays it.
+Each request is acknowledged once, including writes to read-only or unused addresses. A tex_clk reset while ``cfg_ack`` is high is the one exception to this order. ``cfg_ack`` then falls within two ``cfg_clk`` cycles of the reset while ``cfg_req`` is still high, and the request is performed and acknowledged again. The time from ``cfg_req`` to ``cfg_ack`` is not fixed, because the request crosses to ``tex_clk`` and back, and an invalidate waits for the traffic in flight. At the rated clocks an access is acknowledged within 8 ``cfg_clk`` cycles of ``cfg_req``, and an invalidate within 8 ``cfg_clk`` cycles after the last beat that it waits for, unless a reset, or an invalidate that a ``cfg_clk`` reset cut, delays it.
+
+A tex_clk reset that meets an access before its acknowledge stops it. The block performs the access again once the tex_clk side has left reset, and ``cfg_ack`` rises only then, with the read data of that access, so an acknowledged write is in effect after the reset. ``cfg_ack`` does not rise while the tex_clk logic is in reset, with one exception. A ``tex_rst_n`` fall less than one ``cfg_clk`` cycle and four ``tex_clk`` cycles before ``cfg_ack`` would rise may not stop it, because the block learns of the reset through a synchronizer. That acknowledge belongs to the access performed before the reset, which the reset can undo. If the requester drops ``cfg_req`` after ``cfg_ack`` has fallen for a reset but before it rises again, a repeated write may or may not have been performed.
 
 A descriptor write takes effect before ``cfg_ack`` rises. Quads accepted after ``cfg_ack`` rises use the new value. Quads accepted before then use the old or the new value, and this order is free.
 
@@ -372,7 +374,7 @@ Each reset pin is synchronized in the domain of its clock. A pin must be held lo
    * - Reset
      - Behaviour at the ports
    * - ``tex_rst_n`` alone
-     - While the port is closed, ``quad_ready``, ``texel_valid`` and ``l2_req_valid`` are low and fills are ignored. The quads accepted before the reset are discarded without a beat. Descriptors return to 0, the cache is empty, and credits return to ``L2_CREDITS``. A register request seen during the reset is acknowledged only after the reset ends, and a request still high then is performed again. ``lsu_out`` keeps following ``lsu_in`` two cycles later.
+     - While the port is closed, ``quad_ready``, ``texel_valid`` and ``l2_req_valid`` are low and fills are ignored. The quads accepted before the reset are discarded without a beat. Descriptors return to 0, the cache is empty, and credits return to ``L2_CREDITS``. A register access that the reset meets is performed again after it and acknowledged then (see Register port). ``lsu_out`` keeps following ``lsu_in`` two cycles later.
    * - ``cfg_rst_n`` alone
      - While the port is closed, ``cfg_ack`` is low. A register operation that had started completes without an acknowledge (see the row for a cfg_clk reset during a descriptor access in Requests that meet). The block takes a new request only after that operation has finished and it has seen the request low. The reset itself shows the request low, so a ``cfg_req`` held high through it is taken again (see Requests that meet). Quad, texel, L2 and pass-through traffic is not affected.
 
@@ -430,7 +432,7 @@ Every outcome below keeps the rule of the quad and texel ports that each accepte
    * - a register request during a tex_clk reset
      - Acknowledged only after the reset ends, and performed after it, so a descriptor write is not undone by the reset.
    * - a tex_clk reset during a register access
-     - If ``cfg_req`` is still high when the reset ends, the access is performed again and acknowledged. If ``cfg_ack`` was already high, it falls during the reset while ``cfg_req`` is still high, and rises again for the repeated access. An access acknowledged before the reset keeps no effect beyond it, because the reset clears the descriptors and the cache.
+     - The access is performed again after the reset and acknowledged once, unless the pin fell less than one ``cfg_clk`` cycle and four ``tex_clk`` cycles before the acknowledge (see Register port). If ``cfg_ack`` was already high, it falls during the reset while ``cfg_req`` is still high, and rises again for the repeated access. An access acknowledged before the reset keeps no effect beyond it, because the reset clears the descriptors and the cache.
    * - a cfg_clk reset while ``cfg_req`` stays high
      - The block sees the request fall during the reset and takes it as a new request once the reset has ended and any started operation has finished. The access is then performed once more and acknowledged once, so an access that had started before the reset is performed twice.
    * - a cfg_clk reset during an invalidate

@@ -371,7 +371,11 @@ When ``texel_ready`` is low, the two-entry output buffer absorbs the results alr
 Register port
 -------------
 
-The register handshake, the register map and the rules for descriptor writes and invalidates are specified in *Cribyn-TEX interface*, sections Register port and Register map. Inside, ``tex_reg_port`` registers ``cfg_req`` on cfg_clk and passes it to tex_clk through a two-flop ``tex_sync``. The write bit, address and write data are loaded into cfg_clk registers only as the request rises, so they stay still for the whole time the tex_clk side may sample them, and the tex_clk side captures them behind the synchronized request. The acknowledge returns through another two-flop ``tex_sync``. ``cfg_ack`` is the acknowledge register ANDed with the cfg_clk port-open signal, and ``cfg_rdata`` is loaded as the acknowledge rises. An acknowledge left over from before a cfg_clk reset is taken only while a request is held.
+The register handshake, the register map and the rules for descriptor writes and invalidates are specified in *Cribyn-TEX interface*, sections Register port and Register map. Inside, the cfg_clk side of ``tex_reg_port`` (``regs_cfg_side``) issues each access to tex_clk as a rise of its ``request`` register, which passes through a two-flop ``tex_sync``. It issues only while ``cfg_req`` is high, both ports are open, the tex_clk side is seen settled and its acknowledge is seen low, and ``request`` is low for at least one cycle between issues. The write bit, address and write data are loaded into cfg_clk registers only as ``request`` rises, so they stay still for the whole time the tex_clk side may sample them. The acknowledge returns through another two-flop ``tex_sync``.
+
+The tex_clk side (``regs_sequencer``) raises ``settled`` four cycles after its port opens, and clears it while the port is closed, so even the shortest reset holds it low for eight cycles, longer than one cfg_clk cycle. ``settled`` reaches cfg_clk through a third ``tex_sync``. After a reset the sequencer takes a request only once it has seen ``request`` low, so a request that was already acknowledged before the reset is not performed again, and it raises its acknowledge only while its port is open. Its read word has no reset and changes only after a new capture.
+
+The cfg_clk side takes ``cfg_rdata`` at the first edge at which it sees the acknowledge of the present issue, and sets its acknowledge register two cycles later if ``settled`` and the acknowledge are still seen high, by which time the ``settled`` synchronizer has sampled the tex_clk side after the edge that took the word. ``cfg_ack`` is that register ANDed with the synchronized ``settled`` and the cfg_clk port-open signal. Where ``settled`` is seen low, or the acknowledge falls while ``cfg_req`` is held, ``request`` is dropped and the access is issued again once the tex_clk side is settled. An access that no reset delays is acknowledged 6 to 7 cfg_clk cycles after ``cfg_req`` rises.
 
 The register port reads a descriptor through the front end's table and samples ``desc_rdata`` two cycles after it changes ``desc_addr``, which allows a registered read in the front end. It masks the pitch to bits [13:0] and returns 0 for the reserved word of each descriptor. A write to the reserved word makes no ``desc_write``. A descriptor write is applied at a cycle boundary, and a quad in FE1 in that cycle reads the old value.
 
@@ -687,7 +691,7 @@ The sustained workload run ``+test=workload`` prints ``FIGURE cycles_per_quad`` 
 Verification plan
 -----------------
 
-The self-checking top-level testbench is written from this specification and *Cribyn-TEX interface* by an engineer other than the RTL author. Its runs are listed below. Each of them passes on the present RTL in Verilator with no error, and the seven take about 13 s together against the 40 s allowed. The unit authors' own tests are separate from it and are not counted here.
+The self-checking top-level testbench is written from this specification and *Cribyn-TEX interface* by an engineer other than the RTL author. Its runs are listed below. Each of them passes on the present RTL in Verilator with no error, and the nine take about 27 s together against the 40 s allowed. The unit authors' own tests are separate from it and are not counted here.
 
 .. list-table::
    :header-rows: 1
@@ -709,6 +713,10 @@ The self-checking top-level testbench is written from this specification and *Cr
      - ``INFO``, descriptor read-back, ignored addresses, descriptor writes and invalidates in mid-traffic, the invalidate sweep described below, an invalidate emptying the cache, the refill after an invalidate described below
    * - ``+test=passthrough``
      - ``lsu_in`` to ``lsu_out`` in two cycles, through traffic and a tex_clk reset
+   * - ``+test=hold``
+     - ``texel_ready`` drops of 1 to 9 cycles against the banks' PENDING replay answers
+   * - ``+test=regreset``
+     - a read of ``INFO`` and a descriptor write, each against a tex_clk reset whose pin falls 0 to 14 ns after the ``cfg_clk`` edge that raises ``cfg_req``, in 100 ps steps, for 4 to 18 cycles, with the requester dropping ``cfg_req`` at the acknowledge and raising the next access at once; it checks the read data, one acknowledge per request, no acknowledge rise while the tex_clk logic is in reset, and a read-back and a quad after each write
 
 The directed sweeps check the following:
 

@@ -404,6 +404,7 @@ module cribyn_tex #(
     .cfg_rdata     (cfg_rdata),
     .tex_clk       (tex_clk),
     .tex_rst       (tex_rst),
+    .tex_open      (tex_open),
     .desc_write    (desc_write),
     .desc_addr     (desc_addr),
     .desc_wdata    (desc_wdata),

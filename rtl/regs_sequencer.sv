@@ -4,6 +4,8 @@ module regs_sequencer #(
 ) (
   input  logic         tex_clk,
   input  logic         tex_rst,
+  input  logic         port_open,
+  output logic         settled,
 
   input  logic         request,
   input  logic         request_write,
@@ -37,6 +39,23 @@ module regs_sequencer #(
 
   state_t state;
 
+  // settled rises four cycles after the port opens, so even the shortest
+  // reset holds it low for eight cycles, longer than a cfg_clk cycle plus the
+  // crossing delay, and cfg_clk always sees it low
+  logic [1:0] open_count;
+
+  always_ff @(posedge tex_clk) begin
+    if (!port_open) begin
+      open_count <= '0;
+      settled <= 1'b0;
+    end else begin
+      if (open_count != 2'd3) begin
+        open_count <= open_count + 2'd1;
+      end
+      settled <= open_count == 2'd3;
+    end
+  end
+
   // request from cfg_clk
   logic request_seen;
 
@@ -47,13 +66,27 @@ module regs_sequencer #(
     .sync_out (request_seen)
   );
 
+  // A request still high after a tex_clk reset may be one whose acknowledge
+  // the requester has already seen, so after a reset a request is taken only
+  // once it has been seen low. The cfg_clk side drops and raises again any
+  // request that meets a reset.
+  logic armed;
+
+  always_ff @(posedge tex_clk) begin
+    if (tex_rst) begin
+      armed <= 1'b0;
+    end else if (settled && !request_seen) begin
+      armed <= 1'b1;
+    end
+  end
+
   // operation capture, qualified by the synchronized request
   logic        capture;
   logic        op_write;
   logic [7:0]  op_addr;
   logic [31:0] op_wdata;
 
-  assign capture = (state == IDLE) & request_seen;
+  assign capture = (state == IDLE) & request_seen & armed & port_open;
 
   always_ff @(posedge tex_clk) begin
     if (tex_rst) begin
@@ -94,6 +127,20 @@ module regs_sequencer #(
     endcase
   end
 
+  // The read word has no reset, so it stays still through a tex_clk reset
+  // while cfg_clk may take it. It is written only after a capture.
+  // desc_rdata is taken two cycles after desc_addr changes, which allows a
+  // registered read in the front end.
+  always_ff @(posedge tex_clk) begin
+    if (!tex_rst) begin
+      if (state == EXECUTE) begin
+        rdata <= (!op_write && is_info) ? {16'b0, INFO_CREDITS, INFO_LINES} : '0;
+      end else if (state == READ) begin
+        rdata <= desc_value;
+      end
+    end
+  end
+
   // quads in flight
   logic [7:0] in_flight;
 
@@ -120,7 +167,6 @@ module regs_sequencer #(
     if (tex_rst) begin
       state <= IDLE;
       ack <= 1'b0;
-      rdata <= '0;
       desc_write <= 1'b0;
       accept_stop <= 1'b0;
       inv_req <= 1'b0;
@@ -140,13 +186,12 @@ module regs_sequencer #(
 
       case (state)
         IDLE: begin
-          if (request_seen) begin
+          if (capture) begin
             state <= EXECUTE;
           end
         end
 
         EXECUTE: begin
-          rdata <= '0;
           if (is_invalidate) begin
             accept_stop <= 1'b1;
             quiet_before <= 1'b0;
@@ -155,17 +200,11 @@ module regs_sequencer #(
             state <= READ;
           end else begin
             desc_write <= op_write & is_desc & (field != 2'd3);
-            if (!op_write && is_info) begin
-              rdata <= {16'b0, INFO_CREDITS, INFO_LINES};
-            end
             state <= FINISH;
           end
         end
 
-        // desc_rdata is taken two cycles after desc_addr changes, which
-        // allows a registered read in the front end
         READ: begin
-          rdata <= desc_value;
           state <= FINISH;
         end
 
@@ -186,10 +225,11 @@ module regs_sequencer #(
           end
         end
 
+        // no acknowledge rises while the port is closed
         FINISH: begin
           if (dropped || !request_seen) begin
             state <= IDLE;
-          end else begin
+          end else if (port_open) begin
             ack <= 1'b1;
             state <= ACKNOWLEDGE;
           end

@@ -14,6 +14,7 @@ module tex_reg_port #(
 
   input  logic         tex_clk,
   input  logic         tex_rst,
+  input  logic         tex_open,
 
   output logic         desc_write,
   output logic [5:0]   desc_addr,
@@ -34,6 +35,7 @@ module tex_reg_port #(
   logic [31:0] request_wdata;
   logic        tex_ack;
   logic [31:0] tex_rdata;
+  logic        tex_settled;
 
   regs_cfg_side u_cfg_side (
     .cfg_clk       (cfg_clk),
@@ -50,7 +52,8 @@ module tex_reg_port #(
     .request_addr  (request_addr),
     .request_wdata (request_wdata),
     .tex_ack       (tex_ack),
-    .tex_rdata     (tex_rdata)
+    .tex_rdata     (tex_rdata),
+    .tex_settled   (tex_settled)
   );
 
   regs_sequencer #(
@@ -59,6 +62,8 @@ module tex_reg_port #(
   ) u_sequencer (
     .tex_clk       (tex_clk),
     .tex_rst       (tex_rst),
+    .port_open     (tex_open),
+    .settled       (tex_settled),
     .request       (request),
     .request_write (request_write),
     .request_addr  (request_addr),

@@ -53,13 +53,14 @@ stages = 2
 reason = "each reset pin enters its own synchronizer, whose second stage closes the ports and whose third resets the logic, in both modes"
 
 # The register port's four-phase handshake (Specification, register port):
-# the request and the acknowledge each enter a two-flop synchronizer in the
-# other domain, and the words beside them are held until the synchronized
-# request (tex_clk side) or acknowledge (cfg_clk side) takes them.
+# the request, the acknowledge and the tex_clk side's settled flag each enter
+# a two-flop synchronizer in the other domain, and the words beside them are
+# held until the synchronized request (tex_clk side) or acknowledge (cfg_clk
+# side) takes them.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_cfg_side.request", "u_regs.u_sequencer.ack"]
-reason = "request and acknowledge of the register port's handshake, each into tex_sync in the other domain (rtl/regs_sequencer.sv u_request_sync, rtl/regs_cfg_side.sv u_ack_sync)"
+from = ["u_regs.u_cfg_side.request", "u_regs.u_sequencer.ack", "u_regs.u_sequencer.settled"]
+reason = "request, acknowledge and settled flag of the register port's handshake, each into tex_sync in the other domain (rtl/regs_sequencer.sv u_request_sync, rtl/regs_cfg_side.sv u_ack_sync and u_settled_sync); settled stays low for at least eight tex_clk cycles at every reset, longer than a cfg_clk cycle, and the cfg_clk side drops the issue on either order of arrival of settled and the acknowledge"
 
 # The cfg_clk flops close one of the top's scan chains behind a lockup latch
 # (flow/cribyn_tex/scan_stitch.tcl), so that chain's scan output comes from a
@@ -77,13 +78,13 @@ reason = "scan output of the chain whose tail is the cfg_clk flops; not function
 scheme = "qualified"
 from = ["u_regs.u_cfg_side.request_write", "u_regs.u_cfg_side.request_addr", "u_regs.u_cfg_side.request_wdata"]
 to = ["u_regs.u_sequencer.op_write", "u_regs.u_sequencer.op_addr", "u_regs.u_sequencer.desc_wdata"]
-reason = "the request's words are held by the cfg_clk side until the acknowledge; the tex_clk side takes them only when the synchronized request is seen in IDLE (capture)"
+reason = "the request's words load only as request rises after at least one cfg_clk cycle low, and a tex_clk reset leaves them as they are; the tex_clk side takes them only at a capture, which needs the synchronized request in IDLE, its port open and the request seen low since its last reset (rtl/regs_sequencer.sv armed)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_sequencer.rdata"]
 to = ["u_regs.u_cfg_side.cfg_rdata"]
-reason = "the read word is written before the acknowledge rises and not again until the next request is seen; the cfg_clk side takes it on the first cycle of the synchronized acknowledge (rtl/regs_cfg_side.sv)"
+reason = "the read word has no reset and is written only after a capture, before the acknowledge rises, and not again until the request has been seen low; the cfg_clk side takes it on the first cycle of this issue's synchronized acknowledge and raises cfg_ack two cycles later only if the synchronized settled flag stayed high, so a word taken at a tex_clk reset is dropped and the access issued again (rtl/regs_cfg_side.sv)"
 
 # The scan chain that passes from tex_clk to cfg_clk flops does so through a
 # latch (flow/cribyn_tex/scan_stitch.tcl), as the requirements ask of a chain

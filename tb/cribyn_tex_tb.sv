@@ -190,6 +190,71 @@ module cribyn_tex_tb;
   int           inv_done = 0;
   int           info_ways = 0;
 
+  // register port timing against the tex reset, in ns of simulation time
+  real          tex_edge_time = 0.0;
+  real          tex_edge_step = 0.0;
+  real          tex_sample_time = 0.0;
+  real          cfg_edge_time = 0.0;
+  real          cfg_sample_time = 0.0;
+  logic [2:0]   tex_stages = 3'b000;
+  logic         tex_logic_reset = 1'b1;
+  real          tex_reset_start = 0.0;
+  real          tex_reset_end = 0.0;
+  real          tex_pin_fall = -1.0;
+  real          request_edge = 0.0;
+  int           ack_rises = 0;
+  real          ack_first_rise = 0.0;
+  logic         ack_fell_requested = 1'b0;
+  logic [31:0]  ack_expected = '0;
+  logic [31:0]  ack_alternative = '0;
+  logic         ack_alternative_valid = 1'b0;
+  logic [31:0]  rdata_taken = '0;
+
+  // last descriptor write acknowledged, for a tex reset that follows it
+  int           tracked_write_op = -1;
+  real          tracked_write_ack = 0.0;
+  real          tracked_write_drop = -1.0;
+
+  // descriptor value left open by a write that met a tex reset
+  logic         doubt_on = 1'b0;
+  logic         doubt_settles = 1'b0;
+  logic [3:0]   doubt_index = '0;
+  logic [1:0]   doubt_field = '0;
+  descriptor_t  doubt_value = '0;
+
+  // register access and reset sweep
+  localparam int FAIL_DATA = 1;
+  localparam int FAIL_ACK_IDLE = 2;
+  localparam int FAIL_ACK_TWICE = 4;
+  localparam int FAIL_ACK_RESET = 8;
+  localparam int FAIL_BEAT = 16;
+  localparam int FAIL_NO_ACK = 32;
+  string        case_label = "";
+  int           case_kinds = 0;
+  int           case_first_op = -1;
+  real          case_ack_time = -1.0;
+  int           case_fate = 0;
+  logic         pin_pulse_busy = 1'b0;
+  int           sweep_before [2] = '{0, 0};
+  int           sweep_during [2] = '{0, 0};
+  int           sweep_after [2] = '{0, 0};
+  int           sweep_fates [4] = '{0, 0, 0, 0};
+  int           sweep_fields [3] = '{0, 0, 0};
+  int           sweep_resent = 0;
+  int           sweep_fillers = 0;
+  int           sweep_failing = 0;
+  string        sweep_failed [2] = '{"", ""};
+  int           sweep_checks [6] = '{0, 0, 0, 0, 0, 0};
+  int           case_kind = -1;
+  real          case_offset = 0.0;
+  int           case_length = 0;
+  int           case_errors = 0;
+  real          case_launch = 0.0;
+  logic         quad_due = 1'b0;
+  int           quad_index = 0;
+  logic         quad_deep = 1'b0;
+  int           quad_returned = 0;
+
   // lsu history
   logic [543:0] lsu_history [3];
   int           lsu_driven = 0;
@@ -288,6 +353,10 @@ module cribyn_tex_tb;
       exp_beat[index][1] = expected_beat(quad, pending_value());
       exp_choices[index] = 2;
     end
+    if (doubt_on && doubt_index == d) begin
+      exp_beat[index][exp_choices[index]] = expected_beat(quad, doubt_value);
+      exp_choices[index] = exp_choices[index] + 1;
+    end
     exp_accept[index] = cycle;
     exp_tail = exp_tail + 1;
     accepted = accepted + 1;
@@ -329,6 +398,7 @@ module cribyn_tex_tb;
       if (texel_data === exp_beat[index][c])
         match = 1'b1;
     if (!match) begin
+      case_kinds = case_kinds | FAIL_BEAT;
       tap = -1;
       for (int t = 15; t >= 0; t--)
         if (texel_data[32*t +: 32] !== exp_beat[index][0][32*t +: 32])
@@ -454,21 +524,30 @@ module cribyn_tex_tb;
     end
   endtask
 
-  // tex_clk side drive
-  task automatic tex_drive();
+  // L2 is reset with the pin. A tex reset discards every quad accepted before it and clears the descriptors.
+  task automatic tex_pin_set(input logic level);
     logic rising;
-    rising = tex_pin_next && !tex_rst_n;
-    if (tex_rst_n && !tex_pin_next)
+    rising = level && !tex_rst_n;
+    if (tex_rst_n && !level) begin
       l2_reset();
-    tex_rst_n = tex_pin_next;
-
-    // a tex reset discards every quad accepted before it and clears the descriptors
+      l2_fill_valid = 1'b0;
+      l2_req_credit = 1'b0;
+      tex_pin_fall = $realtime;
+    end
+    tex_rst_n = level;
     if (rising) begin
       exp_head = exp_tail;
       for (int d = 0; d < 16; d++)
         desc_table[d] = '0;
+      doubt_on = 1'b0;
+      doubt_settles = 1'b0;
       l2_reset();
     end
+  endtask
+
+  // tex_clk side drive
+  task automatic tex_drive();
+    tex_pin_set(tex_pin_next);
 
     if (!quad_pending) begin
       quad_valid = 1'b0;
@@ -497,6 +576,7 @@ module cribyn_tex_tb;
 
   // tex_clk side sample, just before the edge
   task automatic tex_sample();
+    tex_sample_time = $realtime;
     cycle = cycle + 1;
     tex_history = {tex_history[2:0], tex_rst_n};
     tex_open = tex_history[2] && tex_history[3];
@@ -603,6 +683,8 @@ module cribyn_tex_tb;
     end
 
     if (cfg_state == 2) begin
+      if (cfg_req && ops_head == tracked_write_op)
+        tracked_write_drop = $realtime;
       cfg_req = 1'b0;
     end else if (cfg_state == 0) begin
       cfg_req = 1'b0;
@@ -616,6 +698,9 @@ module cribyn_tex_tb;
         cfg_wdata = op_data[ops_head % OPS_DEPTH];
         cfg_state = 1;
         cfg_op_start = cfg_cycle;
+        request_edge = cfg_edge_time;
+        ack_rises = 0;
+        ack_fell_requested = 1'b0;
         if (cfg_write && cfg_addr < 8'h40 && cfg_addr[1:0] != 2'd3) begin
           desc_pending = 1'b1;
           desc_pending_index = cfg_addr[5:2];
@@ -636,13 +721,8 @@ module cribyn_tex_tb;
     logic [7:0] addr;
     logic [31:0] expected;
     addr = op_addr[ops_head % OPS_DEPTH];
-    if (!tex_open)
-      report_error("cfg_ack rose while the tex logic was in reset");
+    rdata_taken = cfg_rdata;
     if (op_write[ops_head % OPS_DEPTH]) begin
-      if (desc_pending) begin
-        desc_table[desc_pending_index] = pending_value();
-        desc_pending = 1'b0;
-      end
       if (inv_active) begin
         if (exp_head < inv_mark && tex_history[3])
           report_error($sformatf("invalidate acknowledged with %0d earlier quads still outstanding", inv_mark - exp_head));
@@ -657,14 +737,26 @@ module cribyn_tex_tb;
       end
     end else begin
       if (addr == 8'h41) begin
-        if (cfg_rdata[31:16] !== 16'd0 || cfg_rdata[15:8] !== 8'(L2_CREDITS) || (cfg_rdata[7:0] !== 8'd48 && cfg_rdata[7:0] !== 8'd64))
+        if (cfg_rdata[31:16] !== 16'd0 || cfg_rdata[15:8] !== 8'(L2_CREDITS) || (cfg_rdata[7:0] !== 8'd48 && cfg_rdata[7:0] !== 8'd64)) begin
           report_error($sformatf("INFO read %h", cfg_rdata));
-        else
+          case_kinds = case_kinds | FAIL_DATA;
+        end else begin
           info_ways = int'(cfg_rdata[7:0]) / 16;
+        end
       end else begin
-        expected = register_value(addr);
-        if (cfg_rdata !== expected)
-          report_error($sformatf("register %h read %h, expected %h", addr, cfg_rdata, expected));
+        expected = ack_expected;
+        if (cfg_rdata !== expected && !(ack_alternative_valid && cfg_rdata === ack_alternative)) begin
+          if (ack_alternative_valid)
+            report_error($sformatf("register %h read %h, expected %h or %h", addr, cfg_rdata, expected, ack_alternative));
+          else
+            report_error($sformatf("register %h read %h, expected %h", addr, cfg_rdata, expected));
+          case_kinds = case_kinds | FAIL_DATA;
+        end else if (ack_alternative_valid && ack_alternative !== expected && doubt_on) begin
+          // the read tells which value the doubtful descriptor took
+          if (cfg_rdata === ack_alternative)
+            desc_table[doubt_index] = doubt_value;
+          doubt_on = 1'b0;
+        end
       end
     end
   endtask
@@ -690,8 +782,12 @@ module cribyn_tex_tb;
     end else if (cfg_state == 2 && cfg_ack === 1'b0) begin
       cfg_state = 0;
       ops_head = ops_head + 1;
+    end else if (cfg_state == 2 && !op_write[ops_head % OPS_DEPTH] && cfg_rdata !== rdata_taken) begin
+      report_error($sformatf("cfg_rdata changed from %h to %h while cfg_ack was high", rdata_taken, cfg_rdata));
+      case_kinds = case_kinds | FAIL_DATA;
     end else if (cfg_state == 0 && cfg_ack !== 1'b0) begin
       report_error("cfg_ack high with no request");
+      case_kinds = case_kinds | FAIL_ACK_IDLE;
     end
 
     if (cfg_state != 0 && cfg_cycle - cfg_op_start > 600) begin
@@ -699,6 +795,160 @@ module cribyn_tex_tb;
       finish_run();
     end
   endtask
+
+  // The request is registered on cfg_clk and the acknowledge comes back through a two-flop
+  // synchronizer, so the acknowledge of a request can rise no sooner than the third cfg_clk edge.
+  task automatic ack_rose();
+    logic [7:0] addr;
+    logic [3:0] d;
+    logic [1:0] field;
+    int edges;
+    if (!cfg_checks || cfg_ack !== 1'b1)
+      return;
+    if (tex_logic_reset) begin
+      report_error($sformatf("cfg_ack rose while the tex logic was in reset (since %0.3f ns)", tex_reset_start));
+      case_kinds = case_kinds | FAIL_ACK_RESET;
+    end
+    if (cfg_req !== 1'b1 || cfg_state == 0) begin
+      report_error("cfg_ack rose while cfg_req was low");
+      case_kinds = case_kinds | FAIL_ACK_IDLE;
+      return;
+    end
+
+    ack_rises = ack_rises + 1;
+    if (ack_rises == 1) begin
+      ack_first_rise = $realtime;
+      edges = int'(($realtime - request_edge) / cfg_period);
+      if (edges < 3) begin
+        report_error($sformatf("cfg_ack rose at the cfg_clk edge %0d after its request was raised, too soon for a crossing", edges));
+        case_kinds = case_kinds | FAIL_ACK_TWICE;
+      end
+    end else if (!ack_fell_requested) begin
+      report_error("cfg_ack rose a second time for one request");
+      case_kinds = case_kinds | FAIL_ACK_TWICE;
+    end
+    if (ops_head == case_first_op && ack_rises == 1) begin
+      case_ack_time = $realtime;
+      if (request_edge != case_launch)
+        report_error($sformatf("bench raised the request at %0.3f ns, planned %0.3f ns", request_edge, case_launch));
+    end
+
+    // an access after a repeated write finds that write done
+    if (doubt_settles) begin
+      desc_table[doubt_index] = doubt_value;
+      doubt_on = 1'b0;
+      doubt_settles = 1'b0;
+    end
+
+    addr = op_addr[ops_head % OPS_DEPTH];
+    d = addr[5:2];
+    field = addr[1:0];
+    if (op_write[ops_head % OPS_DEPTH]) begin
+      if (addr < 8'h40 && field != 2'd3) begin
+        desc_table[d] = written(desc_table[d], field, op_data[ops_head % OPS_DEPTH]);
+        desc_pending = 1'b0;
+        if (doubt_on && doubt_index == d) begin
+          doubt_value = written(doubt_value, field, op_data[ops_head % OPS_DEPTH]);
+          if (doubt_field == field)
+            doubt_on = 1'b0;
+        end
+        tracked_write_op = ops_head;
+        tracked_write_ack = $realtime;
+        tracked_write_drop = -1.0;
+      end
+    end else begin
+      ack_expected = register_value(addr);
+      ack_alternative_valid = doubt_on && addr < 8'h40 && d == doubt_index;
+      ack_alternative = 32'd0;
+      if (ack_alternative_valid)
+        case (field)
+          2'd0: ack_alternative = doubt_value.base;
+          2'd1: ack_alternative = {18'd0, doubt_value.pitch};
+          2'd2: ack_alternative = {doubt_value.height_m1, doubt_value.width_m1};
+          default: ack_alternative = 32'd0;
+        endcase
+      if (ack_alternative == ack_expected)
+        ack_alternative_valid = 1'b0;
+    end
+  endtask
+
+  // only a tex reset may take cfg_ack down while the request is still high
+  task automatic ack_fell();
+    if (!cfg_checks || !cfg_open || cfg_req !== 1'b1 || cfg_state == 0)
+      return;
+    ack_fell_requested = 1'b1;
+    if (tex_pin_fall < request_edge) begin
+      report_error("cfg_ack fell while cfg_req was high, with no tex reset since the request rose");
+      case_kinds = case_kinds | FAIL_ACK_TWICE;
+    end
+  endtask
+
+  // A write acknowledged before the reset is repeated if cfg_req was still high when the reset
+  // ended. The request's fall takes up to a cfg_clk cycle and a few tex_clk cycles to cross, and
+  // a reset that ends within that time may or may not repeat the write.
+  task automatic tex_reset_left();
+    real reach;
+    int fate;
+    logic [3:0] d;
+    logic [1:0] field;
+    if (tracked_write_op < 0 || tracked_write_ack >= tex_reset_end)
+      return;
+    reach = cfg_period + 4.0 * tex_edge_step;
+    d = op_addr[tracked_write_op % OPS_DEPTH][5:2];
+    field = op_addr[tracked_write_op % OPS_DEPTH][1:0];
+    doubt_index = d;
+    doubt_field = field;
+    doubt_value = written(desc_table[d], field, op_data[tracked_write_op % OPS_DEPTH]);
+    if (tracked_write_ack >= tex_reset_start) begin
+      doubt_on = 1'b1;
+      fate = 2;
+    end else if (tracked_write_drop < 0.0 || tracked_write_drop > tex_reset_end) begin
+      doubt_on = 1'b1;
+      doubt_settles = 1'b1;
+      fate = 1;
+    end else if (tex_reset_end - tracked_write_drop <= reach) begin
+      doubt_on = 1'b1;
+      fate = 2;
+    end else begin
+      fate = 3;
+    end
+    if (tracked_write_op == case_first_op)
+      case_fate = fate;
+    tracked_write_op = -1;
+  endtask
+
+  // the tex reset synchronizer's third stage, edge by edge
+  initial begin
+    forever begin
+      @(posedge tex_clk);
+      if (tex_edge_time > 0.0)
+        tex_edge_step = $realtime - tex_edge_time;
+      tex_edge_time = $realtime;
+      tex_stages = {tex_stages[1:0], tex_rst_n};
+      if (!tex_stages[2] && !tex_logic_reset) begin
+        tex_logic_reset = 1'b1;
+        tex_reset_start = $realtime;
+      end else if (tex_stages[2] && tex_logic_reset) begin
+        tex_logic_reset = 1'b0;
+        tex_reset_end = $realtime;
+        tex_reset_left();
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(posedge cfg_ack);
+      ack_rose();
+    end
+  end
+
+  initial begin
+    forever begin
+      @(negedge cfg_ack);
+      ack_fell();
+    end
+  end
 
   // clocks
   initial begin
@@ -750,10 +1000,12 @@ module cribyn_tex_tb;
   initial begin
     forever begin
       @(posedge cfg_clk);
+      cfg_edge_time = $realtime;
       #(cfg_period * 0.25);
       cfg_drive();
       #(cfg_period * 0.625);
       cfg_sample();
+      cfg_sample_time = $realtime;
       -> cfg_sampled;
     end
   end
@@ -2169,6 +2421,284 @@ module cribyn_tex_tb;
     wait_idle();
   endtask
 
+  // register accesses against a tex reset
+  task automatic tex_pin_drive(input logic level);
+    tex_pin_next = level;
+    tex_pin_set(level);
+
+    // the sample for the coming edge has already read the pin
+    if (tex_sample_time > tex_edge_time)
+      tex_history[0] = level;
+  endtask
+
+  // a pin change on a tex_clk edge would race the synchronizer, so it moves 3 ps off the edge
+  task automatic tex_pin_pulse(input real fall_at, input int length);
+    real phase;
+    phase = fall_at - tex_edge_time;
+    phase = phase - tex_edge_step * $floor(phase / tex_edge_step);
+    if (phase < 0.002 || tex_edge_step - phase < 0.002)
+      fall_at = fall_at + 0.003;
+    #(fall_at - $realtime);
+    tex_pin_drive(1'b0);
+    #(length * tex_edge_step);
+    tex_pin_drive(1'b1);
+    pin_pulse_busy = 1'b0;
+  endtask
+
+  // lanes on rows past the first tile row when deep is set
+  function automatic logic [143:0] descriptor_quad(input int d, input logic deep);
+    int u_max;
+    int v_max;
+    int u;
+    int v;
+    u_max = (desc_table[d].width_m1 > 16'd255) ? 255 : int'(desc_table[d].width_m1);
+    v_max = (desc_table[d].height_m1 > 16'd255) ? 255 : int'(desc_table[d].height_m1);
+    u = below(u_max + 1);
+    v = (deep && v_max >= 4) ? between(4, v_max) : below(v_max + 1);
+    return quad_of(d, below(16), 4'hf, 4'h0, u, v, u + 1, v, u, v + 1, u + 1, v + 1);
+  endfunction
+
+  function automatic string failure_text(input int kinds);
+    string text;
+    text = "";
+    if ((kinds & FAIL_DATA) != 0)
+      text = {text, " read data,"};
+    if ((kinds & FAIL_ACK_IDLE) != 0)
+      text = {text, " acknowledge without request,"};
+    if ((kinds & FAIL_ACK_TWICE) != 0)
+      text = {text, " acknowledge twice or too soon,"};
+    if ((kinds & FAIL_ACK_RESET) != 0)
+      text = {text, " acknowledge in reset,"};
+    if ((kinds & FAIL_BEAT) != 0)
+      text = {text, " texels,"};
+    if ((kinds & FAIL_NO_ACK) != 0)
+      text = {text, " no acknowledge,"};
+    if (kinds == 0)
+      text = " other,";
+    return text.substr(0, text.len() - 2);
+  endfunction
+
+  task automatic regreset_close_case();
+    string timing;
+    if (case_kind < 0)
+      return;
+    timing = $sformatf("reset from %0.3f to %0.3f ns", tex_reset_start - case_launch, tex_reset_end - case_launch);
+    if (case_ack_time < 0.0) begin
+      timing = {timing, ", no acknowledge"};
+    end else begin
+      timing = {timing, $sformatf(", acknowledge at %0.3f ns", case_ack_time - case_launch)};
+      if (case_ack_time < tex_reset_start)
+        sweep_before[case_kind] = sweep_before[case_kind] + 1;
+      else if (case_ack_time < tex_reset_end)
+        sweep_during[case_kind] = sweep_during[case_kind] + 1;
+      else
+        sweep_after[case_kind] = sweep_after[case_kind] + 1;
+    end
+    if (case_kind == 1)
+      sweep_fates[case_fate] = sweep_fates[case_fate] + 1;
+    if (errors != case_errors) begin
+      sweep_failed[case_kind] = {sweep_failed[case_kind], $sformatf(" %0.1f/%0d", case_offset, case_length)};
+      for (int k = 0; k < 6; k++)
+        if ((case_kinds & (1 << k)) != 0)
+          sweep_checks[k] = sweep_checks[k] + 1;
+      sweep_failing = sweep_failing + 1;
+      if (sweep_failing <= 60)
+        $display("regreset failing case: %s (%s):%s", case_label, timing, failure_text(case_kinds));
+    end
+    case_kind = -1;
+    case_label = "";
+  endtask
+
+  // Called at a cfg_clk sample with the requester idle, so that cfg_req rises just after the
+  // next edge, and the pin falls offset after that edge.
+  task automatic regreset_open_case(input int kind, input logic [7:0] addr, input logic [31:0] data,
+                                    input int step, input int length, input string label);
+    real launch;
+    if ($realtime != cfg_sample_time)
+      @(cfg_sampled);
+    regreset_close_case();
+    case_kind = kind;
+    case_offset = 0.1 * real'(step);
+    case_length = length;
+    case_label = label;
+    case_errors = errors;
+    case_kinds = 0;
+    case_ack_time = -1.0;
+    case_fate = 0;
+    case_first_op = ops_tail;
+    cfg_push(kind == 1, addr, data);
+    launch = cfg_edge_time + cfg_period;
+    case_launch = launch;
+    pin_pulse_busy = 1'b1;
+    fork
+      tex_pin_pulse(launch + 0.1 * real'(step), length);
+    join_none
+  endtask
+
+  // Waits at cfg_clk samples until the requester is idle, and with settle set also until the
+  // tex reset is over, raising filler reads at once meanwhile. The write's quad goes out at the
+  // sample that sees its acknowledge. False if an access is not acknowledged in 60 cycles.
+  task automatic regreset_wait(input logic settle, output logic done);
+    int waited;
+    waited = 0;
+    done = 1'b0;
+    forever begin
+      if (quad_due && cfg_state == 2 && ops_head == case_first_op) begin
+        send(descriptor_quad(quad_index, quad_deep));
+        quad_due = 1'b0;
+        quad_returned = returned;
+      end
+      if (cfg_state == 0 && ops_head == ops_tail) begin
+        if (!settle || (!pin_pulse_busy && !tex_logic_reset)) begin
+          done = 1'b1;
+          return;
+        end
+        cfg_push(1'b0, 8'(below(64)), 32'd0);
+        sweep_fillers = sweep_fillers + 1;
+        waited = 0;
+      end
+      if (waited == 60)
+        return;
+      @(cfg_sampled);
+      waited = waited + 1;
+    end
+  endtask
+
+  // quads back, leaving the requester idle at a cfg_clk sample
+  task automatic regreset_drain();
+    while (send_head != send_tail || quad_pending || exp_head != exp_tail)
+      @(cfg_sampled);
+  endtask
+
+  // a cfg reset drops the access left hanging, and a tex reset clears what it may have done
+  task automatic regreset_recover();
+    report_error($sformatf("register access not acknowledged within 60 cfg_clk cycles (%s)", case_label));
+    case_kinds = case_kinds | FAIL_NO_ACK;
+    while (pin_pulse_busy || tex_logic_reset)
+      wait_cycles(1);
+    regreset_close_case();
+    quad_due = 1'b0;
+    cfg_pin_next = 1'b0;
+    wait_cfg_cycles(5);
+    ops_head = ops_tail;
+    cfg_pin_next = 1'b1;
+    tex_pin_next = 1'b0;
+    wait_cycles(6);
+    tex_pin_next = 1'b1;
+    wait_cfg_cycles(6);
+  endtask
+
+  // Each step raises an INFO read, a descriptor write and the write's read-back, each at once
+  // after the one before, with a tex reset swept over the INFO read and another over the write.
+  // A pitch write is followed by a height of four rows or more, so that the pitch shows in the texels.
+  task automatic test_regreset();
+    logic done;
+    int d;
+    logic [1:0] field;
+    logic [7:0] addr;
+    logic [31:0] data;
+    logic [31:0] size;
+    int length;
+    string name;
+    $display("regreset: INFO reads and descriptor writes, each met by a tex reset whose pin falls 0 to 14 ns after the request's cfg_clk edge and stays low 4 to 18 cycles, each access raised at once after the one before");
+    l2_latency_min = 2;
+    l2_latency_max = 8;
+    for (int step = 0; step <= 140; step++) begin
+      regreset_wait(1'b1, done);
+      if (!done) begin
+        regreset_recover();
+        continue;
+      end
+      regreset_drain();
+      length = 4 + step % 15;
+      regreset_open_case(0, 8'h41, 32'd0, step, length,
+                         $sformatf("INFO read, pin low at %0.1f ns for %0d cycles", 0.1 * real'(step), length));
+
+      // the write, after filler reads while the INFO read's reset lasts
+      regreset_wait(1'b1, done);
+      if (!done) begin
+        regreset_recover();
+        continue;
+      end
+      d = below(16);
+      case (below(4))
+        2: begin
+          field = 2'd2;
+          name = "DESC_SIZE";
+        end
+        3: begin
+          field = 2'd1;
+          name = "DESC_PITCH";
+        end
+        default: begin
+          field = 2'd0;
+          name = "DESC_BASE";
+        end
+      endcase
+      addr = 8'(4 * d) | 8'(field);
+      data = next_random();
+      while (written(desc_table[d], field, data) == desc_table[d] || written('0, field, data) == '0)
+        data = next_random();
+      length = 4 + (step + 7) % 15;
+      sweep_fields[field] = sweep_fields[field] + 1;
+      regreset_open_case(1, addr, data, step, length,
+                         $sformatf("write %s(%0d) %h, pin low at %0.1f ns for %0d cycles", name, d, data,
+                                   0.1 * real'(step), length));
+      quad_due = 1'b1;
+      quad_index = d;
+      quad_deep = field == 2'd1;
+      quad_returned = returned;
+
+      // the read-back
+      regreset_wait(1'b0, done);
+      if (!done) begin
+        regreset_recover();
+        continue;
+      end
+      cfg_push(1'b0, addr, 32'd0);
+      regreset_wait(1'b1, done);
+      if (!done) begin
+        regreset_recover();
+        continue;
+      end
+
+      // a quad that the reset discarded goes again
+      if (field == 2'd1) begin
+        size = {16'(between(4, 127)), 16'(between(7, 127))};
+        cfg_push(1'b1, 8'(4 * d + 2), size);
+        regreset_wait(1'b0, done);
+        if (!done) begin
+          regreset_recover();
+          continue;
+        end
+        send(descriptor_quad(d, 1'b1));
+      end else begin
+        regreset_drain();
+        if (returned == quad_returned) begin
+          sweep_resent = sweep_resent + 1;
+          send(descriptor_quad(d, 1'b0));
+        end
+      end
+    end
+    regreset_wait(1'b1, done);
+    regreset_drain();
+    wait_cfg_cycles(10);
+    regreset_close_case();
+
+    $display("regreset: %0d cases, pin falling 0.0 to 14.0 ns after the request's edge in 0.1 ns steps and low 4 to 18 cycles; %0d failing",
+             2 * 141, sweep_failing);
+    $display("regreset: first acknowledge before, during and after its reset: INFO reads %0d %0d %0d, writes %0d %0d %0d",
+             sweep_before[0], sweep_during[0], sweep_after[0], sweep_before[1], sweep_during[1], sweep_after[1]);
+    $display("regreset: writes to DESC_BASE, DESC_PITCH and DESC_SIZE %0d %0d %0d; acknowledged after the reset %0d, repeated after it %0d, either %0d, undone %0d; %0d quads sent again, %0d filler reads",
+             sweep_fields[0], sweep_fields[1], sweep_fields[2], sweep_fates[0], sweep_fates[1], sweep_fates[2], sweep_fates[3],
+             sweep_resent, sweep_fillers);
+    if (sweep_failing != 0) begin
+      $display("regreset: failing cases by check: read data %0d, acknowledge without request %0d, acknowledge twice or too soon %0d, acknowledge in reset %0d, texels %0d, no acknowledge %0d",
+               sweep_checks[0], sweep_checks[1], sweep_checks[2], sweep_checks[3], sweep_checks[4], sweep_checks[5]);
+      $display("regreset: failing cases as fall time/cycles low, INFO reads:%s; writes:%s", sweep_failed[0], sweep_failed[1]);
+    end
+  endtask
+
   // run selection
   initial begin
     int seed;
@@ -2189,6 +2719,8 @@ module cribyn_tex_tb;
       max_cycles = 25000;
     else if (test_name == "reset" || test_name == "backpressure" || test_name == "hold")
       max_cycles = 20000;
+    else if (test_name == "regreset")
+      max_cycles = 120000;
     if (test_name == "workload")
       test_workload();
     else if (test_name == "misses")
@@ -2205,6 +2737,8 @@ module cribyn_tex_tb;
       test_passthrough();
     else if (test_name == "hold")
       test_hold();
+    else if (test_name == "regreset")
+      test_regreset();
     else
       report_error($sformatf("unknown test %0s", test_name));
     wait_idle();
