@@ -50,17 +50,18 @@ The project needs the installed sign-off command `signoff`, which judges every l
 | `make -C flow bank-place`, `make -C flow bank-report` | bank synthesis to placement, and its placed timing |
 | `make -C flow bank-views top-place top-report` | the bank's timing views and abstract, the top through placement, and its placed timing |
 | `make -C flow bank-cts bank-route bank-final` | the bank's clock tree, route and final stage (GDS, netlist, SPEF) |
-| `make -C flow bank-eco` | the scripted ECO stage on the routed bank (`flow/tex_bank/eco.tcl`): threshold swaps at three corners, which keep every wire; with `BANK_ECO_SIZE=1` also buffering and resizing with a route of the changed nets, and with `BANK_ECO_DRC_ROUNDS` above 0 the route's violating nets routed again (`flow/common/drc_reroute.tcl`; the router then routes the whole bank again, bank-eco-10); then the final stage and GDS of the flow variant `eco`, which sign-off and the hand-off read |
+| `make -C flow bank-eco` | the scripted ECO stage on the routed bank (`flow/tex_bank/eco.tcl`): threshold swaps at three corners, which keep every wire; with `BANK_ECO_SIZE=1` also buffering and resizing with a route of the changed nets, and with `BANK_ECO_DRC_ROUNDS` above 0 the route's violating nets routed again (`flow/common/drc_reroute.tcl`; the router then routes the whole bank again, bank-eco-10); the supply via stack removed where the route left a marker between its M3 or M4 pad and a signal wire (`flow/common/supply_stack_trim.tcl`); then the final stage and GDS of the flow variant `eco`, which sign-off and the hand-off read |
 | `make -C flow bank-cts-views`, `bank-final-views` | the bank's views with its own tree, from its tree database or from the routed bank, one corner a session |
 | `make -C flow top-cts top-grt top-route top-final` | the top's clock tree (bank pins hung by the bank's insertion delay), global route, detailed route and final stage; the banks are routed over with their M5 obstruction held by the top (`flow/cribyn_tex/bank_route_abstract.tcl`) |
 | `make -C flow top-eco` | the scripted ECO stage on the routed top (`flow/cribyn_tex/eco.tcl`): a trim of hold buffers on setup misses, repairs at three corners, incremental route with the banks' routing cell, extraction, into the flow variant `eco` |
 | `make -C flow top-skew-split` | a report that splits each failing setup path of the top's global route into clock skew and data path (`flow/common/report_skew_split.tcl`) |
 | `make flat-timing clock-report utilization scan-flush-final cell-audit-final` | the own checks on the final databases; all but the scan flush run their bad input first (the scan flush meets its bad input in CI, `make scan-flush`) |
+| `make supply-stack-trim` | the bank ECO stage's removal of a supply via stack at a router marker (`flow/common/supply_stack_trim.tcl`) on the placed bank's grid; fails first on markers it must leave and on a report it cannot read |
 | `make late-select-equiv` | proves the return path with its `texel_ready` decisions split (`tex_late_select`) equivalent to the RTL before the split, and fails on a swapped select |
 | `make floorplan-check` | pin sides and pin order, keep-outs, chains and routing layers of the placed bank against its settings and pin-order files; fails first on a database with two pins swapped |
 | `make floorplan-check-top` | the same for the top on its newest database: its six pin-order files, each `lsu_out[i]` at the x of `lsu_in[i]`, 40 chains, signal pins to M7 and supply pins to M9; fails first on two swapped pass-through outputs |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode, per level, into `build/handoff` |
-| `make signoff` | every level from its sources, `signoff run` on both levels, then the own checks |
+| `make signoff` | every level from its sources with both ECO stages (`bank-eco`, `top-eco`), `signoff run` on both levels, then the own checks; sign-off, the own checks on final databases and `make handoff` read each level's `eco` variant |
 | `make feed-points` | regenerates the top's feed points (`signoff/cribyn_tex.feed.toml`) from its floorplan |
 
 `build/` holds every generated file and is not committed.
