@@ -6,7 +6,11 @@ Cribyn-TEX is the texture L1 cache of one GPU streaming multiprocessor. It takes
 
 The picture is the routed top of run top-route-03: the four banks with the channels between them, the front end in the west strip, the miss and fill logic with the fill buffer at the north of the east strip, the return path and the two lane-mask register files below them. The resizer's hold buffers are orange; the detailed router's 663 remaining violations (black) all lie in the wedge of hold buffers at the north end of the east strip, between the north-east bank and the fill buffer. The placed top is in `runs/top-place-02.png`, the placed bank in `runs/bank-place-02.png`.
 
-**Status: not signed off.** The first full pass routed both levels and judged them with whole `signoff run`s (signoff-bank-03, signoff-top-01), and both failed, mostly on their clock trees and the hold buffers that the trees called for. The second pass rebuilds both levels with LVT clock trees to the clock plan of the specification. Its bank reads SIGNOFF OPEN on one item alone (signoff-bank-10): the router leaves one M3 spacing violation, where the via stack from a supply rail to an M5 stripe leaves a VSS pad on M3 that the tag array's write data passes, in the west column; three attempts left it (the route to iteration 13, a route of its nets in the ECO stage, and the route to iteration 20, bank-route-11), so it stands in `signoff/pending` with its cause. Every other check of that run passes: setup +2.3 ps at SS after the ECO stage's threshold swaps (+168.0 TT, +232.3 FF), hold +7.6 ps at FF, port-register skew 36.3 ps against 45.5, clock slew 48.9 ps against 60, slew and capacitance, the metal trace (0 shorts, 0 opens), DRC (258 rules), the drop (0.51%), bench, gate simulation, equivalence, coverage and mutants. The top has no sign-off run of the second pass. On the routed bank's views its tree and global route read -137.4 ps with edge trees for the pass-through flops (front-end gate enables 214 to 244 ps early) and -105.0 ps without (top-grt-24, top-grt-25), so the edge trees are off; one more setup repair on the global route's final wires took it to -50.3 ps, hold -19.8 ps on `lsu_in` into `lsu_stage1`, no overflow (top-grt-27), and its detailed route ended after 10 iterations with one M4 end-of-line violation in the return path and no hold-buffer wedge (top-route-05, 2 h 23 min at 11 threads). Its first sign-off run of the second pass, with no ECO stage (signoff-top-02), passes macros, the metal trace, DRC (174 of the die's 868 windows, the deck's own draw), equivalence, bench, gate simulation, coverage, mutants, power and the constraints checks, and is open on setup (-82.1 ps at SS, 181 endpoints, bank outputs into the output buffer's gate enables first), hold (-37.8 ps at FF on `lsu_in` into `lsu_stage1`), port-register skew (89.6 ps at SS against 45.5), slew (217 pins at SS), the drop (3.20% VDD, 3.36% VSS, peaks over the banks) and that one routing violation; its levels check is open while the bank is. Its verdict reads SIGNOFF FAIL only because three pending rows (macros, DRC, metal trace) no longer failed and had to go; they are removed. Figures of the targets table are the first pass's unless a row names a run of the second. Open items stand in `signoff/pending` and at the end of this page.
+**Status: not signed off.** The register port was mended against a tex_clk reset that meets an access (commit 9bba143): before, such a reset could give a read acknowledged with 0, an acknowledged write that the reset then erased, a stray second acknowledge and an acknowledge while the tex_clk logic was in reset. The new run `+test=regreset` failed 135 of its 282 cases on the old RTL and passes on the new, with the other eight runs, coverage and mutants (function-03). The mend changes the top's RTL, so the top's layout of the second pass (top-route-05, signoff-top-02) is of the RTL before it, and the top must be laid out again; that has not started. Sign-off, the own checks on final databases and `make handoff` now read each level's `eco` variant, and `make signoff` runs the top's ECO stage after its final stage.
+
+The bank's RTL is unchanged. On this machine it was rebuilt from an empty build folder with the flow of the last pass, and its stages so far repeat the earlier runs exactly (the global route's repair lines equal bank-grt-09's; the detailed route's violation counts equal bank-route-11's). Its last sign-off run, signoff-bank-10, read SIGNOFF OPEN on one router marker alone: M3 spacing between the VSS pad of the via stack from the M2 rail to the M5 strap at (17.58, 54.00) um and `net4388`, the write data of `tag[22]`; three attempts at routing left it. The bank's ECO stage now removes a supply via stack whose pad the route left a marker against (`flow/common/supply_stack_trim.tcl`); its rail stays joined to the straps 5.4 um to either side. Every other check of signoff-bank-10 passed: setup +2.3 ps at SS after the ECO stage's threshold swaps (+168.0 TT, +232.3 FF), hold +7.6 ps at FF, port-register skew 36.3 ps against 45.5, clock slew 48.9 ps against 60, slew and capacitance, the metal trace, DRC (258 rules), the drop (0.51%), bench, gate simulation, equivalence, coverage and mutants.
+
+The top's first sign-off run of the second pass, with no ECO stage and on the RTL before the mend (signoff-top-02), passed macros, the metal trace, DRC, equivalence, bench, gate simulation, coverage, mutants, power and the constraints checks, and was open on setup (-82.1 ps at SS, 181 endpoints, bank outputs into the output buffer's gate enables first), hold (-37.8 ps at FF on `lsu_in` into `lsu_stage1`), port-register skew (89.6 ps at SS against 45.5), slew (217 pins at SS), the drop (3.20% VDD, 3.36% VSS, peaks over the banks), one routing violation and levels. Figures of the targets table are the first pass's unless a row names a run of the second. Open items stand in `signoff/pending` and at the end of this page.
 
 ## Targets and results
 
@@ -31,7 +35,7 @@ The picture is the routed top of run top-route-03: the four banks with the chann
 | Coverage | 90% lines and branches | 99.77% lines (867 of 869), 99.67% branches (299 of 300) | sign-off coverage check, function-02, RTL of commit ff580a2; in CI |
 | Scan | eight balanced chains per level | bank 8 x 561/562 flops; top 8 x 1,129/1,130 and the banks' 32 at its ports; all 40 flushed in simulation through the final netlists, banks linked from theirs (26,999 flops) | `make scan-flush-final` on the final netlists of this pass |
 
-Own checks on the final databases of the first pass (bank after its second ECO round, top `base`), each of which first failed on its bad input in the same run: `make flat-timing` (both levels' final netlists and SPEFs in OpenSTA) fails, setup func -366.1 ps slow, +11.1 ps fast, -82.7 ps typical, hold -206.2 / -211.2 / -214.0 ps, shift setup positive; `make clock-report` fails, bank registers 260.0 to 516.8 ps at slow (spread 256.8 ps), top registers 454.6 to 941.3 ps with the banks' registers 657.7 to 1,070.4 ps (spread 615.9 ps); `make scan-flush-final` passes, 8 bank chains and all 40 top chains; `scripts/cell_audit.tcl` and `scripts/utilization.tcl` pass on both levels; `make handoff` wrote both levels' GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode. Not run this pass: `make signoff` from a clean checkout (its stages ran one by one in this and earlier sessions, and their times are in the run records), and the four-state check (`make xcheck`, run in CI on the RTL).
+Own checks on the final databases of the first pass (bank after its second ECO round, top `base`), each of which first failed on its bad input in the same run: `make flat-timing` (both levels' final netlists and SPEFs in OpenSTA) fails, setup func -366.1 ps slow, +11.1 ps fast, -82.7 ps typical, hold -206.2 / -211.2 / -214.0 ps, shift setup positive; `make clock-report` fails, bank registers 260.0 to 516.8 ps at slow (spread 256.8 ps), top registers 454.6 to 941.3 ps with the banks' registers 657.7 to 1,070.4 ps (spread 615.9 ps); `make scan-flush-final` passes, 8 bank chains and all 40 top chains; `scripts/cell_audit.tcl` and `scripts/utilization.tcl` pass on both levels; `make handoff` wrote both levels' GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode. The flat run now gives the banks' data macros the bank's own 10% derate (commit 9f24adc), which it had left at 5%; it has not run since. Not run this pass: `make signoff` from a clean checkout (its stages ran one by one in this and earlier sessions, and their times are in the run records), and the four-state check (`make xcheck`, run in CI on the RTL).
 
 Placement and clock-tree figures use placement parasitics, global-route figures global-route parasitics; none is a sign-off figure. The data macros have a typical-only timing view, so every timing figure that includes them is an estimate.
 
@@ -85,7 +89,9 @@ The project needs the installed sign-off command `signoff`, which judges every l
 
 Closed: the function on the RTL (bench, coverage, mutants), and in the first pass's sign-off runs the equivalence and gate simulation of that pass's netlists, the cell list and SLVT share, the outlines, and the bank's DRC, metal trace and drop. In the second pass, on the bank built from an empty build folder (signoff-bank-08, as on bank-route-09 in signoff-bank-07, and again, but for one routing violation, in signoff-bank-10): setup and hold at every corner in both modes, the clock tree (port-register skew and clock slew at every corner), routing and the metal trace (0 shorts, 0 opens), DRC, the drop, and the bench, gate simulation, equivalence, coverage and mutants. A trial synthesis that stored inverted state failed sign-off's RTL comparison (synth-01) and was withdrawn; the second pass keeps the RTL's polarity. Open, each with its figure in `signoff/pending` and the run records:
 
-- The bank's route: one M3 spacing violation, VSS against `net4388` at (17.63, 54.00) um, where the via stack from the M2 rail to the M5 stripe at x 17.52 um leaves a VSS pad on M3 and the write data of `tag[22]` into twelve tag lines passes it (signoff-bank-10). The route to iteration 13 left it and one M4 spacing (signoff-bank-09); clearing the two nets in the ECO stage made the router route the whole bank (bank-eco-10); the route to iteration 20 repaired the M4 one and kept this (bank-route-11). Not tried: an M3 keep-out round the supply via stacks in the tag column, which needs a new floorplan and route. Setup margin after the ECO stage is +2.3 ps at SS.
+- The bank's route: one M3 spacing violation, VSS against `net4388` at (17.63, 54.00) um, where the via stack from the M2 rail to the M5 strap at (17.58, 54.00) um leaves a VSS pad on M3 and the write data of `tag[22]` into twelve tag lines passes it (signoff-bank-10). The route to iteration 13 left it and one M4 spacing (signoff-bank-09); clearing the two nets in the ECO stage made the router route the whole bank (bank-eco-10); the route to iteration 20 repaired the M4 one and kept this (bank-route-11). The ECO stage now removes that stack (`make supply-stack-trim` shows the removal on the placed grid); the rebuilt bank has not yet reached its ECO stage or sign-off with it. Setup margin after the ECO stage was +2.3 ps at SS.
+- The register port against a tex_clk reset (function-03): the cfg_clk side learns of a reset through a synchronizer, so a `tex_rst_n` fall less than one cfg_clk cycle and four tex_clk cycles before `cfg_ack` would rise can still let it rise, while the tex_clk logic is in reset, for the access performed before the reset. The interface states this window. No synchronous design removes it, since the reset may begin at any moment; the RTL author's directed bench found such rises only for falls 2.4 to 6.2 ns before the rise, and `+test=regreset`, whose falls come 0 to 14 ns after the request, at least 10 ns before any acknowledge, never meets it. Also stated and not changed: a requester that drops `cfg_req` after `cfg_ack` has fallen for a reset but before it rises again cannot tell whether the repeated write was performed.
+- The top on the mended RTL: synthesized (46,733 cells) and passed `make early`; not yet laid out, so crossings, structure, equivalence, gate simulation and every layout and timing check of the top are unrun on it.
 - The top's global route on the routed bank's views (signoff-bank-09's): -50.3 ps setup on 59 endpoints and -19.8 ps hold after the repairs, no overflow (top-grt-27). Left: 25 `l2_fill_data` and 16 `lsu_in` port paths (worst -38.1 ps), 15 output-buffer gate enables from `u_bank2/tap_valid` (worst -50.3 ps), and hold on `lsu_in` into `lsu_stage1`. With edge trees the front end's gate enables stood 214 to 244 ps early against `stage4_valid` (top-grt-24). A second closing setup round stops the global router (GRT-0229, an edge usage of 65535; top-grt-26). Earlier, on bank-route-09's views, -20.0 ps (top-grt-18).
 - The top's port registers: the port budgets count from a reference register near the mean, with 5% derates on about 450 to 600 ps of tree that a port register does not share with it. The pass-through flops hang on tree leaves fed from 70 to 120 um away, which put the south edge 64 ps after the mean at SS and spread the top's port registers over 201.5 ps (top-grt-19, placement parasitics); the hold repair then puts two or three HB4xp67 on each input (about 118 ps each at SS, 40 at FF), and those paths miss setup. Edge trees of their own (`TOP_STRIP_TREES=1`) take the edges to 3 ps of spread and clear the class (top-grt-20); the registers at the other ports still spread 554.8 to 708.4 ps, so the port-register skew needs the same treatment beyond the two edges.
 - The top's ECO stage: a repair with a route of the changes took up the whole top again (top-eco-01, 23,645 violations after the first iteration), so the stage now swaps thresholds alone by default (`TOP_ECO_ROUNDS=0`); not yet run on a routed top.
