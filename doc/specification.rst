@@ -729,7 +729,7 @@ The directed sweeps check the following:
    * - slot survey
      - Misses are kept outstanding while a window of eight free slots is moved up, down and up the miss table, on even and then on odd positions. Each of the 64 slots must be handed out, and no slot may be reused before its fill.
    * - sector sweep
-     - Each sector of each way of every set is made PENDING, once by a new line and once by a tag hit on an INVALID sector, and is looked up a second time while its fill is outstanding. Each round of 16 sectors in each bank must make exactly 64 L2 requests.
+     - Each sector of each way of every set is made PENDING, once by a new line and once by a tag hit on an INVALID sector, and is looked up a second time at once and a third time two cycles after the pair, past the bank's bypass, so that the stored state is read while its fill is outstanding. Each round of 16 sectors in each bank must make exactly 64 L2 requests.
    * - capacity sweep
      - For every set of every bank, four lines are made PENDING with their fills withheld, each looked up twice, and a fifth line is looked up behind them. Exactly the four lines are requested while the fills are withheld, the fifth only after one of the four has been released, and each line once in all.
    * - victim order

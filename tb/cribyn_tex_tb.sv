@@ -1730,9 +1730,10 @@ module cribyn_tex_tb;
   endtask
 
   // every sector of every way marked pending, by a new line and by a tag hit on an invalid
-  // sector, and looked up again at once while its fill is outstanding
+  // sector, and looked up again at once and a few cycles later while its fill is outstanding
   task automatic sector_sweep(input int d, input logic [31:0] base);
     int line_tile [4];
+    int tile;
     int requests_before;
     set_descriptor(d, base, 14'd64, 16'd65535, 16'd3);
     cfg_wait();
@@ -1745,12 +1746,19 @@ module cribyn_tex_tb;
         requests_before = l2_requests;
         for (int j = 0; j < 4; j++)
           for (int n = 0; n < 4; n++) begin
-            send(tile_quad(d, line_tile[j] + (lead + n) % 4));
-            send(tile_quad(d, line_tile[j] + (lead + n) % 4));
+            tile = line_tile[j] + (lead + n) % 4;
+            send(tile_quad(d, tile));
+            send(tile_quad(d, tile));
+
+            // The second lookup can follow the first closely enough to take its state from the
+            // bank's bypass, so the third waits and reads the state stored in the line.
+            wait_sent();
+            wait_cycles(2);
+            send(tile_quad(d, tile));
           end
         wait_idle();
         if (l2_requests - requests_before != 64)
-          report_error($sformatf("set %0d: %0d L2 requests for 16 sectors in each bank looked up twice",
+          report_error($sformatf("set %0d: %0d L2 requests for 16 sectors in each bank looked up three times",
                                  set, l2_requests - requests_before));
       end
     end
