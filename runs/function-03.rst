@@ -48,3 +48,18 @@ The nine runs took 26.6 s together in Verilator on the mended RTL (regreset 5.7 
 The two uncovered branches are the handshake machines' default arms, which no state code reaches. Survivor 93 is the one of function-02 (a wake-up flag that changes only a beat's return cycle after a fill). Survivor 95 is new to the draw, which the changed RTL moved.
 
 Not run on this RTL: the crossings, structure, equivalence and gate simulation checks, which need the top's final netlist; the top has not been laid out on it. ``make early`` passed on the top's new synthesis (46,733 cells, ``signoff run --only size``: pass).
+
+bank-function-03: the bank's function checks with the top's nine runs
+---------------------------------------------------------------------
+
+The bank's bench list had seven of the top's eight runs, without ``+test=hold``, which drives the bank's PENDING replay answers under ``texel_ready`` drops of 1 to 9 cycles. Both lists now have the same nine runs (commits 9f24adc and 9bba143). ``signoff run signoff/tex_bank.toml --only lock,design,bench,coverage,mutants -j 2`` on the RTL of 9bba143::
+
+    PASS  bench        12 of 12 items passed
+    PASS  coverage     lines 100 % (235 of 235), branches 100 % (70 of 70)
+    PASS  mutants      93.333 % (at least 85), 28 of 30 caught; 100 % (at least 70), 20 of 20 caught
+      survivor 1 (all): rtl/bank_lookup_queue.sv:52: u_queue.g_entry[1].value[17] inverted
+      survivor 5 (all): bit 1 of a constant inverted in 'memwr_v2', in the logic of plru (pin ADDR, bit 1 of 4)
+
+Survivor 1 is mutants-02's (a live read that the top never takes). Survivor 5 is new to the draw: one set's pseudo-LRU state written to the set whose index differs in bit 1, which the victim order, run on sets 3 and 7 only, cannot see for other pairs.
+
+Survivor 95 of function-03 (a PENDING sector stored as INVALID in sector 2 of ``u_bank1`` set 14 way 2) survived because the sector sweep's second lookup follows the first by one cycle and takes PENDING from the bank's bypass, so the stored state was read only when a random gap fell between them. Since commit 6f06018 the sweep looks each sector up a third time two cycles after the pair. On a hand-mutated copy ``+test=misses`` then fails with that sector alone (10 errors, first ``L2 request for sector 018000169 while slot 62 already waits for it``) and with all four sectors of the line.
