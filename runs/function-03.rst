@@ -63,3 +63,15 @@ The bank's bench list had seven of the top's eight runs, without ``+test=hold``,
 Survivor 1 is mutants-02's (a live read that the top never takes). Survivor 5 is new to the draw: one set's pseudo-LRU state written to the set whose index differs in bit 1, which the victim order, run on sets 3 and 7 only, cannot see for other pairs.
 
 Survivor 95 of function-03 (a PENDING sector stored as INVALID in sector 2 of ``u_bank1`` set 14 way 2) survived because the sector sweep's second lookup follows the first by one cycle and takes PENDING from the bank's bypass, so the stored state was read only when a random gap fell between them. Since commit 6f06018 the sweep looks each sector up a third time two cycles after the pair. On a hand-mutated copy ``+test=misses`` then fails with that sector alone (10 errors, first ``L2 request for sector 018000169 while slot 62 already waits for it``) and with all four sectors of the line.
+
+function-04: the top's function checks with the third lookup of the sector sweep
+--------------------------------------------------------------------------------
+
+``signoff run signoff/cribyn_tex.toml --only lock,design,bench,coverage,mutants -j 3`` at commit 6f06018 (33 min)::
+
+    PASS  bench        13 of 13 items passed
+    PASS  coverage     lines 99.35 % (917 of 923), branches 99.392 % (327 of 329)
+    PASS  mutants      100 % (at least 85), 30 of 30 caught; 95 % (at least 70), 19 of 20 caught
+      survivor 93 (control): rtl/rr_replay.sv:194: u_return.u_replay.retry stuck at 0
+
+Survivor 95 of function-03 is now caught; 93 is the one of function-02.
