@@ -1498,6 +1498,60 @@ module cribyn_tex_tb;
     end
   endtask
 
+  // Each round looks up one line of every set, with every count back at zero before the next
+  // round. Sets share no tree, so a round costs little more than one lookup, and a set whose
+  // update lands in another set misses where the model hits.
+  task automatic victim_order_every_set(input int d, input logic [31:0] base);
+    int line;
+    int tile;
+    int way;
+    int expected;
+    int requests_before;
+    set_descriptor(d, base, 14'd64, 16'd65535, 16'd3);
+    cfg_wait();
+    wait_idle();
+    for (int s = 0; s < 16; s++) begin
+      plru_bits[s] = '0;
+      for (int w = 0; w < 4; w++)
+        plru_tile[s][w] = -1;
+    end
+
+    // four new lines, two hits, a fifth line, then all five again
+    for (int round = 0; round < 12; round++) begin
+      expected = 0;
+      requests_before = l2_requests;
+      for (int set = 0; set < 16; set++) begin
+        if (round < 4)
+          line = round;
+        else if (round == 4)
+          line = (set + 1) % 4;
+        else if (round == 5)
+          line = set % 4;
+        else if (round == 6)
+          line = 4;
+        else
+          line = round - 7;
+        tile = set_tile(base, set, line) & ~3;
+        way = -1;
+        for (int w = 0; w < 4; w++)
+          if (plru_tile[set][w] == tile)
+            way = w;
+        if (way < 0) begin
+          way = int'(plru_victim(plru_bits[set]));
+          plru_tile[set][way] = tile;
+          expected = expected + 4;
+        end
+        plru_bits[set] = plru_touch(plru_bits[set], 2'(way));
+        send(tile_quad(d, tile));
+      end
+      wait_idle();
+      wait_cycles(4);
+      if (l2_requests - requests_before != expected)
+        report_error($sformatf("victim order, every set, round %0d: %0d L2 requests, expected %0d",
+                               round, l2_requests - requests_before, expected));
+    end
+  endtask
+
   // replayed beats against a stall of texel_ready that starts 0 to 40 cycles after the last fill.
   // The fill engine writes the banks only after the fills stop arriving, so the first replayed
   // beat leaves nearly 30 cycles after the last fill, and only the late offsets stall inside the stream.
@@ -1916,6 +1970,9 @@ module cribyn_tex_tb;
 
     // victims in pseudo-LRU order
     victim_order_case(14, 32'h0a00_0000);
+
+    // victims in every set of every bank
+    victim_order_every_set(14, 32'h0c00_0000);
   endtask
 
   // footprints, conflicts and edges
