@@ -691,7 +691,7 @@ The sustained workload run ``+test=workload`` prints ``FIGURE cycles_per_quad`` 
 Verification plan
 -----------------
 
-The self-checking top-level testbench is written from this specification and *Cribyn-TEX interface* by an engineer other than the RTL author. Its runs are listed below. Each of them passes on the present RTL in Verilator with no error, and the nine take about 27 s together against the 40 s allowed. The unit authors' own tests are separate from it and are not counted here.
+The self-checking top-level testbench is written from this specification and *Cribyn-TEX interface* by an engineer other than the RTL author. Its runs are listed below. Each of them passes on the present RTL in Verilator with no error, and the nine took 30.5 to 39.9 s together in Verilator at commit 173f2ae on this machine, depending on its load, against the 40 s allowed. The unit authors' own tests are separate from it and are not counted here.
 
 .. list-table::
    :header-rows: 1
@@ -733,7 +733,7 @@ The directed sweeps check the following:
    * - capacity sweep
      - For every set of every bank, four lines are made PENDING with their fills withheld, each looked up twice, and a fifth line is looked up behind them. Exactly the four lines are requested while the fills are withheld, the fifth only after one of the four has been released, and each line once in all.
    * - victim order
-     - One line at a time, with every count back at zero before the next, four new lines of set 3 and four of set 7 are looked up in all four banks, with a hit on a line of set 12 before each lookup of set 7, since an idle bank resolves its last lookup again. All eight are then looked up again, and each set takes a fifth line after a hit out of order and is read again. A model of the pseudo-LRU tree, started from an empty set with its bits at zero, gives each lookup's hit or miss, and each must make 0 or 4 L2 requests. The start does not matter: four new lines of a set fill the four ways and leave the bits as they found them.
+     - One line at a time, with every count back at zero before the next, four new lines of set 3 and four of set 7 are looked up in all four banks, with a hit on a line of set 12 before each lookup of set 7, since an idle bank resolves its last lookup again. All eight are then looked up again, and each set takes a fifth line after a hit out of order and is read again. A model of the pseudo-LRU tree, started from an empty set with its bits at zero, gives each lookup's hit or miss, and each must make 0 or 4 L2 requests. The start does not matter: four new lines of a set fill the four ways and leave the bits as they found them. Then twelve rounds run over all 16 sets of every bank at once: four new lines, hits on two of them in an order that differs by set, a fifth line, and lines 0 to 4 again, each round's L2 requests against the model, so that a set whose tree bits are written elsewhere shows.
    * - held lookup under traffic
      - Quads 0 to 3 miss on four lines of one set in bank 0 with their fills withheld, quad 4 needs a fifth line of that set, and quads 5 to 127 hit on primed lines of bank 1 only. ``quad_ready`` must stay low for 300 cycles with at most 15 quads accepted behind quad 4 (seven bank-cycles in the record assembler, five quads in the front end and three at the port), no fifth L2 request and no beat. The fill of quad 0 must return exactly one beat and release the way for the fifth line, and all beats must be correct and in order once the other fills return.
    * - replay stall sweep
