@@ -96,5 +96,6 @@ Closed: the function on the RTL (bench, coverage, mutants), and in the first pas
 - The top's port registers: the port budgets count from a reference register near the mean, with 5% derates on about 450 to 600 ps of tree that a port register does not share with it. The pass-through flops hang on tree leaves fed from 70 to 120 um away, which put the south edge 64 ps after the mean at SS and spread the top's port registers over 201.5 ps (top-grt-19, placement parasitics); the hold repair then puts two or three HB4xp67 on each input (about 118 ps each at SS, 40 at FF), and those paths miss setup. Edge trees of their own (`TOP_STRIP_TREES=1`) take the edges to 3 ps of spread and clear the class (top-grt-20); the registers at the other ports still spread 554.8 to 708.4 ps, so the port-register skew needs the same treatment beyond the two edges.
 - The top's ECO stage: a repair with a route of the changes took up the whole top again (top-eco-01, 23,645 violations after the first iteration), so the stage now swaps thresholds alone by default (`TOP_ECO_ROUNDS=0`); not yet run on a routed top.
 - The top's scan enables: 3,149 hung on held nets of scan_en's tree, which the hold repair could not pad (top-cts-12's tree); the flow now splits them off first, and at top-grt-10's global route the hold repair no longer ends on them. Not yet routed or signed off.
-- One of the bank's 30 mutants survives the bench: bit 17 of the lookup queue's second entry inverted, which changes only a live read that the top never takes, so no test at the top's ports can catch it (Specification, Verification plan). The other three survivors of signoff-bank-04 (one line's state clear stuck at 0, a constant bit of the PLRU read address, the PLRU update's condition inverted) are caught by the refill after an invalidate (`+test=registers`) and the victim order (`+test=misses`); the mutation check reads 29 of 30 and 20 of 20 control (mutants-02). Only a bench of the bank alone could see the survivor.
+- One of the bank's 30 mutants survives the bench: bit 17 of the lookup queue's second entry inverted, which changes only a live read that the top never takes, so no test at the top's ports can catch it (Specification, Verification plan). Only a bench of the bank alone could see it. The mended register port moved both levels' draws, and two new survivors came up. A PENDING sector stored as INVALID in one line (function-03) is now caught by a third lookup in the sector sweep (function-04). One set's pseudo-LRU bits written to another set (bank-function-03) fail `+test=misses` on hand-mutated copies since the victim order runs over every set (commit 173f2ae). The bank's mutation check has not yet run with it.
+- The nine bench runs took 30.5 to 39.9 s together at commit 173f2ae on this machine, depending on its load, against the 40 s that sign-off asks for.
 - The top's sign-off items above (signoff-top-02), its ECO stage on this route, the drop over the banks on this pass's grid (1.36% and 1.41% in a scratch analysis, top-ir-01; 2.79% and 2.93% with the banks' own power, which no check judges), hand-off views from a closing run, and a clean `make signoff` with release 1.0.
