@@ -75,3 +75,15 @@ function-04: the top's function checks with the third lookup of the sector sweep
       survivor 93 (control): rtl/rr_replay.sv:194: u_return.u_replay.retry stuck at 0
 
 Survivor 95 of function-03 is now caught; 93 is the one of function-02.
+
+bank-function-04: the bank's function checks with the victim order over every set
+---------------------------------------------------------------------------------
+
+``signoff run signoff/tex_bank.toml --only lock,design,bench,coverage,mutants -j 4`` at commit 173f2ae (17 min)::
+
+    PASS  bench        12 of 12 items passed
+    PASS  coverage     lines 100 % (235 of 235), branches 100 % (70 of 70)
+    PASS  mutants      96.667 % (at least 85), 29 of 30 caught; 100 % (at least 70), 20 of 20 caught
+      survivor 1 (all): rtl/bank_lookup_queue.sv:52: u_queue.g_entry[1].value[17] inverted
+
+Survivor 5 of bank-function-03 is now caught; survivor 1 is mutants-02's.

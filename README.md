@@ -31,7 +31,7 @@ The top's first sign-off run of the second pass, with no ECO stage and on the RT
 | Static IR drop | 2.0% top, 1.0% bank | bank, second pass, from an empty build folder: 0.25% VDD, 0.51% VSS (3.6 mV) at 22.93 mW (signoff-bank-08); top: 2.16% VDD, 2.39% VSS (over) on the first pass's grid, 1.36% and 1.41% with the new grid in a scratch analysis of the same routed top, not yet through the flow or sign-off | signoff-bank-08, signoff-top-01, top-ir-01 |
 | Global route overflow | zero | bank: 0 (bank-grt-07); top: 0 (top-grt-18, on bank-route-09's views) | bank-grt-07, top-grt-18 |
 | DRC, LVS | clean | bank, second pass, latest: DRC 0 (258 rules), metal trace 0 shorts, 0 opens, routing check 1 M3 spacing (signoff-bank-10); from an empty build folder: DRC 0 (258 rules), routing check 0 violations, 0 shorts, 0 opens, metal trace 0 shorts, 0 opens (signoff-bank-08; also signoff-bank-07 on bank-route-09); before it 7 shorts from bank-route-08; first pass: DRC 0, 0 shorts, one M2 spacing; top, first pass: the router left 663 violations, and the metal trace finds 46 shorts; second pass: 11 router violations (top-route-04), no DRC or trace run | signoff-bank-10, signoff-bank-08, signoff-bank-07, signoff-bank-03, signoff-top-01, top-route-03, top-route-04 |
-| Mutants | 26 of 30, 14 of 20 control | top, on the mended register port: 30 of 30, 19 of 20 control (function-04); the survivor (`retry` stuck at 0 in the replay engine's wake-up flag) changes only a beat's return cycle after a fill, and a PENDING sector stored as INVALID in one bank line, which survived function-03, is caught since the sector sweep's third lookup (commit 6f06018); bank: 28 of 30, 20 of 20 control (bank-function-03) | function-04, function-03, bank-function-03; before the mend function-02 (30 of 30, 19 of 20) and mutants-02 (bank 29 of 30) |
+| Mutants | 26 of 30, 14 of 20 control | top, on the mended register port: 30 of 30, 19 of 20 control (function-04); the survivor (`retry` stuck at 0 in the replay engine's wake-up flag) changes only a beat's return cycle after a fill, and a PENDING sector stored as INVALID in one bank line, which survived function-03, is caught since the sector sweep's third lookup (commit 6f06018); bank: 29 of 30, 20 of 20 control (bank-function-04), the lookup-queue survivor alone | function-04, function-03, bank-function-04, bank-function-03; before the mend function-02 (30 of 30, 19 of 20) and mutants-02 (bank 29 of 30) |
 | Coverage | 90% lines and branches | top: 99.35% lines (917 of 923), 99.39% branches (327 of 329; the two handshake machines' default arms); bank: 100% and 100% | sign-off coverage check, function-03 and bank-function-03, RTL of commit 9bba143; in CI |
 | Scan | eight balanced chains per level | bank 8 x 561/562 flops; top 8 x 1,129/1,130 and the banks' 32 at its ports; all 40 flushed in simulation through the final netlists, banks linked from theirs (26,999 flops) | `make scan-flush-final` on the final netlists of this pass |
 
@@ -96,6 +96,6 @@ Closed: the function on the RTL (bench, coverage, mutants), and in the first pas
 - The top's port registers: the port budgets count from a reference register near the mean, with 5% derates on about 450 to 600 ps of tree that a port register does not share with it. The pass-through flops hang on tree leaves fed from 70 to 120 um away, which put the south edge 64 ps after the mean at SS and spread the top's port registers over 201.5 ps (top-grt-19, placement parasitics); the hold repair then puts two or three HB4xp67 on each input (about 118 ps each at SS, 40 at FF), and those paths miss setup. Edge trees of their own (`TOP_STRIP_TREES=1`) take the edges to 3 ps of spread and clear the class (top-grt-20); the registers at the other ports still spread 554.8 to 708.4 ps, so the port-register skew needs the same treatment beyond the two edges.
 - The top's ECO stage: a repair with a route of the changes took up the whole top again (top-eco-01, 23,645 violations after the first iteration), so the stage now swaps thresholds alone by default (`TOP_ECO_ROUNDS=0`); not yet run on a routed top.
 - The top's scan enables: 3,149 hung on held nets of scan_en's tree, which the hold repair could not pad (top-cts-12's tree); the flow now splits them off first, and at top-grt-10's global route the hold repair no longer ends on them. Not yet routed or signed off.
-- One of the bank's 30 mutants survives the bench: bit 17 of the lookup queue's second entry inverted, which changes only a live read that the top never takes, so no test at the top's ports can catch it (Specification, Verification plan). Only a bench of the bank alone could see it. The mended register port moved both levels' draws, and two new survivors came up. A PENDING sector stored as INVALID in one line (function-03) is now caught by a third lookup in the sector sweep (function-04). One set's pseudo-LRU bits written to another set (bank-function-03) fail `+test=misses` on hand-mutated copies since the victim order runs over every set (commit 173f2ae). The bank's mutation check has not yet run with it.
+- One of the bank's 30 mutants survives the bench: bit 17 of the lookup queue's second entry inverted, which changes only a live read that the top never takes, so no test at the top's ports can catch it (Specification, Verification plan). Only a bench of the bank alone could see it. The mended register port moved both levels' draws, and two new survivors came up. A PENDING sector stored as INVALID in one line (function-03) is now caught by a third lookup in the sector sweep (function-04). One set's pseudo-LRU bits written to another set (bank-function-03) fail `+test=misses` on hand-mutated copies since the victim order runs over every set (commit 173f2ae), and the bank's mutation check then read 29 of 30 and 20 of 20 (bank-function-04).
 - The nine bench runs took 30.5 to 39.9 s together at commit 173f2ae on this machine, depending on its load, against the 40 s that sign-off asks for.
 - The top's sign-off items above (signoff-top-02), its ECO stage on this route, the drop over the banks on this pass's grid (1.36% and 1.41% in a scratch analysis, top-ir-01; 2.79% and 2.93% with the banks' own power, which no check judges), hand-off views from a closing run, and a clean `make signoff` with release 1.0.
