@@ -9,6 +9,15 @@
 source $::env(TOP_FLOW)/clock_taps.tcl
 set_dont_use [get_lib_cells {ICG*_ASAP7_75t_SL ICG*_ASAP7_75t_R}]
 
+# With the port pads and moves, an incremental route after the closing
+# setup round stopped on congestion (GRT-0116, top-grt-33), where the stage's
+# first route had none. There the incremental routes may leave congestion,
+# which the congestion reports show and the detailed router must clear.
+set ::grt_end_args {}
+if {$::env(TOP_PORT_TAP_MARGIN) > 0 || $::env(TOP_PORT_PAD_MARGIN) > 0} {
+  set ::grt_end_args {-allow_congestion}
+}
+
 proc grt_reroute {report} {
   global_route -start_incremental
   grt_reroute_end $report
@@ -16,8 +25,19 @@ proc grt_reroute {report} {
 
 proc grt_reroute_end {report} {
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report
+  global_route -end_incremental {*}$::grt_end_args -congestion_report_file $::env(REPORTS_DIR)/$report
   global_connect
+  estimate_parasitics -global_routing
+}
+
+# After an edit by odb, as the port pads and moves below make, the estimator
+# keeps the nets that it saw change marked invalid: an estimate from the
+# global route leaves them so, and the next repair then stops with EST-0104
+# (top-grt-30 to 32). An estimate from placement clears the marks, and the
+# global route's estimate follows it.
+proc grt_reroute_end_edits {report} {
+  grt_reroute_end $report
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
 }
 
@@ -28,11 +48,11 @@ utl::info FLW 981 "global route before repair: setup [format %.1f [sta::time_sta
 source $::env(TOP_FLOW)/port_pads.tcl
 if {$::env(TOP_PORT_TAP_MARGIN) > 0} {
   retap_late_port_registers [[ord::get_db_block] findNet tex_clk] $::env(TOP_PORT_TAP_MARGIN) \
-    {global_route -start_incremental} {grt_reroute_end congestion_post_port_taps.rpt}
+    {global_route -start_incremental} {grt_reroute_end_edits congestion_post_port_taps.rpt}
 }
 if {$::env(TOP_PORT_PAD_MARGIN) > 0} {
   set pads [pad_port_registers [[ord::get_db_block] findNet tex_clk] $::env(TOP_PORT_PAD_MARGIN) \
-    {global_route -start_incremental} {grt_reroute_end congestion_post_port_pads.rpt}]
+    {global_route -start_incremental} {grt_reroute_end_edits congestion_post_port_pads.rpt}]
   utl::info FLW 905 "$pads delay buffers ahead of early port registers"
 }
 
@@ -108,6 +128,7 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
 
 utl::info FLW 983 "global route after repair: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 report_tns
+report_port_registers [[ord::get_db_block] findNet tex_clk] "after the global route's repair"
 
 # what is left, split into clock skew and data path
 set ::skew_split_channel [open $::env(REPORTS_DIR)/5_1_grt_skew_split.rpt w]

@@ -239,3 +239,28 @@ proc retap_late_port_registers {root high_margin begin refresh} {
     [llength $movers] $stay]
   return [llength $movers]
 }
+
+# The port registers' spread about the mean of all registers at this stage,
+# on its own parasitics (sign-off holds each within 45.5 ps of the mean, at
+# every corner, with the latency midway between early and late; this reads
+# the late rise at the stage's corner only).
+proc report_port_registers {root label} {
+  set registers [lmap iterm [clock_sinks_below $root] {
+    expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm}
+  }]
+  set mean [mean_arrival $registers]
+  set ports [port_register_pins $root]
+  set arrivals [lmap iterm $ports {pin_arrival $iterm}]
+  set late 0
+  set early 0
+  foreach arrival $arrivals {
+    if {$arrival > $mean + 45.5} {
+      incr late
+    } elseif {$arrival < $mean - 45.5} {
+      incr early
+    }
+  }
+  utl::info FLW 908 [format "port registers, %s: %d from %.1f to %.1f ps against a mean of %.1f ps over %d registers,\
+    %d more than 45.5 ps late, %d more than 45.5 ps early" $label [llength $ports] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean [llength $registers] $late $early]
+}
