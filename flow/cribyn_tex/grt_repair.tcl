@@ -48,7 +48,7 @@ utl::info FLW 981 "global route before repair: setup [format %.1f [sta::time_sta
 source $::env(TOP_FLOW)/port_pads.tcl
 if {$::env(TOP_PORT_TAP_MARGIN) > 0} {
   retap_late_port_registers [[ord::get_db_block] findNet tex_clk] $::env(TOP_PORT_TAP_MARGIN) \
-    {global_route -start_incremental} {grt_reroute_end_edits congestion_post_port_taps.rpt}
+    {global_route -start_incremental} {grt_reroute_end_edits congestion_post_port_taps.rpt} 3
 }
 if {$::env(TOP_PORT_PAD_MARGIN) > 0} {
   set pads [pad_port_registers [[ord::get_db_block] findNet tex_clk] $::env(TOP_PORT_PAD_MARGIN) \

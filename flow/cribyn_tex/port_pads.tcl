@@ -176,68 +176,138 @@ proc clock_nets_below {net} {
   return $found
 }
 
-proc retap_late_port_registers {root high_margin begin refresh} {
+# Taps whose branch has lost all its sinks, with their repeaters, are removed.
+proc remove_empty_taps {} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    set kept {}
+    foreach inst $::tap_cells {
+      set net [[$inst findITerm Y] getNet]
+      set loads 0
+      if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+      }
+      if {$loads > 0} {
+        lappend kept $inst
+        continue
+      }
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        set ::tap_nets [lsearch -all -inline -not -exact $::tap_nets $net]
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set again 1
+    }
+    set ::tap_cells $kept
+  }
+  return $removed
+}
+
+# In each pass, the late port registers and the clock gates whose registers
+# are at least half late port registers move. A pin that a tap of an earlier
+# pass left late moves again, to a net chosen for an arrival as far before
+# the mean as it came after it, so that the error of the branch estimate
+# (branch_estimate) of the first pass is made up in the second.
+proc retap_late_port_registers {root high_margin begin refresh {passes 1}} {
   set registers [lmap iterm [clock_sinks_below $root] {
     expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm}
   }]
-  set mean [mean_arrival $registers]
-  set late [dict create]
-  foreach iterm [port_register_pins $root] {
-    if {[pin_arrival $iterm] > $mean + $high_margin} {
-      dict set late $iterm 1
+  set ports [port_register_pins $root]
+  set ::tap_cells {}
+  set ::tap_nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clktap_* [$inst getName]]} {
+      lappend ::tap_cells $inst
     }
   }
-  set movers {}
-  set gates [dict create]
-  set stay 0
-  foreach iterm [dict keys $late] {
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
-      lappend movers $iterm
-      continue
-    }
-    set gate [$driver getInst]
-    if {[dict exists $gates $gate]} {
-      continue
-    }
-    dict set gates $gate 1
-    set all 1
-    foreach sink [clock_sinks_below [[$gate findITerm GCLK] getNet]] {
-      if {![dict exists $late $sink]} {
-        set all 0
-        break
+  set moved 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set mean [mean_arrival $registers]
+    set late [dict create]
+    foreach iterm $ports {
+      set arrival [pin_arrival $iterm]
+      if {$arrival > $mean + $high_margin} {
+        dict set late $iterm $arrival
       }
     }
-    if {$all} {
-      lappend movers [$gate findITerm CLK]
-    } else {
-      incr stay
+    set movers {}
+    set gates [dict create]
+    set stay 0
+    foreach iterm [dict keys $late] {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        lappend movers [list $iterm [dict get $late $iterm]]
+        continue
+      }
+      set gate [$driver getInst]
+      if {[dict exists $gates $gate]} {
+        continue
+      }
+      dict set gates $gate 1
+      set sinks [clock_sinks_below [[$gate findITerm GCLK] getNet]]
+      set count 0
+      foreach sink $sinks {
+        if {[dict exists $late $sink]} {
+          incr count
+        }
+      }
+      if {2 * $count >= [llength $sinks]} {
+        set clk [$gate findITerm CLK]
+        lappend movers [list $clk [dict get $late $iterm]]
+      } else {
+        incr stay
+      }
     }
-  }
-  skip_used_tap_numbers
-  eval $begin
-  set candidates [tap_candidates $root]
-  set choices {}
-  foreach iterm $movers {
-    set own $candidates
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      # a gate is never hung below itself
-      set below [clock_nets_below [[[$iterm getInst] findITerm GCLK] getNet]]
-      set own [lmap candidate $candidates {
-        expr {[dict exists $below [lindex $candidate 0]] ? [continue] : $candidate}
-      }]
+    # what each mover's driver is, read before the first edit
+    set retaps [lmap mover $movers {
+      set driver [[[lindex $mover 0] getNet] getFirstOutput]
+      expr {$driver ne "NULL" && [string match clktap_* [[$driver getInst] getName]]}
+    }]
+    if {[llength $movers] == 0} {
+      break
     }
-    lappend choices [list $iterm [choose_tap $iterm $mean $own]]
+    skip_used_tap_numbers
+    eval $begin
+    set candidates [tap_candidates $root]
+    set choices {}
+    set again 0
+    foreach mover $movers retap $retaps {
+      lassign $mover iterm arrival
+      set own $candidates
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        # a gate is never hung below itself
+        set below [clock_nets_below [[[$iterm getInst] findITerm GCLK] getNet]]
+        set own [lmap candidate $candidates {
+          expr {[dict exists $below [lindex $candidate 0]] ? [continue] : $candidate}
+        }]
+      }
+      set target $mean
+      if {$retap} {
+        set target [expr {$mean - min(60.0, $arrival - $mean)}]
+        incr again
+      }
+      lappend choices [list $iterm [choose_tap $iterm $target $own]]
+    }
+    build_taps $choices
+    set removed [remove_empty_taps]
+    foreach inst $::tap_cells {
+      $inst setDoNotTouch 1
+    }
+    eval $refresh
+    incr moved [llength $movers]
+    utl::info FLW 906 [format "port taps, pass %d: %d port registers more than %.0f ps after the mean of %.1f ps,\
+      %d clock pins hung higher (%d again), %d gates with other registers left, %d empty taps removed" $pass \
+      [dict size $late] $high_margin $mean [llength $movers] $again $stay $removed]
   }
-  build_taps $choices
-  foreach inst $::tap_cells {
-    $inst setDoNotTouch 1
-  }
-  eval $refresh
-  utl::info FLW 906 [format "port taps: %d port registers more than %.0f ps after the mean of %.1f ps,\
-    %d clock pins hung higher, %d gates with other registers left" [dict size $late] $high_margin $mean \
-    [llength $movers] $stay]
-  return [llength $movers]
+  return $moved
 }
 
 # The port registers' spread about the mean of all registers at this stage,
