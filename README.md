@@ -8,7 +8,7 @@ The picture is the routed top of run top-route-03: the four banks with the chann
 
 **Status: not signed off.** The register port was mended against a tex_clk reset that meets an access (commit 9bba143): before, such a reset could give a read acknowledged with 0, an acknowledged write that the reset then erased, a stray second acknowledge and an acknowledge while the tex_clk logic was in reset. The new run `+test=regreset` failed 135 of its 282 cases on the old RTL and passes on the new, with the other eight runs, coverage and mutants (function-03). The mend changes the top's RTL, so the top's layout of the second pass (top-route-05, signoff-top-02) is of the RTL before it, and the top must be laid out again on the routed bank's views, which the bank's rebuild provides at its end. A trial on the placed bank's abstract and the bank's tree views reached its global route with setup -1.8 ps and hold -5.9 ps after the repairs (top-grt-28); the top's new layout has not started. Sign-off, the own checks on final databases and `make handoff` now read each level's `eco` variant, and `make signoff` runs the top's ECO stage after its final stage.
 
-The bank's RTL is unchanged. On this machine it was rebuilt from an empty build folder with the flow of the last pass, and its stages so far repeat the earlier runs exactly (the global route's repair lines equal bank-grt-09's; the detailed route's violation counts equal bank-route-11's). Its detailed route was cut off in its iteration 8 and was started again from the same global route (bank-route-12), with the same counts through iteration 6 (18,572 to 88); its ECO stage with the via-stack removal and its sign-off follow the route. Its last sign-off run, signoff-bank-10, read SIGNOFF OPEN on one router marker alone: M3 spacing between the VSS pad of the via stack from the M2 rail to the M5 strap at (17.58, 54.00) um and `net4388`, the write data of `tag[22]`; three attempts at routing left it. The bank's ECO stage now removes a supply via stack whose pad the route left a marker against (`flow/common/supply_stack_trim.tcl`); its rail stays joined to the straps 5.4 um to either side. Every other check of signoff-bank-10 passed: setup +2.3 ps at SS after the ECO stage's threshold swaps (+168.0 TT, +232.3 FF), hold +7.6 ps at FF, port-register skew 36.3 ps against 45.5, clock slew 48.9 ps against 60, slew and capacitance, the metal trace, DRC (258 rules), the drop (0.51%), bench, gate simulation, equivalence, coverage and mutants.
+The bank's RTL is unchanged. On this machine it was rebuilt from an empty build folder with the flow of the last pass, and its stages so far repeat the earlier runs exactly (the global route's repair lines equal bank-grt-09's; the detailed route's violation counts equal bank-route-11's). Its detailed route was cut off by the end of a session twice, in iteration 8 and in iteration 13 (bank-route-12, whose counts through iteration 12 equal bank-route-11's: 18,572 to 13), and runs a third time from the same global route (bank-route-13, 12 threads); its ECO stage with the via-stack removal and its sign-off follow the route. Its last sign-off run, signoff-bank-10, read SIGNOFF OPEN on one router marker alone: M3 spacing between the VSS pad of the via stack from the M2 rail to the M5 strap at (17.58, 54.00) um and `net4388`, the write data of `tag[22]`; three attempts at routing left it. The bank's ECO stage now removes a supply via stack whose pad the route left a marker against (`flow/common/supply_stack_trim.tcl`); its rail stays joined to the straps 5.4 um to either side. Every other check of signoff-bank-10 passed: setup +2.3 ps at SS after the ECO stage's threshold swaps (+168.0 TT, +232.3 FF), hold +7.6 ps at FF, port-register skew 36.3 ps against 45.5, clock slew 48.9 ps against 60, slew and capacitance, the metal trace, DRC (258 rules), the drop (0.51%), bench, gate simulation, equivalence, coverage and mutants.
 
 The top's first sign-off run of the second pass, with no ECO stage and on the RTL before the mend (signoff-top-02), passed macros, the metal trace, DRC, equivalence, bench, gate simulation, coverage, mutants, power and the constraints checks, and was open on setup (-82.1 ps at SS, 181 endpoints, bank outputs into the output buffer's gate enables first), hold (-37.8 ps at FF on `lsu_in` into `lsu_stage1`), port-register skew (89.6 ps at SS against 45.5), slew (217 pins at SS), the drop (3.20% VDD, 3.36% VSS, peaks over the banks), one routing violation and levels. Figures of the targets table are the first pass's unless a row names a run of the second. Open items stand in `signoff/pending` and at the end of this page.
 
@@ -94,7 +94,7 @@ Closed: the function on the RTL (bench, coverage, mutants), and in the first pas
 - The top on the mended RTL: synthesized (46,733 cells) and passed `make early`; a trial placed on the placed bank's abstract reached its global route with setup -1.8 ps and hold -5.9 ps after the repairs and no overflow (top-grt-28, on the bank's tree views). It is not laid out on the routed bank's views, so crossings, structure, equivalence, gate simulation and every layout and timing check of the top are unrun on it.
 - The top's grid: the drop analysis draws each bank pin's current at the middle of its M5 strap, 3.5 to 5.1 um from the top's nearest M6 crossing, which gave about 11 mV of the banks' drop. The grid now centres an M6 pair on each bank's middle and runs M6 at 4.32 um over the register files; an estimate on the trial's placed top reads 0.98% and 1.19% against 2.84% and 2.92% for the grid before (top-ir-02, `scripts/grid_drop.tcl`). Sign-off has not judged it on a routed top.
 - The top's global route on the routed bank's views (signoff-bank-09's): -50.3 ps setup on 59 endpoints and -19.8 ps hold after the repairs, no overflow (top-grt-27). Left: 25 `l2_fill_data` and 16 `lsu_in` port paths (worst -38.1 ps), 15 output-buffer gate enables from `u_bank2/tap_valid` (worst -50.3 ps), and hold on `lsu_in` into `lsu_stage1`. With edge trees the front end's gate enables stood 214 to 244 ps early against `stage4_valid` (top-grt-24). A second closing setup round stops the global router (GRT-0229, an edge usage of 65535; top-grt-26). Earlier, on bank-route-09's views, -20.0 ps (top-grt-18).
-- The top's port registers on the mended RTL (top-grt-28): 2,793, of which 501 were more than 45 ps after the registers' mean and 308 more than 25 ps before it at the trial's global route. The edge trees put the pass-through edges at the mean but left 157 late at the global route and -83.0 ps of setup after the tree on the front end's skid gate and `stage3` sums, which had met only with later capturing clocks (top-grt-30). `flow/cribyn_tex/port_pads.tcl` pads early port registers at the global route (`TOP_PORT_PAD_MARGIN`) and hangs late ones on higher tree nets (`TOP_PORT_TAP_MARGIN`); both are off by default, and at the global route the repair after them stops with EST-0104 (inconsistent parasitics state; top-grt-30 to top-grt-32), whose cause is not found. On the top's own tree the moves and pads left 82 of 2,793 port registers more than 45 ps late at the global route, at most 63 ps (top-grt-32), against 501 without them. Earlier: the port budgets count from a reference register near the mean, with 5% derates on about 450 to 600 ps of tree that a port register does not share with it. The pass-through flops hang on tree leaves fed from 70 to 120 um away, which put the south edge 64 ps after the mean at SS and spread the top's port registers over 201.5 ps (top-grt-19, placement parasitics); the hold repair then puts two or three HB4xp67 on each input (about 118 ps each at SS, 40 at FF), and those paths miss setup. Edge trees of their own (`TOP_STRIP_TREES=1`) take the edges to 3 ps of spread and clear the class (top-grt-20); the registers at the other ports still spread 554.8 to 708.4 ps, so the port-register skew needs the same treatment beyond the two edges.
+- The top's port registers on the mended RTL (top-grt-28): 2,793, of which 501 were more than 45 ps after the registers' mean and 308 more than 25 ps before it at the trial's global route. The edge trees put the pass-through edges at the mean but left 157 late at the global route and -83.0 ps of setup after the tree on the front end's skid gate and `stage3` sums, which had met only with later capturing clocks (top-grt-30). `flow/cribyn_tex/port_pads.tcl` pads early port registers at the global route (`TOP_PORT_PAD_MARGIN`) and hangs late ones on higher tree nets (`TOP_PORT_TAP_MARGIN`); both are off by default. The repair after them stopped with EST-0104 (top-grt-30 to top-grt-32) because the estimator keeps the nets that an odb edit touched marked invalid until an estimate from placement clears them; the stage now makes one after the edits. On the top's own tree the moves and pads then went through the global route's repairs, to setup -3.2 ps and hold -7.1 ps, with 82 of 2,793 port registers more than 45.5 ps late (at most 63 ps) and none early, against 501 late without them (top-grt-34). Its incremental routes left congestion, which they write no report of. The moves now run in three passes, so that registers that a long tap branch left late move again (34 late with placement parasitics after two passes); top-grt-35 is that global route. Earlier: the port budgets count from a reference register near the mean, with 5% derates on about 450 to 600 ps of tree that a port register does not share with it. The pass-through flops hang on tree leaves fed from 70 to 120 um away, which put the south edge 64 ps after the mean at SS and spread the top's port registers over 201.5 ps (top-grt-19, placement parasitics); the hold repair then puts two or three HB4xp67 on each input (about 118 ps each at SS, 40 at FF), and those paths miss setup. Edge trees of their own (`TOP_STRIP_TREES=1`) take the edges to 3 ps of spread and clear the class (top-grt-20); the registers at the other ports still spread 554.8 to 708.4 ps, so the port-register skew needs the same treatment beyond the two edges.
 - The top's ECO stage: a repair with a route of the changes took up the whole top again (top-eco-01, 23,645 violations after the first iteration), so the stage now swaps thresholds alone by default (`TOP_ECO_ROUNDS=0`); not yet run on a routed top.
 - The top's scan enables: 3,149 hung on held nets of scan_en's tree, which the hold repair could not pad (top-cts-12's tree); the flow now splits them off first, and at top-grt-10's global route the hold repair no longer ends on them. Not yet routed or signed off.
 - One of the bank's 30 mutants survives the bench: bit 17 of the lookup queue's second entry inverted, which changes only a live read that the top never takes, so no test at the top's ports can catch it (Specification, Verification plan). Only a bench of the bank alone could see it. The mended register port moved both levels' draws, and two new survivors came up. A PENDING sector stored as INVALID in one line (function-03) is now caught by a third lookup in the sector sweep (function-04). One set's pseudo-LRU bits written to another set (bank-function-03) fail `+test=misses` on hand-mutated copies since the victim order runs over every set (commit 173f2ae), and the bank's mutation check then read 29 of 30 and 20 of 20 (bank-function-04).
