@@ -126,6 +126,21 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
   grt_hold_repair congestion_post_repair_hold_3.rpt
 }
 
+# The incremental routes after the port pads and moves left congestion
+# (GRT-0115, top-grt-34), where a fresh route of the same netlist, with no
+# pin access run again, left none on any layer (a scratch on top-grt-34's
+# database). So with them on, the stage ends with a fresh route of every net,
+# whose guides the detailed route follows, and its timing is the stage's.
+if {[llength $::grt_end_args] > 0} {
+  set final_report $::env(REPORTS_DIR)/congestion_final_route.rpt
+  file delete -force $final_report
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $final_report
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  if {[file exists $final_report] && [file size $final_report] > 0} {
+    utl::warn FLW 909 "the fresh route at the end of the stage left congestion: $final_report"
+  }
+}
 utl::info FLW 983 "global route after repair: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 report_tns
 report_port_registers [[ord::get_db_block] findNet tex_clk] "after the global route's repair"
