@@ -28,7 +28,8 @@ proc router_markers {report_file prefix} {
       utl::error FLW 900 "$prefix: unparsed marker in $report_file: $text"
     }
     set number {(-?[0-9.]+)}
-    if {![regexp "bbox = \\( $number, $number \\) - \\( $number, $number \\) on Layer (\\S+)" $text \
+    # the router writes "bbox = (x1, y1) - (x2, y2) on Layer M3"
+    if {![regexp "bbox = \\(\\s*$number,\\s*$number\\s*\\) - \\(\\s*$number,\\s*$number\\s*\\) on Layer (\\S+)" $text \
         -> xmin ymin xmax ymax layer]} {
       utl::error FLW 900 "$prefix: marker without a box in $report_file: $text"
     }

@@ -38,7 +38,7 @@ proc write_report {path type layer box nets} {
     puts -nonewline $channel "net:$net "
   }
   puts $channel ""
-  puts $channel [format "\tbbox = ( %.3f, %.3f ) - ( %.3f, %.3f ) on Layer %s" $xmin $ymin $xmax $ymax $layer]
+  puts $channel [format "\tbbox = (%.4f, %.4f) - (%.4f, %.4f) on Layer %s" $xmin $ymin $xmax $ymax $layer]
   close $channel
 }
 
