@@ -25,7 +25,7 @@ tex_bank,excepted_endpoints,0
 tex_bank,exceptions,1
 tex_bank,hold_slack_ns,0.007639
 tex_bank,period_ns,0.909
-tex_bank,power_mw,22.94
+tex_bank,power_mw,22.8934
 tex_bank,setup_slack_ns,0.002282
 tex_bank,synth_cells,23629
 tex_bank,timed_endpoints,25403
