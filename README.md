@@ -6,9 +6,9 @@ Cribyn-TEX is the texture L1 cache of one GPU streaming multiprocessor. It takes
 
 The picture is the routed top of run top-route-03: the four banks with the channels between them, the front end in the west strip, the miss and fill logic with the fill buffer at the north of the east strip, the return path and the two lane-mask register files below them. The resizer's hold buffers are orange; the detailed router's 663 remaining violations (black) all lie in the wedge of hold buffers at the north end of the east strip, between the north-east bank and the fill buffer. The placed top is in `runs/top-place-02.png`, the placed bank in `runs/bank-place-02.png`.
 
-**Status: not signed off.** The register port was mended against a tex_clk reset that meets an access (commit 9bba143): before, such a reset could give a read acknowledged with 0, an acknowledged write that the reset then erased, a stray second acknowledge and an acknowledge while the tex_clk logic was in reset. The new run `+test=regreset` failed 135 of its 282 cases on the old RTL and passes on the new, with the other eight runs, coverage and mutants (function-03). The mend changes the top's RTL, so the top's layout of the second pass (top-route-05, signoff-top-02) is of the RTL before it, and the top must be laid out again on the routed bank's views, which the bank's rebuild provides at its end. A trial on the placed bank's abstract and the bank's tree views reached its global route with setup -1.8 ps and hold -5.9 ps after the repairs (top-grt-28); the top's new layout has not started. Sign-off, the own checks on final databases and `make handoff` now read each level's `eco` variant, and `make signoff` runs the top's ECO stage after its final stage.
+**Status: not signed off.** The register port was mended against a tex_clk reset that meets an access (commit 9bba143): before, such a reset could give a read acknowledged with 0, an acknowledged write that the reset then erased, a stray second acknowledge and an acknowledge while the tex_clk logic was in reset. The new run `+test=regreset` failed 135 of its 282 cases on the old RTL and passes on the new, with the other eight runs, coverage and mutants (function-03). The mend changes the top's RTL, so the top's layout of the second pass (top-route-05, signoff-top-02) is of the RTL before it, and the top must be laid out again on the routed bank's views, which the bank's rebuild provides at its end. A trial on the placed bank's abstract and the bank's tree views reached its global route with setup -1.8 ps and hold -5.9 ps after the repairs (top-grt-28); the routed bank's final views and clock log were written from bank-eco-11, and the top's new layout began on them (top-synth-04, top-place-06); it has not reached its tree, route or sign-off. Sign-off, the own checks on final databases and `make handoff` now read each level's `eco` variant, and `make signoff` runs the top's ECO stage after its final stage.
 
-The bank's RTL is unchanged. On this machine it was rebuilt from an empty build folder with the flow of the last pass, and its stages so far repeat the earlier runs exactly (the global route's repair lines equal bank-grt-09's; the detailed route's violation counts equal bank-route-11's). Its detailed route was cut off by the end of a session twice, in iteration 8 and in iteration 13 (bank-route-12, whose counts through iteration 12 equal bank-route-11's: 18,572 to 13), and runs a third time from the same global route (bank-route-13, 12 threads); its ECO stage with the via-stack removal and its sign-off follow the route. Its last sign-off run, signoff-bank-10, read SIGNOFF OPEN on one router marker alone: M3 spacing between the VSS pad of the via stack from the M2 rail to the M5 strap at (17.58, 54.00) um and `net4388`, the write data of `tag[22]`; three attempts at routing left it. The bank's ECO stage now removes a supply via stack whose pad the route left a marker against (`flow/common/supply_stack_trim.tcl`); its rail stays joined to the straps 5.4 um to either side. Every other check of signoff-bank-10 passed: setup +2.3 ps at SS after the ECO stage's threshold swaps (+168.0 TT, +232.3 FF), hold +7.6 ps at FF, port-register skew 36.3 ps against 45.5, clock slew 48.9 ps against 60, slew and capacitance, the metal trace, DRC (258 rules), the drop (0.51%), bench, gate simulation, equivalence, coverage and mutants.
+The bank's RTL is unchanged. On this machine it was rebuilt from an empty build folder with the flow of the last pass, and its stages repeat the earlier runs exactly: the global route's repair lines equal bank-grt-09's, and the detailed route's violation counts equal bank-route-11's in every iteration, to one marker after iteration 20 (bank-route-13, 6 h 32 min at 12 threads, after two routes cut off by the end of a session). The marker was M3 spacing between the VSS pad of the via stack from the M2 rail to the M5 strap at (17.58, 54.00) um and `net4388`, the write data of `tag[22]`; the bank's ECO stage now removes such a stack (`flow/common/supply_stack_trim.tcl`; its rail stays joined to the straps 5.4 um to either side), and did so here (bank-eco-11). Its sign-off run signoff-bank-11 passed every check, routing included (0 violations, 0 shorts, 0 opens), and failed only on the pending row of that marker, which no longer fails and was removed: setup +2.3 ps at SS after the ECO stage's threshold swaps (+168.0 TT, +232.3 FF), hold +7.6 ps at FF, port-register skew 36.3 ps against 45.5, clock slew 48.9 ps against 60, slew and capacitance, the metal trace, DRC (258 rules), the drop (0.51%), bench, gate simulation, equivalence, coverage and mutants. signoff-bank-12 is the same run without the row.
 
 The top's first sign-off run of the second pass, with no ECO stage and on the RTL before the mend (signoff-top-02), passed macros, the metal trace, DRC, equivalence, bench, gate simulation, coverage, mutants, power and the constraints checks, and was open on setup (-82.1 ps at SS, 181 endpoints, bank outputs into the output buffer's gate enables first), hold (-37.8 ps at FF on `lsu_in` into `lsu_stage1`), port-register skew (89.6 ps at SS against 45.5), slew (217 pins at SS), the drop (3.20% VDD, 3.36% VSS, peaks over the banks), one routing violation and levels. Figures of the targets table are the first pass's unless a row names a run of the second. Open items stand in `signoff/pending` and at the end of this page.
 
@@ -19,9 +19,9 @@ The top's first sign-off run of the second pass, with no ECO stage and on the RT
 | Throughput, all hits, no conflict | 1.0 cycle per quad | 1.000 | bench `+test=workload`, commit a6e9a4e, sign-off bench check |
 | Throughput, one conflict per quad | 2.0 cycles per quad | 1.977 | same |
 | Hit latency | at most 12 cycles | 10 | same |
-| tex_clk setup, SS 0.63 V 100 C, OCV 5%, 27 ps uncertainty | slack >= 0 | bank, second pass, latest: +2.3 ps func SS after the ECO stage's swaps, +168.0 TT, +232.3 FF (signoff-bank-10); from an empty build folder: +16.6 ps func SS, +158.7 TT, +218.6 FF (signoff-bank-08). Top, second pass, at the global route on bank-route-09's views: -20.0 ps after the repair (top-grt-18; on earlier bank views -76.2 ps, top-grt-16); routed on the bank's tree views with no ECO stage: -109.1 ps func SS (top-route-04); first pass -349.0 ps; flat across the first pass's hierarchy: -366.1 ps | signoff-bank-10, signoff-bank-08, signoff-bank-07, top-grt-18, top-grt-16, top-route-04 (timing checks only), signoff-top-01, `make flat-timing` |
-| Hold, fast corner, 8 ps uncertainty | slack >= 0 | bank, second pass, latest: +7.6 ps FF, +14.5 TT, +23.6 SS, both modes (signoff-bank-10); from an empty build folder: +6.6 ps FF, +14.9 TT, +24.1 SS (signoff-bank-08). Top, second pass: -9.6 ps at the global route after the repair (top-grt-18), -39.6 ps on one scan hop in top-grt-16; routed: -10.4 ps func FF on 4 endpoints, -56.1 ps shift on scan enables (top-route-04); first pass -211.2 ps FF | signoff-bank-10, signoff-bank-08, top-grt-18, top-grt-16, top-route-04 (timing checks only), signoff-top-01 |
-| Clock skew, port registers | within 45.5 ps (5% of the period) of their mean, every corner | bank, second pass, latest: 36.3 ps SS, 29.4 TT, 26.1 FF, none over, clock slew 48.9 ps at TT (signoff-bank-10); from an empty build folder: 36.9 ps SS, 30.1 TT, 26.9 FF, none over (port registers' mean 304.2 ps at SS; clock slew 49.3 ps at TT; signoff-bank-08); top, second pass, routed on the bank's tree views: 68.6 ps SS (581 of 2,821 over); first pass: bank 98.9 ps, top 219 ps | signoff-bank-10, signoff-bank-08, signoff-bank-04, top-route-04 (timing checks only), signoff-bank-03, signoff-top-01 |
+| tex_clk setup, SS 0.63 V 100 C, OCV 5%, 27 ps uncertainty | slack >= 0 | bank, second pass, latest: +2.3 ps func SS after the ECO stage's swaps, +168.0 TT, +232.3 FF (signoff-bank-11, as signoff-bank-10); from an empty build folder: +16.6 ps func SS, +158.7 TT, +218.6 FF (signoff-bank-08). Top, second pass, at the global route on bank-route-09's views: -20.0 ps after the repair (top-grt-18; on earlier bank views -76.2 ps, top-grt-16); routed on the bank's tree views with no ECO stage: -109.1 ps func SS (top-route-04); first pass -349.0 ps; flat across the first pass's hierarchy: -366.1 ps | signoff-bank-11, signoff-bank-10, signoff-bank-08, signoff-bank-07, top-grt-18, top-grt-16, top-route-04 (timing checks only), signoff-top-01, `make flat-timing` |
+| Hold, fast corner, 8 ps uncertainty | slack >= 0 | bank, second pass, latest: +7.6 ps FF, +14.5 TT, +23.6 SS, both modes (signoff-bank-11); from an empty build folder: +6.6 ps FF, +14.9 TT, +24.1 SS (signoff-bank-08). Top, second pass: -9.6 ps at the global route after the repair (top-grt-18), -39.6 ps on one scan hop in top-grt-16; routed: -10.4 ps func FF on 4 endpoints, -56.1 ps shift on scan enables (top-route-04); first pass -211.2 ps FF | signoff-bank-10, signoff-bank-08, top-grt-18, top-grt-16, top-route-04 (timing checks only), signoff-top-01 |
+| Clock skew, port registers | within 45.5 ps (5% of the period) of their mean, every corner | bank, second pass, latest: 36.3 ps SS, 29.4 TT, 26.1 FF, none over, clock slew 48.9 ps at TT (signoff-bank-11); from an empty build folder: 36.9 ps SS, 30.1 TT, 26.9 FF, none over (port registers' mean 304.2 ps at SS; clock slew 49.3 ps at TT; signoff-bank-08); top, second pass, routed on the bank's tree views: 68.6 ps SS (581 of 2,821 over); first pass: bank 98.9 ps, top 219 ps | signoff-bank-10, signoff-bank-08, signoff-bank-04, top-route-04 (timing checks only), signoff-bank-03, signoff-top-01 |
 | Cell list, every level | 0 instances off the list | bank: 0 of 30,367; top: 0 of 65,513 (final netlists) | `scripts/cell_audit.tcl` on the final netlists of signoff-bank-03 and signoff-top-01 |
 | SLVT share | at most 25% | bank, second pass, from an empty build folder: 619 of 28,021 logic cells (2.2%, the ECO stage's own count, signoff-bank-08); after bank-route-08's ECO stage 12.2%; first pass: bank 2.18%, top 1.28% (final netlists) | signoff-bank-08, bank-eco-07; `scripts/cell_audit.tcl` on the final netlists of signoff-bank-03 and signoff-top-01 |
 | Bank size | estimate 22,000, limit 44,000 | 23,629 synthesized; 22,121 logic cells in the first pass's final netlist | synth-01, signoff-bank-03 |
@@ -30,7 +30,7 @@ The top's first sign-off run of the second pass, with no ECO stage and on the RT
 | Top outline | near-square, aspect at most 1.15, channels at most 12 um | 272.16 x 304.56 um (1.12), core 267.84 x 300.24 um, channels 11.988 um; 31.05% of the core beside the macros routed (`scripts/utilization.tcl`) | top-place-02, top-route-03 |
 | Static IR drop | 2.0% top, 1.0% bank | bank, second pass, from an empty build folder: 0.25% VDD, 0.51% VSS (3.6 mV) at 22.93 mW (signoff-bank-08); top: 2.16% VDD, 2.39% VSS (over) on the first pass's grid, 1.36% and 1.41% with the new grid in a scratch analysis of the same routed top, not yet through the flow or sign-off | signoff-bank-08, signoff-top-01, top-ir-01 |
 | Global route overflow | zero | bank: 0 (bank-grt-07); top: 0 (top-grt-18, on bank-route-09's views) | bank-grt-07, top-grt-18 |
-| DRC, LVS | clean | bank, second pass, latest: DRC 0 (258 rules), metal trace 0 shorts, 0 opens, routing check 1 M3 spacing (signoff-bank-10); from an empty build folder: DRC 0 (258 rules), routing check 0 violations, 0 shorts, 0 opens, metal trace 0 shorts, 0 opens (signoff-bank-08; also signoff-bank-07 on bank-route-09); before it 7 shorts from bank-route-08; first pass: DRC 0, 0 shorts, one M2 spacing; top, first pass: the router left 663 violations, and the metal trace finds 46 shorts; second pass: 11 router violations (top-route-04), no DRC or trace run | signoff-bank-10, signoff-bank-08, signoff-bank-07, signoff-bank-03, signoff-top-01, top-route-03, top-route-04 |
+| DRC, LVS | clean | bank, second pass, latest: DRC 0 (258 rules), metal trace 0 shorts, 0 opens, routing check 0 violations after the ECO stage removed the via stack at the route's one marker (signoff-bank-11); before it 1 M3 spacing (signoff-bank-10); from an empty build folder: DRC 0 (258 rules), routing check 0 violations, 0 shorts, 0 opens, metal trace 0 shorts, 0 opens (signoff-bank-08; also signoff-bank-07 on bank-route-09); before it 7 shorts from bank-route-08; first pass: DRC 0, 0 shorts, one M2 spacing; top, first pass: the router left 663 violations, and the metal trace finds 46 shorts; second pass: 11 router violations (top-route-04), no DRC or trace run | signoff-bank-11, signoff-bank-10, signoff-bank-08, signoff-bank-07, signoff-bank-03, signoff-top-01, top-route-03, top-route-04 |
 | Mutants | 26 of 30, 14 of 20 control | top, on the mended register port: 30 of 30, 19 of 20 control (function-04); the survivor (`retry` stuck at 0 in the replay engine's wake-up flag) changes only a beat's return cycle after a fill, and a PENDING sector stored as INVALID in one bank line, which survived function-03, is caught since the sector sweep's third lookup (commit 6f06018); bank: 29 of 30, 20 of 20 control (bank-function-04), the lookup-queue survivor alone | function-04, function-03, bank-function-04, bank-function-03; before the mend function-02 (30 of 30, 19 of 20) and mutants-02 (bank 29 of 30) |
 | Coverage | 90% lines and branches | top: 99.35% lines (917 of 923), 99.39% branches (327 of 329; the two handshake machines' default arms); bank: 100% and 100% | sign-off coverage check, function-03 and bank-function-03, RTL of commit 9bba143; in CI |
 | Scan | eight balanced chains per level | bank 8 x 561/562 flops; top 8 x 1,129/1,130 and the banks' 32 at its ports; all 40 flushed in simulation through the final netlists, banks linked from theirs (26,999 flops) | `make scan-flush-final` on the final netlists of this pass |
@@ -87,9 +87,8 @@ The project needs the installed sign-off command `signoff`, which judges every l
 
 ## Closed and open
 
-Closed: the function on the RTL (bench, coverage, mutants), and in the first pass's sign-off runs the equivalence and gate simulation of that pass's netlists, the cell list and SLVT share, the outlines, and the bank's DRC, metal trace and drop. In the second pass, on the bank built from an empty build folder (signoff-bank-08, as on bank-route-09 in signoff-bank-07, and again, but for one routing violation, in signoff-bank-10): setup and hold at every corner in both modes, the clock tree (port-register skew and clock slew at every corner), routing and the metal trace (0 shorts, 0 opens), DRC, the drop, and the bench, gate simulation, equivalence, coverage and mutants. A trial synthesis that stored inverted state failed sign-off's RTL comparison (synth-01) and was withdrawn; the second pass keeps the RTL's polarity. Open, each with its figure in `signoff/pending` and the run records:
+Closed: the function on the RTL (bench, coverage, mutants), and in the first pass's sign-off runs the equivalence and gate simulation of that pass's netlists, the cell list and SLVT share, the outlines, and the bank's DRC, metal trace and drop. In the second pass, on the bank built from an empty build folder (signoff-bank-08, as on bank-route-09 in signoff-bank-07, and again, but for one routing violation, in signoff-bank-10; on bank-route-13 after its ECO stage removed the via stack at that violation, signoff-bank-11 passed every check, routing included, and failed only on the pending row of the removed violation): setup and hold at every corner in both modes, the clock tree (port-register skew and clock slew at every corner), routing and the metal trace (0 shorts, 0 opens), DRC, the drop, and the bench, gate simulation, equivalence, coverage and mutants. A trial synthesis that stored inverted state failed sign-off's RTL comparison (synth-01) and was withdrawn; the second pass keeps the RTL's polarity. Open, each with its figure in `signoff/pending` and the run records:
 
-- The bank's route: one M3 spacing violation, VSS against `net4388` at (17.63, 54.00) um, where the via stack from the M2 rail to the M5 strap at (17.58, 54.00) um leaves a VSS pad on M3 and the write data of `tag[22]` into twelve tag lines passes it (signoff-bank-10). The route to iteration 13 left it and one M4 spacing (signoff-bank-09); clearing the two nets in the ECO stage made the router route the whole bank (bank-eco-10); the route to iteration 20 repaired the M4 one and kept this (bank-route-11). The ECO stage now removes that stack (`make supply-stack-trim` shows the removal on the placed grid); the rebuilt bank has not yet reached its ECO stage or sign-off with it. Setup margin after the ECO stage was +2.3 ps at SS.
 - The register port against a tex_clk reset (function-03): the cfg_clk side learns of a reset through a synchronizer, so a `tex_rst_n` fall less than one cfg_clk cycle and four tex_clk cycles before `cfg_ack` would rise can still let it rise, while the tex_clk logic is in reset, for the access performed before the reset. The interface states this window. No synchronous design removes it, since the reset may begin at any moment; the RTL author's directed bench found such rises only for falls 2.4 to 6.2 ns before the rise, and `+test=regreset`, whose falls come 0 to 14 ns after the request, at least 10 ns before any acknowledge, never meets it. Also stated and not changed: a requester that drops `cfg_req` after `cfg_ack` has fallen for a reset but before it rises again cannot tell whether the repeated write was performed.
 - The top on the mended RTL: synthesized (46,733 cells) and passed `make early`; a trial placed on the placed bank's abstract reached its global route with setup -1.8 ps and hold -5.9 ps after the repairs and no overflow (top-grt-28, on the bank's tree views). It is not laid out on the routed bank's views, so crossings, structure, equivalence, gate simulation and every layout and timing check of the top are unrun on it.
 - The top's grid: the drop analysis draws each bank pin's current at the middle of its M5 strap, 3.5 to 5.1 um from the top's nearest M6 crossing, which gave about 11 mV of the banks' drop. The grid now centres an M6 pair on each bank's middle and runs M6 at 4.32 um over the register files; an estimate on the trial's placed top reads 0.98% and 1.19% against 2.84% and 2.92% for the grid before (top-ir-02, `scripts/grid_drop.tcl`). Sign-off has not judged it on a routed top.
