@@ -78,7 +78,21 @@ registers. With placement parasitics on top-cts-15's tree (scratch
     [INFO FLW-0908] port registers, taps test 4: 2793 from 531.4 to 609.5 ps against a mean of 556.3 ps over 8971 registers, 34 more than 45.5 ps late, 0 more than 45.5 ps early
 
 Setup read -32.5 ps and hold -39.2 ps there, before any repair. The global
-route now runs three passes. top-grt-35 is that global route.
+route now runs three passes. top-grt-35 was that global route (3 threads),
+stopped in its hold repair to give the bank's sign-off run the machine::
+
+    [INFO FLW-0906] port taps, pass 0: 822 port registers more than 30 ps after the mean of 565.8 ps, 705 clock pins hung higher (0 again), 1 gates with other registers left, 0 empty taps removed
+    [INFO FLW-0906] port taps, pass 1: 434 port registers more than 30 ps after the mean of 570.5 ps, 297 clock pins hung higher (132 again), 1 gates with other registers left, 100 empty taps removed
+    [INFO FLW-0906] port taps, pass 2: 326 port registers more than 30 ps after the mean of 572.2 ps, 241 clock pins hung higher (29 again), 1 gates with other registers left, 12 empty taps removed
+    [INFO FLW-0904] port pads, pass 2: 2793 port registers 552.0 to 665.1 ps, mean of all registers 577.0 ps, 1 below 552.0, 54 more than 45 ps late
+    [INFO FLW-0905] 154 delay buffers ahead of early port registers
+
+Fewer registers stayed late (54 against 82), but the latest came out 88 ps
+after the mean (63 in top-grt-34), and the mean itself moved from 565.8 to
+577.0 ps as the taps loaded the tree's upper nets. Each pass also finds
+registers late that were not before. The passes therefore do not settle the
+spread yet; the count of passes and the load that taps add to a tree net
+are the next things to look at.
 
 Not known yet: where the incremental routes' congestion stands and whether
 the detailed router clears it; how the port registers come out with
