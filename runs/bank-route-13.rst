@@ -77,4 +77,8 @@ The layout is bank-route-11's but for the via stack: the picture
 ``scripts/layout_picture.py`` draws of the ECO stage's final database is
 byte for byte ``runs/signoff-bank-10.png``.
 
-signoff-bank-12 is the same run with the row removed.
+signoff-bank-12, the same run with the row removed (about 24 minutes, beside
+the top's placement and a trial global route)::
+
+    PASS  routing      6 of 6 items passed, 1154 s
+    SIGNOFF PASS tex_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
