@@ -173,7 +173,7 @@ Each reset pin is active low, asynchronous to the block and synchronized by thre
      - First cycle after it
    * - ``tex_rst_n``
      - 4 ``tex_clk`` cycles
-     - closes the tex_clk ports after the second edge that samples it low (``quad_ready``, ``texel_valid`` and ``l2_req_valid`` low, fills and credits ignored) and clears the logic at the fourth. It discards every accepted quad without a beat, returns the descriptors to 0, empties the cache and returns the L2 credits to ``L2_CREDITS``. The banks clear two cycles after the top's logic. The cfg_clk side and the pass-through bus are not affected.
+     - closes the tex_clk ports after the second edge that samples it low (``quad_ready``, ``texel_valid`` and ``l2_req_valid`` low, fills and credits ignored) and clears the logic at the fourth. It discards every accepted quad without a beat, returns the descriptors to 0, empties the cache and returns the L2 credits to ``L2_CREDITS``. The banks clear two cycles after the top's logic. The pass-through bus is not affected, and a register access that the reset meets is performed again (see below).
      - The ports open after the same edge at which the logic leaves reset, so a quad transfer in that cycle is accepted. The banks leave reset two cycles later, before the first accepted quad reaches them six cycles later.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles

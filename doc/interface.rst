@@ -292,7 +292,7 @@ A tex_clk reset that meets an access before its acknowledge stops it. The block 
 
 A descriptor write takes effect before ``cfg_ack`` rises. Quads accepted after ``cfg_ack`` rises use the new value. Quads accepted before then use the old or the new value, and this order is free.
 
-An invalidate holds ``quad_ready`` low from its start. It starts, and ``quad_ready`` falls, within 2 ``cfg_clk`` cycles and 8 ``tex_clk`` cycles after ``cfg_req`` rises. It waits until all quads accepted before it have returned their beats and all outstanding L2 requests have been filled, then clears all sectors in the four banks, allows quads again and acknowledges. Quads accepted before the invalidate are served as if it had not been requested. Quads accepted after it find the cache empty. Holding ``texel_ready`` low or withholding fills delays the acknowledge.
+An invalidate holds ``quad_ready`` low from its start. It starts, and ``quad_ready`` falls, within 2 ``cfg_clk`` cycles and 8 ``tex_clk`` cycles after ``cfg_req`` rises, or within 3 and 8 if ``cfg_req`` rises in the first ``cfg_clk`` cycle after either domain's ports open from a reset. An invalidate that a reset meets, or that is raised during one, can start later (see Requests that meet). It waits until all quads accepted before it have returned their beats and all outstanding L2 requests have been filled, then clears all sectors in the four banks, allows quads again and acknowledges. Quads accepted before the invalidate are served as if it had not been requested. Quads accepted after it find the cache empty. Holding ``texel_ready`` low or withholding fills delays the acknowledge.
 
 Register map
 ------------

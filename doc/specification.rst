@@ -383,7 +383,7 @@ An invalidate raises ``accept_stop``, which holds ``quad_ready`` low. It then wa
 
 After a cfg_clk reset the tex_clk side completes an operation it has started without acknowledging it, remembers that the request fell, and captures a new request only after the old operation has finished and the request has been seen low.
 
-A tex_clk reset clears the tex_clk side of the port, including an acknowledge that is high. ``cfg_ack`` can then fall while ``cfg_req`` is still high. The request is seen again when the tex_clk reset ends, and it is performed and acknowledged a second time. This is the one departure from four-phase order at the port.
+A tex_clk reset clears the tex_clk side of the port, including an acknowledge that is high. ``cfg_ack`` can then fall while ``cfg_req`` is still high. The cfg_clk side issues the request again once the tex_clk side is settled, and it is performed and acknowledged a second time. This is the one departure from four-phase order at the port.
 
 Resets
 ------
@@ -401,7 +401,7 @@ While tex_clk port-open is low, ``quad_ready``, ``texel_valid`` and ``l2_req_val
    * - Reset
      - Effect
    * - ``tex_rst_n`` alone
-     - Clears the front end, descriptors, banks (all sectors INVALID, counts zero), FIFO pointers, record assembler, replay engine, miss table, request queue, fill buffer state, quads-in-flight counter and credits (L2 back to ``L2_CREDITS``, banks back to 4). The quads accepted before it are discarded without a beat. A register request seen during the reset is acknowledged only after the reset ends, and a request still high then is performed again. The cfg side is not affected. The pass-through stages have no reset and keep passing data.
+     - Clears the front end, descriptors, banks (all sectors INVALID, counts zero), FIFO pointers, record assembler, replay engine, miss table, request queue, fill buffer state, quads-in-flight counter and credits (L2 back to ``L2_CREDITS``, banks back to 4). The quads accepted before it are discarded without a beat. A register access that the reset meets is issued again by the cfg_clk side after the reset (see Register port). The pass-through stages have no reset and keep passing data.
    * - ``cfg_rst_n`` alone
      - Clears the request register, acknowledge and read data of the cfg side. The tex_clk side sees the request fall and completes any started operation without an acknowledge. Quad, texel and L2 traffic is not affected.
 
