@@ -110,14 +110,17 @@ grt_hold_repair congestion_post_repair_hold_2.rpt
 # repair a NAND2x1 in the miss table drove 21 fF at 335.8 ps (-105.0 ps on
 # ten entry bits). So setup is repaired once more on the final wires, in up
 # to TOP_GRT_CLOSING_ROUNDS rerouted rounds, and hold after them if they
-# broke it.
+# broke it. Each round repairs first and routes its changes after, as the
+# other repairs of this stage do: with the incremental router started ahead
+# of the repair, its edge usage underflowed while the repair routed its
+# changes (GRT-0228, usage 65535, in the first closing round of top-grt-36;
+# GRT-0229 in the second round of top-grt-26).
 for {set round 1} {$round <= $::env(TOP_GRT_CLOSING_ROUNDS)} {incr round} {
   if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= 0} {
     break
   }
-  global_route -start_incremental
   repair_timing -setup -setup_margin 0 -repair_tns 30 -max_iterations 800
-  grt_reroute_end congestion_post_closing_$round.rpt
+  grt_reroute congestion_post_closing_$round.rpt
   utl::info FLW 978 [format "top global route, closing round %d, rerouted: setup %.1f ps, hold %.1f ps, %d setup endpoints failing" \
     $round [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
     [sta::endpoint_violation_count max]]
