@@ -1,0 +1,73 @@
+top-route-06: the top on the mended RTL, laid out on the routed bank's views
+==========================================================================
+
+The top's third layout, and the first on the RTL with the register port
+mended against a tex_clk reset (commit 9bba143). Every stage reads the views
+of the routed bank of bank-route-13 after its ECO stage (bank-eco-11,
+signoff-bank-12: SIGNOFF PASS for ``tex_bank``), written one corner a
+session (``make -C flow bank-final-views``), and hangs the bank pins ahead of
+the top's flops by the bank's mean register arrival at the slow corner,
+304.7 ps (``build/checks/bank_clock/tex_bank_slow.log``, from
+``scripts/clock_report.tcl`` on the bank's final database). The port-register
+moves and pads (``TOP_PORT_TAP_MARGIN``, ``TOP_PORT_PAD_MARGIN``) are off,
+their defaults.
+
+Synthesis and placement
+-----------------------
+
+``make -C flow top-synth top-place TOP_CORES=6`` (top-synth-04 and
+top-place-14; the stop note of the session that ran it called the
+placement top-place-06, a name that an earlier run has in the run table):
+59,622 um² of cells, 74% of the core with banks and macros, worst setup
+slack -4.85 ps after the placement repair (ideal clocks, placement
+parasitics).
+
+Tree: top-cts-17
+----------------
+
+``make -C flow top-cts NUM_CORES=6`` (28 min). Before the repair, -965.6 ps
+against the budgets of an ideal clock; after the repair of the worst 30% of
+the misses, setup -92.4 ps and hold -24.9 ps (placement parasitics). Setup
+ended on the output buffer's gate enables from ``u_bank2/tap_valid``
+(``u_return.u_output.g_entry[0].u_gate.u_icg_part4/ENA``): the bank output
+leaves at 964.7 ps, and a 38.7 fF net of the placement's buffers took
+104.8 ps of wire at 316.6 ps of slew on its way to the return path, against a
+gate whose clock pin is 548.6 ps down the tree (a scratch report on the
+tree's database). Mean clock arrivals at SS from the stage's log: free flops
+730.5 ps, gated flops 737.0, clock gates 697.4, the bank pins 416.3 to
+427.4 (each bank's registers then 304.7 ps further).
+
+Global route: top-grt-36, top-grt-37, top-grt-38
+------------------------------------------------
+
+``make -C flow top-grt TOP_GRT_CORES=8``.
+
+- top-grt-36: the first route left overflow 0 on every layer (29.61% of the
+  resources, 1,320,499 um). The repairs took setup from -107.3 ps and hold
+  from -71.5 ps to -28.0 ps and -22.1 ps after the second slew repair. The
+  closing setup round then stopped in the global router:
+  ``[ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed.
+  (340, 362) usage=65535 limit=3300``, in the first iteration of the repair,
+  with the incremental router started ahead of it. The same underflow had
+  stopped top-grt-26's second closing round (GRT-0229). Every other repair
+  of the stage routes its changes after it, and none of those stopped, so
+  the closing round now does the same (commit 9fa5b9e).
+- top-grt-37 (base, commit 9fa5b9e): as top-grt-36 to the closing round,
+  which resized 87 instances, removed 33 buffers and inserted 3 (setup
+  -17.5 ps, 5 endpoints failing; hold -31.4 ps). The hold repair after it
+  inserted no buffer. The stage ended at **setup -22.5 ps (36 endpoints,
+  -0.37 ns) and hold -22.1 ps**, with no congestion left by any incremental
+  route. All 36 setup misses are port paths: ``lsu_in`` into ``lsu_stage1``
+  (the pass-through bus's first stage; the worst with three HB4xp67 and a
+  buffer from the hold repair, 337 ps at SS, into a register clocked 47.7 ps
+  before the budgets' reference register), ``l2_fill_data`` into
+  ``u_miss.u_fill.arrive_data`` and ``quad_valid``, with three of the output
+  buffer's gate enables (worst -17.5 ps). Hold is ``lsu_in`` into
+  ``lsu_stage1`` as well. Port registers at the end of the stage: 2,792,
+  from 705.4 to 842.2 ps against a mean of 755.3 ps over 8,971 registers, 406
+  more than 45.5 ps late and 34 more than 45.5 ps early (FLW-0908).
+- top-grt-38 (variant ``noclose``, a copy of base's stages 1 to 4, with
+  ``TOP_GRT_CLOSING_ROUNDS=0`` and 6 threads, run beside top-grt-37 as a
+  fallback): setup -30.4 ps, hold -22.1 ps, the same port-register figures.
+
+The detailed route started from top-grt-37's database.
