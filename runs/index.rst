@@ -926,6 +926,61 @@ Figures are the tool's own, from the run named. Placement runs use ideal clocks 
      - \-
      - \-
 
+   * - top-place-14
+     - cribyn_tex
+     - synthesis (top-synth-04) and placement of the mended RTL on the routed bank's abstract and final views (bank-eco-11)
+     - -4.85 (after the placement repair)
+     - -0.03
+     - \-
+     - \-
+     - \-
+     - \-
+     - 74% (with banks and macros)
+
+   * - top-cts-17
+     - cribyn_tex
+     - tree on top-place-14, bank pins 304.7 ps ahead, repair of 30% of the misses
+     - -92.4 (output buffer gate enables from u_bank2/tap_valid)
+     - -8.99
+     - -24.9
+     - \-
+     - \-
+     - \-
+     - \-
+
+   * - top-grt-36
+     - cribyn_tex
+     - global route and repairs; the closing setup round stopped the global router (GRT-0228, edge usage 65535)
+     - -28.0 after the second slew repair
+     - \-
+     - -22.1
+     - 0
+     - \-
+     - \-
+     - \-
+
+   * - top-grt-37
+     - cribyn_tex
+     - as top-grt-36, the closing round repairing before its reroute (commit 9fa5b9e)
+     - -22.5 (36 endpoints, all port paths)
+     - -0.37
+     - -22.1 (lsu_in into lsu_stage1)
+     - 0
+     - \-
+     - \-
+     - \-
+
+   * - top-grt-38
+     - cribyn_tex
+     - as top-grt-37 without the closing round (variant noclose, fallback)
+     - -30.4
+     - \-
+     - -22.1
+     - 0
+     - \-
+     - \-
+     - \-
+
 Rebuild: ``rebuild-01`` and ``rebuild-02`` (both levels rebuilt from the committed files on a new machine through the bank's and the top's trees; the repair lines equal bank-cts-08 and top-cts-09).
 
 Function runs: ``bench-01`` (first bench run on the integrated RTL), ``mutants-01`` (reference runs on the Yosys-read RTL) and ``function-02`` (``make function THREADS=2`` on the RTL of commit ff580a2, after both RTL changes of the second pass: bench 11 of 11, lines 99.77%, branches 99.67%, mutants 30 of 30 and 19 of 20 control, the same survivor as before). Also ``mutants-02`` (the bank's mutation step with the victim order and the refill after an invalidate: 29 of 30 and 20 of 20, one survivor that no test at the top's ports can show). ``function-03`` (the register port mended against a tex_clk reset: ``+test=regreset`` failed 135 of 282 cases before and none after; bench 9 of 9, lines 99.35%, branches 99.39%, mutants 30 of 30 and 18 of 20), with ``bank-function-03`` (the bank's list now the top's nine runs: 100% lines and branches, 28 of 30 and 20 of 20) ``function-04`` (the sector sweep's third lookup: 30 of 30 and 19 of 20) and ``bank-function-04`` (the victim order over every set: 29 of 30 and 20 of 20). Own checks: ``checks-01`` (four-state reset check, scan shift through the placed top with its banks). Bank: ``bank-route-13`` (the bank's route from the same global route, counts equal to bank-route-11's to 1 marker after iteration 20; the ECO stage removed the supply via stack at it, bank-eco-11, and signoff-bank-11 passed every check but the pending row of that marker, which was removed). Trials of the mended RTL's top: ``top-grt-28`` (placed on the placed bank's abstract, tree on the bank's tree views: setup -1.8 ps and hold -5.9 ps after the global route's repairs; at that stage 501 port registers more than 45 ps after the registers' mean; with edge trees, top-grt-30, 157, and -83.0 ps after the tree on the front end; pads and moves of late port registers tested on the trees with placement parasitics). ``top-grt-34`` (the moves and pads through the global route's repairs, once EST-0104 was found to be the estimator's marks on nets edited by odb, which only an estimate from placement clears: setup -3.2 ps, hold -7.1 ps, 82 port registers more than 45.5 ps late and none early, congestion left by the incremental routes; with top-grt-33, whose closing reroute stopped on that congestion). Reports: ``top-ir-02`` (the top's drop at the banks on an estimate from a placed trial top: each bank pin's current is drawn at the middle of its strap, and the grid now centres an M6 pair there and doubles M6 over the register files, 2.84% and 2.92% before, 0.98% and 1.19% after), ``top-skew-01`` (the top's global-route misses split into clock skew and data path), ``hold-count-01`` (hold buffers counted in the databases, against the resizer's own line). Trials: ``top-eco-01`` (the top's ECO stage on a copy of top-route-04, stopped in its detailed route), ``bank-eco-04`` (the bank's ECO stage on bank-route-08: -19.1 ps at SS after its repair, 16,104 violations after its route's first iteration, stopped).
