@@ -71,3 +71,16 @@ Global route: top-grt-36, top-grt-37, top-grt-38
   fallback): setup -30.4 ps, hold -22.1 ps, the same port-register figures.
 
 The detailed route started from top-grt-37's database.
+
+Detailed route: top-route-06
+----------------------------
+
+``make -C flow top-route TOP_ROUTE_CORES=14`` on top-grt-37's database
+(4 h 2 min at 14 threads, 44 h 50 min of CPU, 27.6 GB at its peak). Violations
+after each of the ten iterations: 34,459, 8,288, 7,018, 727, 90, 35, 23, 22,
+22, **0**. Iterations 0 and 1 took about 28 and 70 minutes. 1,200,905 um of
+wire (M2 133,536, M3 262,302, M4 143,522, M5 178,659, M6 239,674, M7
+243,210), 772,254 vias; the flow's antenna check found 0 net and 0 pin
+violations; 60,546 um² of cells, 75% of the core with banks and macros.
+The second pass's route of the RTL before the mend ended with one violation
+(top-route-05).
