@@ -6,7 +6,7 @@ Cribyn-TEX is the texture L1 cache of one GPU streaming multiprocessor. It takes
 
 The picture is the routed top of run top-route-03: the four banks with the channels between them, the front end in the west strip, the miss and fill logic with the fill buffer at the north of the east strip, the return path and the two lane-mask register files below them. The resizer's hold buffers are orange; the detailed router's 663 remaining violations (black) all lie in the wedge of hold buffers at the north end of the east strip, between the north-east bank and the fill buffer. The placed top is in `runs/top-place-02.png`, the placed bank in `runs/bank-place-02.png`.
 
-**Status: not signed off.** The register port was mended against a tex_clk reset that meets an access (commit 9bba143): before, such a reset could give a read acknowledged with 0, an acknowledged write that the reset then erased, a stray second acknowledge and an acknowledge while the tex_clk logic was in reset. The new run `+test=regreset` failed 135 of its 282 cases on the old RTL and passes on the new, with the other eight runs, coverage and mutants (function-03). The mend changes the top's RTL, so the top's layout of the second pass (top-route-05, signoff-top-02) is of the RTL before it, and the top must be laid out again on the routed bank's views, which the bank's rebuild provides at its end. A trial on the placed bank's abstract and the bank's tree views reached its global route with setup -1.8 ps and hold -5.9 ps after the repairs (top-grt-28); the routed bank's final views and clock log were written from bank-eco-11, and the top's new layout ran on them: synthesis (top-synth-04), placement (top-place-14, 59,622 um² of cells, 74%), tree (top-cts-17) and global route (top-grt-37: setup -22.5 ps on 36 endpoints, all port paths, hold -22.1 ps, overflow 0; record runs/top-route-06.rst). Its detailed route (top-route-06) started from that database; its ECO stage and sign-off have not run yet. Sign-off, the own checks on final databases and `make handoff` now read each level's `eco` variant, and `make signoff` runs the top's ECO stage after its final stage.
+**Status: not signed off.** The register port was mended against a tex_clk reset that meets an access (commit 9bba143): before, such a reset could give a read acknowledged with 0, an acknowledged write that the reset then erased, a stray second acknowledge and an acknowledge while the tex_clk logic was in reset. The new run `+test=regreset` failed 135 of its 282 cases on the old RTL and passes on the new, with the other eight runs, coverage and mutants (function-03). The mend changes the top's RTL, so the top's layout of the second pass (top-route-05, signoff-top-02) is of the RTL before it, and the top must be laid out again on the routed bank's views, which the bank's rebuild provides at its end. A trial on the placed bank's abstract and the bank's tree views reached its global route with setup -1.8 ps and hold -5.9 ps after the repairs (top-grt-28); the routed bank's final views and clock log were written from bank-eco-11, and the top's new layout ran on them: synthesis (top-synth-04), placement (top-place-14, 59,622 um² of cells, 74%), tree (top-cts-17) and global route (top-grt-37: setup -22.5 ps on 36 endpoints, all port paths, hold -22.1 ps, overflow 0; record runs/top-route-06.rst). Its detailed route (top-route-06, 4 h 2 min at 14 threads) ended with 0 violations after its tenth iteration, where the route of the RTL before the mend had left one (top-route-05). Sign-off, the own checks on final databases and `make handoff` now read each level's `eco` variant, and `make signoff` runs the top's ECO stage after its final stage.
 
 The bank's RTL is unchanged. On this machine it was rebuilt from an empty build folder with the flow of the last pass, and its stages repeat the earlier runs exactly: the global route's repair lines equal bank-grt-09's, and the detailed route's violation counts equal bank-route-11's in every iteration, to one marker after iteration 20 (bank-route-13, 6 h 32 min at 12 threads, after two routes cut off by the end of a session). The marker was M3 spacing between the VSS pad of the via stack from the M2 rail to the M5 strap at (17.58, 54.00) um and `net4388`, the write data of `tag[22]`; the bank's ECO stage now removes such a stack (`flow/common/supply_stack_trim.tcl`; its rail stays joined to the straps 5.4 um to either side), and did so here (bank-eco-11). Its sign-off run signoff-bank-11 passed every check, routing included (0 violations, 0 shorts, 0 opens), and failed only on the pending row of that marker, which no longer fails and was removed: setup +2.3 ps at SS after the ECO stage's threshold swaps (+168.0 TT, +232.3 FF), hold +7.6 ps at FF, port-register skew 36.3 ps against 45.5, clock slew 48.9 ps against 60, slew and capacitance, the metal trace, DRC (258 rules), the drop (0.51%), bench, gate simulation, equivalence, coverage and mutants. signoff-bank-12, the same run without the row, reads SIGNOFF PASS for `tex_bank`.
 
