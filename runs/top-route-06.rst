@@ -84,3 +84,20 @@ wire (M2 133,536, M3 262,302, M4 143,522, M5 178,659, M6 239,674, M7
 violations; 60,546 um² of cells, 75% of the core with banks and macros.
 The second pass's route of the RTL before the mend ended with one violation
 (top-route-05).
+
+.. image:: top-route-06.png
+
+The picture is the routed top's final database (``scripts/layout_shapes.tcl``,
+``scripts/layout_picture.py``, 2 pixels a micron): the four banks with the
+channels between them, the front end in the west strip, the miss and fill
+logic with the fill buffer at the north of the east strip and the two
+lane-mask register files below it, coloured by unit as the script lists them
+(hold cells, ``u_cfg_reset``, ``u_front``, ``u_miss``, ``u_regs``,
+``u_return``, ``u_tex_reset``).
+
+Final stage: top-final-06
+-------------------------
+
+``make -C flow top-final`` (extraction, netlist, GDS merged with the bank's
+GDS of bank-eco-11; 9 min). The flow's final report, at the slow corner with
+the extracted parasitics: worst setup slack -62.97 ps, -4.54 ns in all.
