@@ -99,5 +99,18 @@ Final stage: top-final-06
 -------------------------
 
 ``make -C flow top-final`` (extraction, netlist, GDS merged with the bank's
-GDS of bank-eco-11; 9 min). The flow's final report, at the slow corner with
-the extracted parasitics: worst setup slack -62.97 ps, -4.54 ns in all.
+GDS of bank-eco-11; 9 min). The flow's final report, over its slow and fast
+corners with the extracted parasitics: worst setup slack -62.97 ps, -4.54 ns
+in all.
+
+ECO stage: top-eco-02
+---------------------
+
+``make -C flow top-eco TOP_ECO_CORES=12`` (threshold swaps alone,
+``TOP_ECO_ROUNDS=0``; no cell moves and no route): the slew passes swapped
+131 and 14 of the drivers of pins over their limit at SS (170 pins, then 68,
+then 60 left); the setup passes swapped 617 and 31 cells, taking the misses at
+SS from 272 (worst -63.0 ps) to 14 (worst -43.9 ps), after which no cell on
+them was left to swap. 779 cells swapped in all; 2,157 of 59,777 logic cells
+SLVT (3.6%). The flow's drop analysis in its final report read 1.20% on VDD
+(7.58 mV).
