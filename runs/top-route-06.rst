@@ -114,3 +114,40 @@ SS from 272 (worst -63.0 ps) to 14 (worst -43.9 ps), after which no cell on
 them was left to swap. 779 cells swapped in all; 2,157 of 59,777 logic cells
 SLVT (3.6%). The flow's drop analysis in its final report read 1.20% on VDD
 (7.58 mV).
+
+signoff-top-03
+--------------
+
+``signoff run signoff/cribyn_tex.toml -j 11 --record --out build/signoff/signoff-top-03``
+on top-eco-02's final top (45 min; ``runs/signoff.csv`` renewed)::
+
+    SIGNOFF FAIL cribyn_tex (not signed off): 23 passed; failed: routing, ir, levels; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+- Failed only on three pending rows under which nothing fails any more:
+  routing (0 router violations), the drop (1.68%, 11.77 mV, against 2%) and
+  levels. The rows are removed from ``signoff/pending``.
+- Passed: DRC (0 violations on 174 of the die's 868 windows), the metal trace
+  (LVS check), equivalence, crossings, structure, design, size, placement,
+  macros, grid, corners, parasitics, bench, gate simulation, coverage,
+  mutants (the same control survivor, ``u_return.u_replay.retry`` stuck at
+  0), power (148.56 mW), the constraints checks and goals.
+- Open, each renewed in ``signoff/pending``:
+
+  - slack: setup func SS -43.9 ps, 25 of 20,553 endpoints, -0.35 ns in all,
+    worst ``u_bank0/res_data`` into the output buffer's gate enable
+    ``u_return.u_output.g_entry[0].u_gate.u_icg_part29``; hold func FF
+    -36.8 ps (508 endpoints, -5.12 ns) and TT -23.8 ps (143), worst
+    ``lsu_in`` into ``lsu_stage1``; shift alike (541 at FF).
+  - clocks: port-register skew 102.4 ps at SS against 45.5 (607 of 2,792
+    over, worst ``u_return.u_output.g_entry[1].beat[428]`` at 785.2 ps against
+    a mean of 682.7), 90.9 ps TT (467), 82.9 ps FF (296); clock slew 223.8 ps
+    at TT against 60 on 14 of 9,061 clock pins, worst
+    ``u_miss.credit_return``.
+  - electrical: slew 66 pins over 320 ps at SS (worst ``_45372_/B2``
+    409.7 ps), 12 at TT, 18 at FF; capacitance 1 pin over at every corner
+    (``_46549_/Y`` 92.43 fF at SS against 92.16).
+
+Figures: 46,733 synthesized cells, 59,944 placed, 75.3% utilisation, 1,200,900
+um of wire, 132,380 cells over both levels. Not yet read: the worst paths'
+reports in ``build/signoff/signoff-top-03/timing``; the cause of the clock
+slew at ``u_miss.credit_return``.

@@ -2,11 +2,11 @@
 
 Cribyn-TEX is the texture L1 cache of one GPU streaming multiprocessor. It takes one pixel quad per cycle from the sampler, fetches the 16 bilinear taps of the quad's four lanes from four cache banks, and returns the live lanes' texels to the filter in quad order. Misses go to L2 over a credit-based link, and a quad that misses is replayed from a lane-mask FIFO once its fills have arrived. The block is built in ASAP7 at 1.1 GHz on the yield-approved cell list, as a two-level hierarchy: the bank partition `tex_bank`, hardened once and placed four times (`u_bank0` to `u_bank3`), and the top `cribyn_tex`, which holds the front end, the replay and return path, the miss and fill logic, the register port and a two-stage pass-through bus. The bank `tex_bank` reads SIGNOFF PASS (signoff-bank-12); the top is not signed off yet (status below).
 
-![cribyn_tex routed, run top-route-03](runs/top-route-03.png)
+![cribyn_tex routed, run top-route-06](runs/top-route-06.png)
 
-The picture is the routed top of run top-route-03: the four banks with the channels between them, the front end in the west strip, the miss and fill logic with the fill buffer at the north of the east strip, the return path and the two lane-mask register files below them. The resizer's hold buffers are orange; the detailed router's 663 remaining violations (black) all lie in the wedge of hold buffers at the north end of the east strip, between the north-east bank and the fill buffer. The placed top is in `runs/top-place-02.png`, the placed bank in `runs/bank-place-02.png`.
+The picture is the routed top of run top-route-06, on the mended RTL and the routed bank of bank-route-13: the four banks with the channels between them, the front end in the west strip, the miss and fill logic with the fill buffer at the north of the east strip, the return path and the two lane-mask register files below them, coloured by unit. The detailed router left no violation. The first pass's routed top, with its 663 violations in a wedge of hold buffers, is in `runs/top-route-03.png`, the placed bank in `runs/bank-place-02.png`.
 
-**Status: not signed off.** The register port was mended against a tex_clk reset that meets an access (commit 9bba143): before, such a reset could give a read acknowledged with 0, an acknowledged write that the reset then erased, a stray second acknowledge and an acknowledge while the tex_clk logic was in reset. The new run `+test=regreset` failed 135 of its 282 cases on the old RTL and passes on the new, with the other eight runs, coverage and mutants (function-03). The mend changes the top's RTL, so the top's layout of the second pass (top-route-05, signoff-top-02) is of the RTL before it, and the top must be laid out again on the routed bank's views, which the bank's rebuild provides at its end. A trial on the placed bank's abstract and the bank's tree views reached its global route with setup -1.8 ps and hold -5.9 ps after the repairs (top-grt-28); the routed bank's final views and clock log were written from bank-eco-11, and the top's new layout ran on them: synthesis (top-synth-04), placement (top-place-14, 59,622 um² of cells, 74%), tree (top-cts-17) and global route (top-grt-37: setup -22.5 ps on 36 endpoints, all port paths, hold -22.1 ps, overflow 0; record runs/top-route-06.rst). Its detailed route (top-route-06, 4 h 2 min at 14 threads) ended with 0 violations after its tenth iteration, where the route of the RTL before the mend had left one (top-route-05). Sign-off, the own checks on final databases and `make handoff` now read each level's `eco` variant, and `make signoff` runs the top's ECO stage after its final stage.
+**Status: not signed off.** The register port was mended against a tex_clk reset that meets an access (commit 9bba143): before, such a reset could give a read acknowledged with 0, an acknowledged write that the reset then erased, a stray second acknowledge and an acknowledge while the tex_clk logic was in reset. The new run `+test=regreset` failed 135 of its 282 cases on the old RTL and passes on the new, with the other eight runs, coverage and mutants (function-03). The top was laid out again on the mended RTL and on the routed bank's final views (record runs/top-route-06.rst): synthesis (top-synth-04), placement (top-place-14, 59,622 um² of cells, 74%), tree (top-cts-17), global route (top-grt-37: setup -22.5 ps on 36 endpoints, all port paths, hold -22.1 ps, overflow 0, after the closing setup round was changed to route its changes after the repair, since the incremental router had stopped with GRT-0228 in top-grt-36), detailed route (top-route-06, 4 h 2 min at 14 threads, 0 violations after ten iterations), final stage and ECO stage (top-eco-02: 779 threshold swaps, setup at SS from -63.0 to -43.9 ps). Its sign-off run signoff-top-03 (`signoff run signoff/cribyn_tex.toml -j 11 --record`) read SIGNOFF FAIL for `cribyn_tex`: 23 checks passed, among them DRC (0 violations on 174 of 868 windows), the metal trace, routing (0 violations), the drop (1.68%, 11.8 mV, against 2%, on the grid that centres an M6 pair on each bank), equivalence, crossings, structure, bench, gate simulation, coverage, mutants and power (148.6 mW); it failed only on the pending rows of routing, the drop and levels, under which nothing fails any more (the rows are removed), and is open on setup (-43.9 ps at SS, 25 endpoints, bank outputs into the output buffer's gate enables), hold (-36.8 ps at FF, 508 endpoints, `lsu_in` into `lsu_stage1`), port-register skew (102.4 ps at SS against 45.5, 607 of 2,792 over) with clock slew (223.8 ps at TT on 14 pins), and slew (66 pins at SS) with one capacitance pin. The own checks on this netlist (checks-02) were running when the session ended; the scan flush passed on the bank's 8 chains and all 40 of the top's.
 
 The bank's RTL is unchanged. On this machine it was rebuilt from an empty build folder with the flow of the last pass, and its stages repeat the earlier runs exactly: the global route's repair lines equal bank-grt-09's, and the detailed route's violation counts equal bank-route-11's in every iteration, to one marker after iteration 20 (bank-route-13, 6 h 32 min at 12 threads, after two routes cut off by the end of a session). The marker was M3 spacing between the VSS pad of the via stack from the M2 rail to the M5 strap at (17.58, 54.00) um and `net4388`, the write data of `tag[22]`; the bank's ECO stage now removes such a stack (`flow/common/supply_stack_trim.tcl`; its rail stays joined to the straps 5.4 um to either side), and did so here (bank-eco-11). Its sign-off run signoff-bank-11 passed every check, routing included (0 violations, 0 shorts, 0 opens), and failed only on the pending row of that marker, which no longer fails and was removed: setup +2.3 ps at SS after the ECO stage's threshold swaps (+168.0 TT, +232.3 FF), hold +7.6 ps at FF, port-register skew 36.3 ps against 45.5, clock slew 48.9 ps against 60, slew and capacitance, the metal trace, DRC (258 rules), the drop (0.51%), bench, gate simulation, equivalence, coverage and mutants. signoff-bank-12, the same run without the row, reads SIGNOFF PASS for `tex_bank`.
 
