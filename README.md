@@ -90,7 +90,7 @@ The project needs the installed sign-off command `signoff`, which judges every l
 Closed: the function on the RTL (bench, coverage, mutants), and in the first pass's sign-off runs the equivalence and gate simulation of that pass's netlists, the cell list and SLVT share, the outlines, and the bank's DRC, metal trace and drop. In the second pass, on the bank built from an empty build folder (signoff-bank-08, as on bank-route-09 in signoff-bank-07, and again, but for one routing violation, in signoff-bank-10; on bank-route-13 after its ECO stage removed the via stack at that violation, signoff-bank-11 passed every check, routing included, and failed only on the pending row of the removed violation): setup and hold at every corner in both modes, the clock tree (port-register skew and clock slew at every corner), routing and the metal trace (0 shorts, 0 opens), DRC, the drop, and the bench, gate simulation, equivalence, coverage and mutants. A trial synthesis that stored inverted state failed sign-off's RTL comparison (synth-01) and was withdrawn; the second pass keeps the RTL's polarity. Open, each with its figure in `signoff/pending` and the run records:
 
 - The register port against a tex_clk reset (function-03): the cfg_clk side learns of a reset through a synchronizer, so a `tex_rst_n` fall less than one cfg_clk cycle and four tex_clk cycles before `cfg_ack` would rise can still let it rise, while the tex_clk logic is in reset, for the access performed before the reset. The interface states this window. No synchronous design removes it, since the reset may begin at any moment; the RTL author's directed bench found such rises only for falls 2.4 to 6.2 ns before the rise, and `+test=regreset`, whose falls come 0 to 14 ns after the request, at least 10 ns before any acknowledge, never meets it. Also stated and not changed: a requester that drops `cfg_req` after `cfg_ack` has fallen for a reset but before it rises again cannot tell whether the repeated write was performed.
-- The top on the mended RTL, laid out on the routed bank of bank-route-13 (top-route-06, top-eco-02, signoff-top-03): setup -43.9 ps at SS (25 endpoints, bank outputs into the output buffer's gate enables), hold -36.8 ps at FF (508 endpoints, `lsu_in` into `lsu_stage1`, inputs whose registers the tree clocks up to 87 ps after the port budgets' reference), port-register skew 102.4 ps at SS, clock slew 223.8 ps on 14 clock pins (worst `u_miss.credit_return`), slew on 66 pins and one capacitance pin. The port-register moves and pads (`TOP_PORT_TAP_MARGIN`, `TOP_PORT_PAD_MARGIN`) stayed off in this run.
+- The top on the mended RTL, laid out on the routed bank of bank-route-13 (top-route-06, top-eco-02, signoff-top-03): setup -43.9 ps at SS (25 endpoints, bank outputs into the output buffer's gate enables), hold -36.8 ps at FF (508 endpoints, `lsu_in` into `lsu_stage1`, while the port registers spread from 705.4 to 842.2 ps against a mean of 755.3 ps at the global route, top-grt-37), port-register skew 102.4 ps at SS, clock slew 223.8 ps on 14 clock pins (worst `u_miss.credit_return`), slew on 66 pins and one capacitance pin. The port-register moves and pads (`TOP_PORT_TAP_MARGIN`, `TOP_PORT_PAD_MARGIN`) stayed off in this run.
 - The top's grid: with an M6 pair centred on each bank and M6 doubled over the register files, sign-off reads 1.68% (11.8 mV) on the routed top (signoff-top-03), against 3.20% and 3.36% on the grid before (signoff-top-02).
 - The top's global route on the routed bank's views (signoff-bank-09's): -50.3 ps setup on 59 endpoints and -19.8 ps hold after the repairs, no overflow (top-grt-27). Left: 25 `l2_fill_data` and 16 `lsu_in` port paths (worst -38.1 ps), 15 output-buffer gate enables from `u_bank2/tap_valid` (worst -50.3 ps), and hold on `lsu_in` into `lsu_stage1`. With edge trees the front end's gate enables stood 214 to 244 ps early against `stage4_valid` (top-grt-24). A second closing setup round stops the global router (GRT-0229, an edge usage of 65535; top-grt-26). Earlier, on bank-route-09's views, -20.0 ps (top-grt-18).
 - The top's port registers on the mended RTL (top-grt-28): 2,793, of which 501 were more than 45 ps after the registers' mean and 308 more than 25 ps before it at the trial's global route. The edge trees put the pass-through edges at the mean but left 157 late at the global route and -83.0 ps of setup after the tree on the front end's skid gate and `stage3` sums, which had met only with later capturing clocks (top-grt-30). `flow/cribyn_tex/port_pads.tcl` pads early port registers at the global route (`TOP_PORT_PAD_MARGIN`) and hangs late ones on higher tree nets (`TOP_PORT_TAP_MARGIN`); both are off by default. The repair after them stopped with EST-0104 (top-grt-30 to top-grt-32) because the estimator keeps the nets that an odb edit touched marked invalid until an estimate from placement clears them; the stage now makes one after the edits. On the top's own tree the moves and pads then went through the global route's repairs, to setup -3.2 ps and hold -7.1 ps, with 82 of 2,793 port registers more than 45.5 ps late (at most 63 ps) and none early, against 501 late without them (top-grt-34). Its incremental routes left congestion, which they write no report of. The moves now run in passes, so that registers that a long tap branch left late move again (34 late with placement parasitics after two passes); with three passes at the global route (top-grt-35, stopped in its repairs) 54 stayed late, but the latest at 88 ps, and the registers' mean rose by 11 ps as the taps loaded the tree's upper nets, so the spread is not settled. With the options on, the stage now ends with a fresh route of every net, since the incremental routes left congestion that a fresh route of the same netlist does not (a scratch route of top-grt-34's database: 0 overflow); no stage has run that yet. Earlier: the port budgets count from a reference register near the mean, with 5% derates on about 450 to 600 ps of tree that a port register does not share with it. The pass-through flops hang on tree leaves fed from 70 to 120 um away, which put the south edge 64 ps after the mean at SS and spread the top's port registers over 201.5 ps (top-grt-19, placement parasitics); the hold repair then puts two or three HB4xp67 on each input (about 118 ps each at SS, 40 at FF), and those paths miss setup. Edge trees of their own (`TOP_STRIP_TREES=1`) take the edges to 3 ps of spread and clear the class (top-grt-20); the registers at the other ports still spread 554.8 to 708.4 ps, so the port-register skew needs the same treatment beyond the two edges.
