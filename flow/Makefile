@@ -185,6 +185,14 @@ TOP_ECO_ROUNDS ?= 0
 # as at the bank (bank-eco-10), so none by default.
 TOP_ECO_DRC_ROUNDS ?= 0
 TOP_ECO_TNS_PERCENT ?= 30
+# Clock edits of the first round (flow/cribyn_tex/eco_clocks.tcl), off when
+# empty: late port registers' leaves and gates hung nearer the root when
+# their registers are more than TOP_ECO_RETAP_MARGIN ps after the mean (late
+# rise at SS), aimed at the mean plus TOP_ECO_RETAP_OFFSET; register clock
+# pins over TOP_ECO_CLOCK_SLEW ps of slew at SS on leaves of their own.
+TOP_ECO_RETAP_MARGIN ?=
+TOP_ECO_RETAP_OFFSET ?= 0
+TOP_ECO_CLOCK_SLEW ?=
 TOP_ECO_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(REPOSITORY)/flow/cribyn_tex/config.mk \
   WORK_HOME=$(TOP_ECO_WORK) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES) \
@@ -193,7 +201,8 @@ TOP_ECO_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) \
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_BASE)/6_final.odb $(REPOSITORY)/flow/cribyn_tex/eco.tcl \
-  $(REPOSITORY)/flow/common/vt_swap.tcl $(REPOSITORY)/flow/common/drc_reroute.tcl
+  $(REPOSITORY)/flow/common/vt_swap.tcl $(REPOSITORY)/flow/common/drc_reroute.tcl \
+  $(REPOSITORY)/flow/cribyn_tex/eco_clocks.tcl
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_ECO_MAKE) CORNERS="slow typical fast" \
 	  'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(MEMORY_LIBS) $$(BANK_VIEWS)/tex_bank_typical.lib' \
@@ -202,6 +211,8 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_BASE)/6_final.odb $(REPOSITORY)/flow/
 	  ECO_HOLD_MARGIN=10 ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_DRC_ROUNDS=$(TOP_ECO_DRC_ROUNDS) \
 	  ECO_SLVT_SHARE=0.20 ECO_REMOVED_CELLS=$(CELLS)/removed.txt \
 	  ECO_DRT_END_ITERATION=$(TOP_DRT_END_ITERATION) ECO_TNS_PERCENT=$(TOP_ECO_TNS_PERCENT) \
+	  ECO_RETAP_MARGIN=$(TOP_ECO_RETAP_MARGIN) ECO_RETAP_OFFSET=$(TOP_ECO_RETAP_OFFSET) \
+	  ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) \
 	  RUN_SCRIPT=$(REPOSITORY)/flow/cribyn_tex/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 
 $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb

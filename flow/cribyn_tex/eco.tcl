@@ -289,27 +289,55 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     set old_insts [inst_masters]
   }
 
-  # over-padded hold paths first, so that the setup repair sees what is left
-  trim_hold_buffers $hold_margin
-  report_state "round $eco_round, after hold buffer trim"
+  # Clock edits of the first round (eco_clocks.tcl): late port registers
+  # hung nearer the root, and register clock pins of high slew on leaves of
+  # their own. ECO_RETAP_MARGIN (ps after the mean) and ECO_CLOCK_SLEW (ps at
+  # the slow corner) turn them on. That round routes and extracts the edits
+  # alone, and the repairs follow in the next round on its extraction: the
+  # edits' new nets carry no parasitics until then, and the first trial of
+  # this stage, repairing on them, read hold misses of up to 110 ps that the
+  # taps' wires take back. Estimates from placement for the edited nets
+  # beside the extraction of the rest (estimate_parasitics, then read_spef)
+  # put the registers' mean 43 ps early, and the trim then stopped on
+  # EST-0104.
+  set repairs 1
+  if {$eco_round == 1 && [info exists ::env(ECO_RETAP_MARGIN)] && $::env(ECO_RETAP_MARGIN) ne ""} {
+    set repairs 0
+    source $::env(TOP_FLOW)/port_pads.tcl
+    source $::env(TOP_FLOW)/eco_clocks.tcl
+    set clock_root [$block findNet tex_clk]
+    report_port_registers $clock_root "as read"
+    eco_retap_late $clock_root $::env(ECO_RETAP_MARGIN) $::env(ECO_RETAP_OFFSET) 5.0
+    if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
+      eco_clock_slew $clock_root $::env(ECO_CLOCK_SLEW)
+    }
+    report_port_registers $clock_root "after the clock edits, new nets without parasitics"
+    report_state "round $eco_round, after the clock edits"
+  }
 
-  # slew and capacitance
-  repair_design
-  report_state "round $eco_round, after slew and capacitance repair"
+  if {$repairs} {
+    # over-padded hold paths first, so that the setup repair sees what is left
+    trim_hold_buffers $hold_margin
+    report_state "round $eco_round, after hold buffer trim"
 
-  # setup, then hold
-  repair_timing -setup -skip_pin_swap -repair_tns $tns_percent
-  report_state "round $eco_round, after setup repair"
+    # slew and capacitance
+    repair_design
+    report_state "round $eco_round, after slew and capacitance repair"
 
-  # As after the tree and at the global route, scan_en's trunk is held so
-  # that the hold repair pads its leaves, not its root.
-  utl::info FLW 997 "[scan_leaves_split] scan_en nets hand their cell loads to a buffer of their own"
-  set scan_trunk [scan_trunk_hold]
-  unset_dont_use [get_lib_cells */HB*]
-  repair_timing -hold -hold_margin $hold_margin
-  set_dont_use [get_lib_cells */HB*]
-  scan_trunk_release $scan_trunk
-  report_state "round $eco_round, after hold repair"
+    # setup, then hold
+    repair_timing -setup -skip_pin_swap -repair_tns $tns_percent
+    report_state "round $eco_round, after setup repair"
+
+    # As after the tree and at the global route, scan_en's trunk is held so
+    # that the hold repair pads its leaves, not its root.
+    utl::info FLW 997 "[scan_leaves_split] scan_en nets hand their cell loads to a buffer of their own"
+    set scan_trunk [scan_trunk_hold]
+    unset_dont_use [get_lib_cells */HB*]
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use [get_lib_cells */HB*]
+    scan_trunk_release $scan_trunk
+    report_state "round $eco_round, after hold repair"
+  }
 
   # legalise only new and resized cells
   set changed 0
@@ -368,6 +396,9 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     read_spef -corner $corner $spef
   }
   report_state "round $eco_round, routed and extracted"
+  if {[info exists clock_root]} {
+    report_port_registers $clock_root "round $eco_round, routed and extracted"
+  }
   set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
   if {$setup_slack >= 0 && $hold_slack >= 0} {

@@ -25,6 +25,13 @@ if {![info exists ::flow_scan_en_free]} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The banks' timing views carry no slew limit on their input pins, so the
+# cells' own 320 ps holds there too. Without it, 656 bank input pins read
+# over 320 ps at SS on the routed top, up to 945 ps at u_bank0/fill_data[159]
+# (signoff-top-03's SS parasitics), and the flat timing of both levels read
+# -201.9 ps on the bank's first stage behind such a pin (checks-02).
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set tex_outside [at_mean_arrival tex_clk]
 set cfg_outside [at_mean_arrival cfg_clk]

@@ -19,6 +19,9 @@ set_timing_derate -late 1.10 -cell_delay $typical_only
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# the banks' input pins are held to the cells' slew limit, as in func.sdc
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set tex_outside [at_mean_arrival tex_clk]
 set cfg_outside [at_mean_arrival cfg_clk]
