@@ -185,7 +185,7 @@ TOP_ECO_ROUNDS ?= 0
 # as at the bank (bank-eco-10), so none by default.
 TOP_ECO_DRC_ROUNDS ?= 0
 TOP_ECO_TNS_PERCENT ?= 30
-# Clock edits of the first round (flow/cribyn_tex/eco_clocks.tcl), off when
+# Clock edits of the first round (flow/cribyn_tex/clock_edits.tcl), off when
 # empty: late port registers' leaves and gates hung nearer the root when
 # their registers are more than TOP_ECO_RETAP_MARGIN ps after the mean (late
 # rise at SS), aimed at the mean plus TOP_ECO_RETAP_OFFSET; register clock
@@ -202,7 +202,7 @@ top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_BASE)/6_final.odb $(REPOSITORY)/flow/cribyn_tex/eco.tcl \
   $(REPOSITORY)/flow/common/vt_swap.tcl $(REPOSITORY)/flow/common/drc_reroute.tcl \
-  $(REPOSITORY)/flow/cribyn_tex/eco_clocks.tcl
+  $(REPOSITORY)/flow/cribyn_tex/clock_edits.tcl
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_ECO_MAKE) CORNERS="slow typical fast" \
 	  'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(MEMORY_LIBS) $$(BANK_VIEWS)/tex_bank_typical.lib' \
@@ -361,8 +361,8 @@ top-grt: top-cts $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(REPOSITORY)/flow/cribyn_tex/pre_grt.tcl \
   $(REPOSITORY)/flow/cribyn_tex/bank_route_abstract.tcl $(REPOSITORY)/flow/cribyn_tex/bank_route_liberty.tcl \
   $(REPOSITORY)/flow/cribyn_tex/fastroute.tcl $(REPOSITORY)/flow/cribyn_tex/grt_repair.tcl \
-  $(REPOSITORY)/flow/cribyn_tex/port_pads.tcl \
-  $(REPOSITORY)/flow/common/report_skew_split.tcl
+  $(REPOSITORY)/flow/cribyn_tex/port_pads.tcl $(REPOSITORY)/flow/cribyn_tex/clock_edits.tcl \
+  $(REPOSITORY)/flow/cribyn_tex/func.sdc $(REPOSITORY)/flow/common/report_skew_split.tcl
 	$(TOP_TREE_MAKE) NUM_CORES=$(TOP_GRT_CORES) DONT_USE_CELLS="$(DONT_USE)" TNS_END_PERCENT=30 do-grt
 
 top-route: top-grt $(TOP_RESULTS)/5_route.odb

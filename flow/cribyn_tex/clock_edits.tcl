@@ -1,6 +1,6 @@
-# Clock edits of the top's ECO stage (flow/cribyn_tex/eco.tcl), on the
-# routed top with its extracted parasitics, ahead of the round's repairs.
-# Needs clock_taps.tcl and port_pads.tcl.
+# Clock edits on a placed tree: at the global route (grt_repair.tcl, on its
+# parasitics) and in the ECO stage of the routed top (eco.tcl, on the
+# extraction). Needs clock_taps.tcl and port_pads.tcl.
 #
 # Late port registers. On top-route-06 after its threshold swaps, 645 of the
 # 2,792 port registers were more than 45.5 ps after the registers' mean at
@@ -10,51 +10,66 @@
 # 44 ps of wire after a 23 ps buffer. Each leaf buffer or clock gate whose
 # registers are at least half late port registers moves as a whole to a tree
 # net nearer the root (choose_tap, build_taps), by the shift that brings its
-# registers' mean arrival to the registers' mean plus a small offset; a late
+# registers' mean arrival to the registers' mean plus an offset; a late
 # register on a leaf that others share moves alone. The shift is bounded by
 # the worst setup slack at the moved registers' data and enable pins, since
-# an earlier capturing clock takes it from them.
+# an earlier capturing clock takes it from them, with the delay of the hold
+# buffers straight ahead of each pin counted back (the pass-through inputs
+# carry two or three HB4xp67 that an earlier clock no longer needs).
+# port_pads.tcl's retap_late_port_registers moved register pins one by one;
+# this moves whole leaves, which keeps the leaf's own balance.
 #
-# Clock slew. Registers hung on a tree net above the leaves, far from its
-# driver, read up to 223.8 ps of slew at TT against 60 (signoff-top-03,
-# u_miss.credit_return on clknet_6_32_0_tex_clk_regs, 75.9 ps of wire at
-# SS). Such pins, where the slew at the loaded slow corner exceeds the
-# limit given, get a leaf buffer of their own beside them.
+# Clock slew. Registers hung on a tree net far from its driver read up to
+# 223.8 ps of slew at TT against 60 (signoff-top-03, u_miss.credit_return on
+# clknet_6_32_0_tex_clk_regs, 75.9 ps of wire at SS); 14 register clock pins
+# read over 70 ps at SS, the same 14 that sign-off read over 60 ps at TT.
+# Such pins get a leaf buffer of their own beside them.
 
 # Clock nets and cells of the tree held by the tree's repair are released
 # while the edits run, and held again after, with every new cell and net.
-proc eco_clock_release {} {
+# They are kept by name, since a tap that an edit empties is destroyed in
+# between, and a held flag set through its old handle wrote into odb's freed
+# table (a crash in the next dbInst create, the first trial at the global
+# route).
+proc clock_edit_release {} {
   set held_insts {}
   set held_nets {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst isDoNotTouch]} {
       $inst setDoNotTouch 0
-      lappend held_insts $inst
+      lappend held_insts [$inst getName]
     }
   }
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isDoNotTouch]} {
       $net setDoNotTouch 0
-      lappend held_nets $net
+      lappend held_nets [$net getName]
     }
   }
   return [list $held_insts $held_nets]
 }
 
-proc eco_clock_hold {held} {
+proc clock_edit_hold {held} {
+  set block [ord::get_db_block]
   lassign $held insts nets
-  foreach inst [concat $insts $::tap_cells] {
-    $inst setDoNotTouch 1
+  foreach name [concat $insts [lmap inst $::tap_cells {$inst getName}]] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setDoNotTouch 1
+    }
   }
-  foreach net [concat $nets $::tap_nets] {
-    $net setDoNotTouch 1
+  foreach name [concat $nets [lmap net $::tap_nets {$net getName}]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
+    }
   }
 }
 
 # delay at the loaded corners of the hold buffers (hold*) in a chain straight
 # ahead of an input pin, which the ECO's trim may take back once an earlier
 # clock has given the pin hold slack
-proc eco_hold_chain_delay {iterm} {
+proc hold_chain_delay {iterm} {
   set total 0.0
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -79,7 +94,7 @@ proc eco_hold_chain_delay {iterm} {
 # worst setup slack at the data and enable pins of a cell (a register or a
 # clock gate), at every loaded corner, with the delay of the hold buffers
 # straight ahead of each pin added back
-proc eco_capture_slack {inst} {
+proc capture_slack {inst} {
   set worst 1e9
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} {
@@ -91,7 +106,7 @@ proc eco_capture_slack {inst} {
     }
     set slack [get_property [get_pins [iterm_name $iterm]] slack_max]
     if {$slack ne "" && $slack < 1e9} {
-      set slack [expr {$slack + [eco_hold_chain_delay $iterm]}]
+      set slack [expr {$slack + [hold_chain_delay $iterm]}]
       if {$slack < $worst} {
         set worst $slack
       }
@@ -101,15 +116,15 @@ proc eco_capture_slack {inst} {
 }
 
 # registers (not banks) at and below a net
-proc eco_registers_below {net} {
+proc registers_below {net} {
   return [lmap iterm [clock_sinks_below $net] {
     expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm}
   }]
 }
 
 # Returns the number of moved clock pins.
-proc eco_retap_late {root margin offset setup_margin} {
-  set registers [eco_registers_below $root]
+proc retap_late_groups {root margin offset setup_margin} {
+  set registers [registers_below $root]
   set ports [port_register_pins $root]
   set mean [mean_arrival $registers]
   set late [dict create]
@@ -135,16 +150,16 @@ proc eco_retap_late {root margin offset setup_margin} {
     set group {}
     set mover_pin NULL
     if {[string match BUF* $master] || [string match ICG* $master]} {
-      set below [eco_registers_below [$driver getNet]]
+      set below [registers_below [$driver getNet]]
       if {2 * [llength $pins] >= [llength $below]} {
         set mover_pin [$cell findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
         set group $below
       }
     }
     if {$mover_pin ne "NULL"} {
-      set capture [expr {[string match ICG* $master] ? [eco_capture_slack $cell] : 1e9}]
+      set capture [expr {[string match ICG* $master] ? [capture_slack $cell] : 1e9}]
       foreach iterm $group {
-        set capture [expr {min($capture, [eco_capture_slack [$iterm getInst]])}]
+        set capture [expr {min($capture, [capture_slack [$iterm getInst]])}]
       }
       set shift [expr {[mean_arrival $group] - ($mean + $offset)}]
       if {$shift > $capture - $setup_margin} {
@@ -160,7 +175,7 @@ proc eco_retap_late {root margin offset setup_margin} {
     }
     foreach iterm $pins {
       set shift [expr {[dict get $late $iterm] - ($mean + $offset)}]
-      set capture [eco_capture_slack [$iterm getInst]]
+      set capture [capture_slack [$iterm getInst]]
       if {$shift > $capture - $setup_margin} {
         set shift [expr {$capture - $setup_margin}]
         incr bounded
@@ -173,7 +188,7 @@ proc eco_retap_late {root margin offset setup_margin} {
     }
   }
   if {[llength $movers] == 0} {
-    utl::info FLW 976 [format "eco clocks: %d port registers more than %.1f ps after the mean of %.1f ps, none moved" \
+    utl::info FLW 976 [format "clock edits: %d port registers more than %.1f ps after the mean of %.1f ps, none moved" \
       [dict size $late] $margin $mean]
     return 0
   }
@@ -194,23 +209,30 @@ proc eco_retap_late {root margin offset setup_margin} {
     }
     lappend choices [list $iterm [choose_tap $iterm [expr {[pin_arrival $iterm] - $shift}] $own]]
   }
-  set held [eco_clock_release]
+  set held [clock_edit_release]
+  # every tap so far, so that taps that this pass empties are removed
   set ::tap_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clktap_* [$inst getName]]} {
+      lappend ::tap_cells $inst
+    }
+  }
   set ::tap_nets {}
   build_taps $choices
-  eco_clock_hold $held
-  utl::info FLW 977 [format "eco clocks: %d port registers more than %.1f ps after the mean of %.1f ps; %d clock pins\
-    hung higher on %d taps and repeaters, %d shifts bounded by setup slack, %d late registers left" \
-    [dict size $late] $margin $mean [llength $movers] [llength $::tap_cells] $bounded $left]
+  set removed [remove_empty_taps]
+  clock_edit_hold $held
+  utl::info FLW 913 [format "clock edits: %d port registers more than %.1f ps after the mean of %.1f ps; %d clock pins\
+    hung higher, %d taps and repeaters in all, %d emptied ones removed, %d shifts bounded by setup slack,\
+    %d late registers left" [dict size $late] $margin $mean [llength $movers] [llength $::tap_cells] $removed $bounded $left]
   return [llength $movers]
 }
 
 # Register clock pins whose slew at the slow corner exceeds the limit get a
 # leaf buffer of their own, one for each net, at their centre. Returns the
 # number of new buffers.
-proc eco_clock_slew {root limit} {
+proc clock_slew_leaves {root limit} {
   set by_net [dict create]
-  foreach iterm [eco_registers_below $root] {
+  foreach iterm [registers_below $root] {
     set net [$iterm getNet]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -223,7 +245,7 @@ proc eco_clock_slew {root limit} {
   }
   set added 0
   set moved 0
-  set held [eco_clock_release]
+  set held [clock_edit_release]
   set ::tap_cells {}
   set ::tap_nets {}
   skip_used_tap_numbers
@@ -247,8 +269,8 @@ proc eco_clock_slew {root limit} {
       incr added
     }
   }
-  eco_clock_hold $held
-  utl::info FLW 979 [format "eco clocks: %d register clock pins on %d nets over %.1f ps of slew, %d leaf buffers added" \
+  clock_edit_hold $held
+  utl::info FLW 979 [format "clock edits: %d register clock pins on %d nets over %.1f ps of slew, %d leaf buffers added" \
     $moved [dict size $by_net] $limit $added]
   return $added
 }

@@ -124,9 +124,15 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Port registers more than this many ps before the registers' mean get delay
 # buffers ahead of them before the repairs (port_pads.tcl); 0 is off.
 export TOP_PORT_PAD_MARGIN ?= 0
-# Port registers more than this many ps after the mean are hung higher in
-# the tree first (port_pads.tcl); 0 is off.
-export TOP_PORT_TAP_MARGIN ?= 0
+# Leaves and gates whose port registers are more than TOP_PORT_TAP_MARGIN ps
+# after the registers' mean are hung nearer the root first, aimed at the mean
+# plus TOP_PORT_TAP_OFFSET, in up to TOP_PORT_TAP_PASSES passes
+# (clock_edits.tcl); a margin of 0 is off. Register clock pins over
+# TOP_CLOCK_SLEW ps of slew get leaves of their own; 0 is off.
+export TOP_PORT_TAP_MARGIN ?= 20
+export TOP_PORT_TAP_OFFSET ?= -20
+export TOP_PORT_TAP_PASSES ?= 2
+export TOP_CLOCK_SLEW ?= 70
 # The banks are routed over with their M5 obstruction held as the top's own
 # (bank_route_abstract.tcl), which gives the global router back the M6 tracks
 # over the banks; they take their own cell back after the detailed route.

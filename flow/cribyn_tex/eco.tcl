@@ -289,7 +289,7 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     set old_insts [inst_masters]
   }
 
-  # Clock edits of the first round (eco_clocks.tcl): late port registers
+  # Clock edits of the first round (clock_edits.tcl): late port registers
   # hung nearer the root, and register clock pins of high slew on leaves of
   # their own. ECO_RETAP_MARGIN (ps after the mean) and ECO_CLOCK_SLEW (ps at
   # the slow corner) turn them on. That round routes and extracts the edits
@@ -304,12 +304,12 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
   if {$eco_round == 1 && [info exists ::env(ECO_RETAP_MARGIN)] && $::env(ECO_RETAP_MARGIN) ne ""} {
     set repairs 0
     source $::env(TOP_FLOW)/port_pads.tcl
-    source $::env(TOP_FLOW)/eco_clocks.tcl
+    source $::env(TOP_FLOW)/clock_edits.tcl
     set clock_root [$block findNet tex_clk]
     report_port_registers $clock_root "as read"
-    eco_retap_late $clock_root $::env(ECO_RETAP_MARGIN) $::env(ECO_RETAP_OFFSET) 5.0
+    retap_late_groups $clock_root $::env(ECO_RETAP_MARGIN) $::env(ECO_RETAP_OFFSET) 5.0
     if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
-      eco_clock_slew $clock_root $::env(ECO_CLOCK_SLEW)
+      clock_slew_leaves $clock_root $::env(ECO_CLOCK_SLEW)
     }
     report_port_registers $clock_root "after the clock edits, new nets without parasitics"
     report_state "round $eco_round, after the clock edits"

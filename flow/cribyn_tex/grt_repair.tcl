@@ -46,9 +46,26 @@ utl::info FLW 981 "global route before repair: setup [format %.1f [sta::time_sta
 
 # late port registers hung higher and early ones padded, on this stage's wires
 source $::env(TOP_FLOW)/port_pads.tcl
+# Late port registers' leaves and gates hung nearer the root, in passes, each
+# routed and estimated before the next reads the arrivals; then register
+# clock pins of high slew on leaves of their own (clock_edits.tcl).
+source $::env(TOP_FLOW)/clock_edits.tcl
 if {$::env(TOP_PORT_TAP_MARGIN) > 0} {
-  retap_late_port_registers [[ord::get_db_block] findNet tex_clk] $::env(TOP_PORT_TAP_MARGIN) \
-    {global_route -start_incremental} {grt_reroute_end_edits congestion_post_port_taps.rpt} 3
+  for {set pass 1} {$pass <= $::env(TOP_PORT_TAP_PASSES)} {incr pass} {
+    global_route -start_incremental
+    set moved [retap_late_groups [[ord::get_db_block] findNet tex_clk] $::env(TOP_PORT_TAP_MARGIN) \
+      $::env(TOP_PORT_TAP_OFFSET) 5.0]
+    grt_reroute_end_edits congestion_post_port_taps_$pass.rpt
+    report_port_registers [[ord::get_db_block] findNet tex_clk] "after the clock edits' pass $pass"
+    if {$moved == 0} {
+      break
+    }
+  }
+}
+if {$::env(TOP_CLOCK_SLEW) > 0} {
+  global_route -start_incremental
+  clock_slew_leaves [[ord::get_db_block] findNet tex_clk] $::env(TOP_CLOCK_SLEW)
+  grt_reroute_end_edits congestion_post_clock_slew.rpt
 }
 if {$::env(TOP_PORT_PAD_MARGIN) > 0} {
   set pads [pad_port_registers [[ord::get_db_block] findNet tex_clk] $::env(TOP_PORT_PAD_MARGIN) \
