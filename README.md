@@ -22,8 +22,8 @@ The top's first sign-off run of the second pass, with no ECO stage and on the RT
 | tex_clk setup, SS 0.63 V 100 C, OCV 5%, 27 ps uncertainty | slack >= 0 | bank, second pass, latest: +2.3 ps func SS after the ECO stage's swaps, +168.0 TT, +232.3 FF (signoff-bank-11, as signoff-bank-10); from an empty build folder: +16.6 ps func SS, +158.7 TT, +218.6 FF (signoff-bank-08). Top, third pass, on the mended RTL, routed after its ECO stage: -43.9 ps func SS, 25 endpoints (signoff-top-03). Top, second pass, at the global route on bank-route-09's views: -20.0 ps after the repair (top-grt-18; on earlier bank views -76.2 ps, top-grt-16); routed on the bank's tree views with no ECO stage: -109.1 ps func SS (top-route-04); first pass -349.0 ps; flat across the first pass's hierarchy: -366.1 ps | signoff-top-03, signoff-bank-11, signoff-bank-10, signoff-bank-08, signoff-bank-07, top-grt-18, top-grt-16, top-route-04 (timing checks only), signoff-top-01, `make flat-timing` |
 | Hold, fast corner, 8 ps uncertainty | slack >= 0 | bank, second pass, latest: +7.6 ps FF, +14.5 TT, +23.6 SS, both modes (signoff-bank-11); from an empty build folder: +6.6 ps FF, +14.9 TT, +24.1 SS (signoff-bank-08). Top, third pass, routed: -36.8 ps func FF, 508 endpoints, -23.8 TT (signoff-top-03). Top, second pass: -9.6 ps at the global route after the repair (top-grt-18), -39.6 ps on one scan hop in top-grt-16; routed: -10.4 ps func FF on 4 endpoints, -56.1 ps shift on scan enables (top-route-04); first pass -211.2 ps FF | signoff-top-03, signoff-bank-10, signoff-bank-08, top-grt-18, top-grt-16, top-route-04 (timing checks only), signoff-top-01 |
 | Clock skew, port registers | within 45.5 ps (5% of the period) of their mean, every corner | bank, second pass, latest: 36.3 ps SS, 29.4 TT, 26.1 FF, none over, clock slew 48.9 ps at TT (signoff-bank-11); from an empty build folder: 36.9 ps SS, 30.1 TT, 26.9 FF, none over (port registers' mean 304.2 ps at SS; clock slew 49.3 ps at TT; signoff-bank-08); top, third pass, routed: 102.4 ps SS, 90.9 TT, 82.9 FF (607 of 2,792 over at SS), clock slew 223.8 ps at TT on 14 pins (signoff-top-03); top, second pass, routed on the bank's tree views: 68.6 ps SS (581 of 2,821 over); first pass: bank 98.9 ps, top 219 ps | signoff-top-03, signoff-bank-10, signoff-bank-08, signoff-bank-04, top-route-04 (timing checks only), signoff-bank-03, signoff-top-01 |
-| Cell list, every level | 0 instances off the list | bank: 0 of 30,367; top: 0 of 65,513 (final netlists) | `scripts/cell_audit.tcl` on the final netlists of signoff-bank-03 and signoff-top-01 |
-| SLVT share | at most 25% | bank, second pass, from an empty build folder: 619 of 28,021 logic cells (2.2%, the ECO stage's own count, signoff-bank-08); after bank-route-08's ECO stage 12.2%; first pass: bank 2.18%, top 1.28% (final netlists) | signoff-bank-08, bank-eco-07; `scripts/cell_audit.tcl` on the final netlists of signoff-bank-03 and signoff-top-01 |
+| Cell list, every level | 0 instances off the list | third pass: bank 0 of 28,124, top 0 of 59,944 (final netlists of signoff-bank-12 and signoff-top-03); first pass: bank 0 of 30,367, top 0 of 65,513 | `make cell-audit-final` (checks-02); `scripts/cell_audit.tcl` on the final netlists of signoff-bank-03 and signoff-top-01 |
+| SLVT share | at most 25% | third pass, final netlists: bank 2.15%, top 3.60% (checks-02); bank, second pass, from an empty build folder: 619 of 28,021 logic cells (2.2%, the ECO stage's own count, signoff-bank-08); after bank-route-08's ECO stage 12.2%; first pass: bank 2.18%, top 1.28% (final netlists) | checks-02, signoff-bank-08, bank-eco-07; `scripts/cell_audit.tcl` on the final netlists of signoff-bank-03 and signoff-top-01 |
 | Bank size | estimate 22,000, limit 44,000 | 23,629 synthesized; 22,121 logic cells in the first pass's final netlist | synth-01, signoff-bank-03 |
 | Top size | limit 34,000 (sign-off bar 51,000); the estimate of 17,000 is replaced by a per-unit count in the specification | 46,929 synthesized; 65,513 in the first pass's final netlist with 10,973 hold buffers | synth-01, top-route-03 |
 | Partition outline | 1.5:1 at 54% | 90.72 x 136.08 um (core 88.56 x 133.92 um), 60.2% utilisation routed; 47.87% of the core beside the macros (`scripts/utilization.tcl`) | signoff-bank-03 |
@@ -33,9 +33,9 @@ The top's first sign-off run of the second pass, with no ECO stage and on the RT
 | DRC, LVS | clean | bank, second pass, latest: DRC 0 (258 rules), metal trace 0 shorts, 0 opens, routing check 0 violations after the ECO stage removed the via stack at the route's one marker (signoff-bank-11); before it 1 M3 spacing (signoff-bank-10); from an empty build folder: DRC 0 (258 rules), routing check 0 violations, 0 shorts, 0 opens, metal trace 0 shorts, 0 opens (signoff-bank-08; also signoff-bank-07 on bank-route-09); before it 7 shorts from bank-route-08; first pass: DRC 0, 0 shorts, one M2 spacing; top, third pass: DRC 0 on 174 of 868 windows, metal trace passes, routing check 0 violations (signoff-top-03); top, first pass: the router left 663 violations, and the metal trace finds 46 shorts; second pass: 11 router violations (top-route-04), no DRC or trace run | signoff-top-03, signoff-bank-11, signoff-bank-10, signoff-bank-08, signoff-bank-07, signoff-bank-03, signoff-top-01, top-route-03, top-route-04 |
 | Mutants | 26 of 30, 14 of 20 control | top, on the mended register port: 30 of 30, 19 of 20 control (function-04); the survivor (`retry` stuck at 0 in the replay engine's wake-up flag) changes only a beat's return cycle after a fill, and a PENDING sector stored as INVALID in one bank line, which survived function-03, is caught since the sector sweep's third lookup (commit 6f06018); bank: 29 of 30, 20 of 20 control (bank-function-04), the lookup-queue survivor alone | function-04, function-03, bank-function-04, bank-function-03; before the mend function-02 (30 of 30, 19 of 20) and mutants-02 (bank 29 of 30) |
 | Coverage | 90% lines and branches | top: 99.35% lines (917 of 923), 99.39% branches (327 of 329; the two handshake machines' default arms); bank: 100% and 100% | sign-off coverage check, function-03 and bank-function-03, RTL of commit 9bba143; in CI |
-| Scan | eight balanced chains per level | bank 8 x 561/562 flops; top 8 x 1,129/1,130 and the banks' 32 at its ports; all 40 flushed in simulation through the final netlists, banks linked from theirs (26,999 flops) | `make scan-flush-final` on the final netlists of this pass |
+| Scan | eight balanced chains per level | bank 8 x 561/562 flops; top 8 x 1,132/1,133 and the banks' 32 at its ports; all 40 flushed in simulation through the final netlists of signoff-top-03, banks linked from theirs (27,024 flops); first pass 26,999 | `make scan-flush-final` (checks-02) |
 
-Own checks on the final databases of the first pass (bank after its second ECO round, top `base`), each of which first failed on its bad input in the same run: `make flat-timing` (both levels' final netlists and SPEFs in OpenSTA) fails, setup func -366.1 ps slow, +11.1 ps fast, -82.7 ps typical, hold -206.2 / -211.2 / -214.0 ps, shift setup positive; `make clock-report` fails, bank registers 260.0 to 516.8 ps at slow (spread 256.8 ps), top registers 454.6 to 941.3 ps with the banks' registers 657.7 to 1,070.4 ps (spread 615.9 ps); `make scan-flush-final` passes, 8 bank chains and all 40 top chains; `scripts/cell_audit.tcl` and `scripts/utilization.tcl` pass on both levels; `make handoff` wrote both levels' GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode. The flat run now gives the banks' data macros the bank's own 10% derate (commit 9f24adc), which it had left at 5%; it has not run since. Not run this pass: `make signoff` from a clean checkout (its stages ran one by one in this and earlier sessions, and their times are in the run records), and the four-state check (`make xcheck`, run in CI on the RTL).
+Own checks on the final databases of the third pass (signoff-top-03's top and signoff-bank-12's bank; record `runs/checks-02.rst`), each of which first failed on its bad input in the same run: `make scan-flush-final` passes (8 bank chains; all 40 top chains, 27,024 flops); `make flat-timing` (both levels' final netlists and SPEFs in OpenSTA) fails, setup func -201.9 ps slow, +154.6 fast, +23.6 typical, hold -7.6 / -52.2 / -36.7 ps, shift the same holds: the worst setup is the bank's first stage behind an input pin at 701 ps of slew, on a top net that reaches two banks, which neither the flow nor sign-off held to the cells' 320 ps since the banks' views carry no slew limit (656 bank input pins over 320 ps at SS in a scratch analysis); the top's SDCs now hold them (commit 5fa1ee5) and the next layout is the first made with it; `make clock-report` fails on both levels against its own 91 ps over every sink (bank 106.1 ps slow, 77.2 fast; top 256.6 and 184.0); `make utilization`, `make cell-audit-final` and `make floorplan-check-top` pass. The first pass's own checks, for comparison: flat timing -366.1 ps setup slow, hold -206.2 / -211.2 / -214.0 ps; clock report top spread 615.9 ps. `make handoff` wrote both levels' GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode in the first pass and has not run since. Not run this pass: `make signoff` from a clean checkout (its stages ran one by one, and their times are in the run records), and the four-state check (`make xcheck`, run in CI on the RTL).
 
 Placement and clock-tree figures use placement parasitics, global-route figures global-route parasitics; none is a sign-off figure. The data macros have a typical-only timing view, so every timing figure that includes them is an estimate.
 
