@@ -133,6 +133,8 @@ export TOP_PORT_TAP_MARGIN ?= 20
 export TOP_PORT_TAP_OFFSET ?= -20
 export TOP_PORT_TAP_PASSES ?= 2
 export TOP_CLOCK_SLEW ?= 70
+# longest wire, um, in the global route's slew repairs (grt_repair.tcl)
+export TOP_MAX_WIRE_LENGTH ?= 150
 # The banks are routed over with their M5 obstruction held as the top's own
 # (bank_route_abstract.tcl), which gives the global router back the M6 tracks
 # over the banks; they take their own cell back after the detailed route.

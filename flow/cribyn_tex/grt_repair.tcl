@@ -41,7 +41,21 @@ proc grt_reroute_end_edits {report} {
   estimate_parasitics -global_routing
 }
 
+# this stage's incremental routes' reports, read at its end; none from an
+# earlier run of the stage may stand among them
+foreach report [glob -nocomplain $::env(REPORTS_DIR)/congestion_post_*.rpt] {
+  file delete -force $report
+}
+
 estimate_parasitics -global_routing
+# The SDC again, as after the tree (cts_repair.tcl): the stage loads the
+# tree's written 4_cts.sdc, which carries the constraints of the tree's run.
+# top-grt-40 ran on top-cts-17's, from before the banks' input pins were held
+# to 320 ps, and its repair saw none of the 589 pins over that limit on its
+# own parasitics (a scratch analysis of its database with the new SDC).
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 utl::info FLW 981 "global route before repair: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 
 # late port registers hung higher and early ones padded, on this stage's wires
@@ -73,7 +87,46 @@ if {$::env(TOP_PORT_PAD_MARGIN) > 0} {
   utl::info FLW 905 "$pads delay buffers ahead of early port registers"
 }
 
-repair_design_helper
+# The clock edits' incremental routes leave congestion that a fresh route of
+# the same netlist does not (top-grt-34). With a fresh route only at the end
+# of the stage, setup went from -14.8 ps after the closing round to -76.1 ps
+# on the fresh route's wires, on the output buffer's beats behind the
+# high-fanout u_return.u_output.building, with no repair after it
+# (top-grt-40). So the fresh route follows the edits, and the repairs work on
+# its wires with their own incremental routes, as on a stage without edits.
+proc grt_fresh_route {report_name} {
+  set report $::env(REPORTS_DIR)/$report_name
+  file delete -force $report
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $report
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  if {[file exists $report] && [file size $report] > 0} {
+    utl::warn FLW 909 "the fresh route left congestion: $report"
+  }
+}
+if {[llength $::grt_end_args] > 0} {
+  grt_fresh_route congestion_post_clock_edits_route.rpt
+  utl::info FLW 914 "global route after the clock edits, routed afresh: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+}
+
+# Slew and capacitance with a longest wire: the top's nets into the banks'
+# input pins read 404 ps of slew at u_bank0/fill_data[159] on the global
+# route's parasitics and 945 ps extracted after the detailed route (a net
+# from the fill buffer to all four banks; top-grt-37 against signoff-top-04),
+# and the repair saw only the estimate. Repeaters every TOP_MAX_WIRE_LENGTH
+# um keep such nets short whatever the estimate reads.
+proc top_repair_design {} {
+  set args [list -verbose -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)]
+  if {[info exists ::env(SLEW_MARGIN)] && $::env(SLEW_MARGIN) ne ""} {
+    lappend args -slew_margin $::env(SLEW_MARGIN)
+  }
+  if {[info exists ::env(CAP_MARGIN)] && $::env(CAP_MARGIN) ne ""} {
+    lappend args -cap_margin $::env(CAP_MARGIN)
+  }
+  repair_design {*}$args
+}
+
+top_repair_design
 grt_reroute congestion_post_repair_design.rpt
 
 repair_timing_helper -setup
@@ -115,7 +168,7 @@ grt_hold_repair congestion_post_repair_hold.rpt
 # slew and capacitance are repaired once more on the rerouted nets, and hold
 # again after that, since the repair's buffers on long bank-output wires
 # took hold from -15.5 to -27.9 ps (top-grt-21).
-repair_design_helper
+top_repair_design
 grt_reroute congestion_post_repair_design_2.rpt
 utl::info FLW 966 [format "top global route, after the second slew repair: setup %.1f ps, hold %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
@@ -146,19 +199,21 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
   grt_hold_repair congestion_post_repair_hold_3.rpt
 }
 
-# The incremental routes after the port pads and moves left congestion
-# (GRT-0115, top-grt-34), where a fresh route of the same netlist, with no
-# pin access run again, left none on any layer (a scratch on top-grt-34's
-# database). So with them on, the stage ends with a fresh route of every net,
-# whose guides the detailed route follows, and its timing is the stage's.
+# With the clock edits on, the repairs' incremental routes may still leave
+# congestion (they run with -allow_congestion then). The last one's report
+# decides: with congestion in it, the stage ends with a fresh route of every
+# net, whose guides the detailed route follows, and its timing is the
+# stage's.
 if {[llength $::grt_end_args] > 0} {
-  set final_report $::env(REPORTS_DIR)/congestion_final_route.rpt
-  file delete -force $final_report
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $final_report
-  estimate_parasitics -placement
-  estimate_parasitics -global_routing
-  if {[file exists $final_report] && [file size $final_report] > 0} {
-    utl::warn FLW 909 "the fresh route at the end of the stage left congestion: $final_report"
+  set last_report ""
+  foreach report [glob -nocomplain $::env(REPORTS_DIR)/congestion_post_*.rpt] {
+    if {$last_report eq "" || [file mtime $report] >= [file mtime $last_report]} {
+      set last_report $report
+    }
+  }
+  if {$last_report ne "" && [file size $last_report] > 0} {
+    utl::info FLW 915 "the last incremental route left congestion ([file tail $last_report]); the stage ends with a fresh route"
+    grt_fresh_route congestion_final_route.rpt
   }
 }
 utl::info FLW 983 "global route after repair: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
