@@ -50,3 +50,13 @@ What changed for the next run (commit f5c1571): the SDC is read again before the
 right after the edits so that the repairs work on its wires, the slew repairs put repeaters every 150 um
 (``TOP_MAX_WIRE_LENGTH``), and a fresh route ends the stage only where the last incremental route left congestion.
 That run is top-grt-41.
+
+top-grt-41 (cut by the end of the session, 06:01 UTC, after 2 h 33 min at 8 threads). With commit f5c1571, the
+edits moved 145 and then 17 clock pins and left the port registers at 707.0-781.7 ps against a mean of 749.8 ps
+(none more than 45.5 ps off), and 25 slew leaves went in. The fresh route after the edits read -167.0 ps setup
+and -68.9 ps hold before any repair (FLW-0914). The first slew repair, with repeaters every 150 um, inserted 1,855
+buffers on 1,549 nets (365 slew violations found); the second 603 on 599. After the first hold repair (369 hold
+buffers) and the second slew repair the stage read -87.4 ps setup and -22.1 ps hold (FLW-0966), against -32.6 ps
+and -20.9 ps at the same point of top-grt-40; the second hold repair had inserted 132 hold buffers when the
+session ended, before the closing setup round. No database was written, and the run's repeaters' effect on setup
+has not been read path by path.
