@@ -16,7 +16,7 @@ TOP_FINAL_RESULTS := $(BUILD)/cribyn_tex/results/asap7/cribyn_tex/eco
 
 .PHONY: cell-audit-final all lint sim bench function model bank-place bank top-place checks \
         xcheck late-select-equiv scan-flush floorplan-check floorplan-check-top placed-check cell-audit supply-stack-trim early flow-ci ci \
-        flat-timing clock-report utilization feed-points
+        flat-timing clock-report utilization feed-points clock-edits-check
 
 all: lint bench
 
@@ -132,7 +132,19 @@ supply-stack-trim:
 	SUPPLY_STACK_TRIM_ARGS="$(BANK_RESULTS)/3_place.odb $(BUILD)/checks/supply_stack_trim" \
 	  openroad -no_init -no_splash -exit tests/cases/supply_stack_trim.tcl
 
-checks: xcheck late-select-equiv scan-flush floorplan-check placed-check cell-audit supply-stack-trim
+# the clock edits' guards (flow/cribyn_tex/clock_edits.tcl) on the placed
+# bank: a register hung from behind its clock gate onto tex_clk, and a held
+# cell with its supply pins on no net, must each stop the run; edits within
+# a gate's domain pass
+clock-edits-check:
+	! CLOCK_EDITS_CASE=moved CLOCK_EDITS_ARGS=$(BANK_RESULTS)/3_place.odb \
+	  openroad -no_init -no_splash -exit tests/cases/clock_edits_gating.tcl
+	! CLOCK_EDITS_CASE=unjoined CLOCK_EDITS_ARGS=$(BANK_RESULTS)/3_place.odb \
+	  openroad -no_init -no_splash -exit tests/cases/clock_edits_gating.tcl
+	CLOCK_EDITS_CASE=kept CLOCK_EDITS_ARGS=$(BANK_RESULTS)/3_place.odb \
+	  openroad -no_init -no_splash -exit tests/cases/clock_edits_gating.tcl
+
+checks: xcheck late-select-equiv scan-flush floorplan-check placed-check cell-audit supply-stack-trim clock-edits-check
 
 # constraints and taps before routing
 early:

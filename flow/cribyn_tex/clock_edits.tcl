@@ -16,8 +16,12 @@
 # an earlier capturing clock takes it from them, with the delay of the hold
 # buffers straight ahead of each pin counted back (the pass-through inputs
 # carry two or three HB4xp67 that an earlier clock no longer needs).
-# port_pads.tcl's retap_late_port_registers moved register pins one by one;
-# this moves whole leaves, which keeps the leaf's own balance.
+# A moved pin keeps its clock gating: it is hung only on a tree net behind
+# the same gate as before (clock_gating, domain_candidates), a pin behind no
+# gate only on the ungated tree. The gating of every clock pin is read before
+# the edits and compared after each (clock_gating_check), and the stage stops
+# on any change: a register hung from behind its gate onto the ungated tree
+# loses its enable.
 #
 # Clock slew. Registers hung on a tree net far from its driver read up to
 # 223.8 ps of slew at TT against 60 (signoff-top-03, u_miss.credit_return on
@@ -115,6 +119,113 @@ proc capture_slack {inst} {
   return $worst
 }
 
+# The gating of a clock net: each cell but a buffer between it and the
+# root, nearest first (a clock gate by name, any other cell as its output
+# pin). Buffers pass the clock unchanged, so two nets of the same gating
+# carry the same clock.
+proc clock_gating {net} {
+  set gating {}
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      lappend gating [$inst getName]
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      lappend gating [iterm_name $driver]
+      break
+    }
+  }
+  return $gating
+}
+
+# every register and memory clock pin at and below a net, by name, with
+# its gating
+proc clock_gating_snapshot {root} {
+  set snapshot [dict create]
+  foreach iterm [clock_sinks_below $root] {
+    dict set snapshot [iterm_name $iterm] [clock_gating [$iterm getNet]]
+  }
+  return $snapshot
+}
+
+# The stage stops when a clock pin of the snapshot has left the tree or
+# changed its gating, or a pin has joined the tree.
+proc clock_gating_check {root snapshot label} {
+  set now [clock_gating_snapshot $root]
+  set wrong {}
+  dict for {pin gating} $snapshot {
+    if {![dict exists $now $pin]} {
+      lappend wrong "$pin off the tree"
+    } elseif {[dict get $now $pin] ne $gating} {
+      lappend wrong "$pin behind {[dict get $now $pin]}, was {$gating}"
+    }
+  }
+  dict for {pin gating} $now {
+    if {![dict exists $snapshot $pin]} {
+      lappend wrong "$pin new on the tree"
+    }
+  }
+  if {[llength $wrong] > 0} {
+    utl::error FLW 916 "clock edits ($label): [llength $wrong] of [dict size $snapshot] clock pins changed their\
+      gating: [join [lrange $wrong 0 4] {; }][expr {[llength $wrong] > 5 ? {; ...} : {}}]"
+  }
+  utl::info FLW 917 "clock edits ($label): the gating of all [dict size $snapshot] clock pins below\
+    [$root getName] is as before the edits"
+}
+
+# Supply pins of held cells that are on no net of their kind: the stage
+# stops on any, since global_connect passes over held cells (ODB-0383).
+proc clock_supplies_check {label} {
+  set open {}
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isDoNotTouch]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      incr count
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend open [iterm_name $iterm]
+      }
+    }
+  }
+  if {[llength $open] > 0} {
+    utl::error FLW 919 "clock edits ($label): [llength $open] supply pins of held cells on no net of their kind:\
+      [join [lrange $open 0 4] {, }][expr {[llength $open] > 5 ? { ...} : {}}]"
+  }
+  utl::info FLW 920 "clock edits ($label): all $count supply pins of held cells joined"
+}
+
+# The tree nets that a pin of the given gating may be hung on: for an
+# ungated pin the candidates of the ungated tree (tap_candidates); for a pin
+# behind a clock gate, the gate's output net and the candidates below it
+# through buffers; for a pin behind any other cell, none.
+proc domain_candidates {root gating} {
+  if {[llength $gating] == 0} {
+    return [tap_candidates $root]
+  }
+  set gate [[ord::get_db_block] findInst [lindex $gating 0]]
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+    return {}
+  }
+  set driver [$gate findITerm GCLK]
+  set out [$driver getNet]
+  lassign [iterm_centre $driver] x y
+  return [concat [list [list $out [pin_arrival $driver] $x $y]] [tap_candidates $out]]
+}
+
 # registers (not banks) at and below a net
 proc registers_below {net} {
   return [lmap iterm [clock_sinks_below $net] {
@@ -193,19 +304,32 @@ proc retap_late_groups {root margin offset setup_margin} {
     return 0
   }
   skip_used_tap_numbers
-  set candidates [tap_candidates $root]
+  # candidates by gating, so that no pin leaves its gate's domain
+  set by_gating [dict create]
   set choices {}
+  set gated 0
   foreach mover $movers {
     lassign $mover iterm shift
-    set own $candidates
+    set gating [clock_gating [$iterm getNet]]
+    if {![dict exists $by_gating $gating]} {
+      dict set by_gating $gating [domain_candidates $root $gating]
+    }
+    set own [dict get $by_gating $gating]
     set inst [$iterm getInst]
     set out [$inst findITerm [expr {[[$iterm getMTerm] getName] eq "CLK" && [string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
     if {$out ne "NULL" && [$out getNet] ne "NULL"} {
       # a cell is never hung below itself
       set below [clock_nets_below [$out getNet]]
-      set own [lmap candidate $candidates {
+      set own [lmap candidate $own {
         expr {[dict exists $below [lindex $candidate 0]] ? [continue] : $candidate}
       }]
+    }
+    if {[llength $own] == 0} {
+      incr left
+      continue
+    }
+    if {[llength $gating] > 0} {
+      incr gated
     }
     lappend choices [list $iterm [choose_tap $iterm [expr {[pin_arrival $iterm] - $shift}] $own]]
   }
@@ -222,9 +346,10 @@ proc retap_late_groups {root margin offset setup_margin} {
   set removed [remove_empty_taps]
   clock_edit_hold $held
   utl::info FLW 913 [format "clock edits: %d port registers more than %.1f ps after the mean of %.1f ps; %d clock pins\
-    hung higher, %d taps and repeaters in all, %d emptied ones removed, %d shifts bounded by setup slack,\
-    %d late registers left" [dict size $late] $margin $mean [llength $movers] [llength $::tap_cells] $removed $bounded $left]
-  return [llength $movers]
+    hung higher (%d of them behind a clock gate, within its domain), %d taps and repeaters in all, %d emptied ones\
+    removed, %d shifts bounded by setup slack, %d late registers or movers left" [dict size $late] $margin $mean \
+    [llength $choices] $gated [llength $::tap_cells] $removed $bounded $left]
+  return [llength $choices]
 }
 
 # Register clock pins whose slew at the slow corner exceeds the limit get a

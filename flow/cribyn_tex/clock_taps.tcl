@@ -33,11 +33,27 @@ proc new_clock_net {name} {
   return $net
 }
 
+# A new cell's supply pins are joined here, by the rules of pdn.tcl (pin VDD
+# to net VDD, VSS to VSS): the edits hold their cells (dont_touch), and
+# global_connect passes over held cells (ODB-0383), so that a later one
+# would leave them unjoined.
 proc new_clock_cell {master_name name x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set net [$block findNet $pin]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      utl::error FLW 918 "new clock cell $name: no $type net $pin for its pin $pin"
+    }
+    $iterm connect $net
+  }
   return $inst
 }
 

@@ -307,10 +307,14 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     source $::env(TOP_FLOW)/clock_edits.tcl
     set clock_root [$block findNet tex_clk]
     report_port_registers $clock_root "as read"
+    set gating_before [clock_gating_snapshot $clock_root]
     retap_late_groups $clock_root $::env(ECO_RETAP_MARGIN) $::env(ECO_RETAP_OFFSET) 5.0
+    clock_gating_check $clock_root $gating_before "late port registers"
     if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
       clock_slew_leaves $clock_root $::env(ECO_CLOCK_SLEW)
+      clock_gating_check $clock_root $gating_before "clock slew leaves"
     }
+    clock_supplies_check "after the clock edits"
     report_port_registers $clock_root "after the clock edits, new nets without parasitics"
     report_state "round $eco_round, after the clock edits"
   }

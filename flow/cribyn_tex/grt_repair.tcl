@@ -64,11 +64,14 @@ source $::env(TOP_FLOW)/port_pads.tcl
 # routed and estimated before the next reads the arrivals; then register
 # clock pins of high slew on leaves of their own (clock_edits.tcl).
 source $::env(TOP_FLOW)/clock_edits.tcl
+# every clock pin's gating before the edits, which each edit keeps
+set ::clock_gating_before [clock_gating_snapshot [[ord::get_db_block] findNet tex_clk]]
 if {$::env(TOP_PORT_TAP_MARGIN) > 0} {
   for {set pass 1} {$pass <= $::env(TOP_PORT_TAP_PASSES)} {incr pass} {
     global_route -start_incremental
     set moved [retap_late_groups [[ord::get_db_block] findNet tex_clk] $::env(TOP_PORT_TAP_MARGIN) \
       $::env(TOP_PORT_TAP_OFFSET) 5.0]
+    clock_gating_check [[ord::get_db_block] findNet tex_clk] $::clock_gating_before "late port registers, pass $pass"
     grt_reroute_end_edits congestion_post_port_taps_$pass.rpt
     report_port_registers [[ord::get_db_block] findNet tex_clk] "after the clock edits' pass $pass"
     if {$moved == 0} {
@@ -79,13 +82,19 @@ if {$::env(TOP_PORT_TAP_MARGIN) > 0} {
 if {$::env(TOP_CLOCK_SLEW) > 0} {
   global_route -start_incremental
   clock_slew_leaves [[ord::get_db_block] findNet tex_clk] $::env(TOP_CLOCK_SLEW)
+  clock_gating_check [[ord::get_db_block] findNet tex_clk] $::clock_gating_before "clock slew leaves"
   grt_reroute_end_edits congestion_post_clock_slew.rpt
 }
 if {$::env(TOP_PORT_PAD_MARGIN) > 0} {
   set pads [pad_port_registers [[ord::get_db_block] findNet tex_clk] $::env(TOP_PORT_PAD_MARGIN) \
     {global_route -start_incremental} {grt_reroute_end_edits congestion_post_port_pads.rpt}]
   utl::info FLW 905 "$pads delay buffers ahead of early port registers"
+  clock_gating_check [[ord::get_db_block] findNet tex_clk] $::clock_gating_before "port pads"
 }
+clock_supplies_check "after the clock edits"
+# the netlist right after the edits, before any repair, so that the edits
+# can be judged on their own (sign-off's equivalence on a copy of it)
+write_db $::env(RESULTS_DIR)/5_1_grt_clock_edits.odb
 
 # The clock edits' incremental routes leave congestion that a fresh route of
 # the same netlist does not (top-grt-34). With a fresh route only at the end
@@ -216,6 +225,8 @@ if {[llength $::grt_end_args] > 0} {
     grt_fresh_route congestion_final_route.rpt
   }
 }
+clock_gating_check [[ord::get_db_block] findNet tex_clk] $::clock_gating_before "end of the global route"
+clock_supplies_check "end of the global route"
 utl::info FLW 983 "global route after repair: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 report_tns
 report_port_registers [[ord::get_db_block] findNet tex_clk] "after the global route's repair"

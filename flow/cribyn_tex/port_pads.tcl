@@ -4,8 +4,8 @@
 # before the mean (top-cts-15, placement parasitics), so delay buffers go in
 # ahead of them here, on the stage's own parasitics: ahead of the highest
 # clock buffer or gate whose registers are all early port registers, else at
-# the register's own pin. Late ones are hung higher first, where
-# retap_late_port_registers is run.
+# the register's own pin. Late ones are hung higher first, where the clock
+# edits run (clock_edits.tcl).
 
 # register clock pins at the data ports: the ends of timing paths from the
 # data inputs and the starts of paths to the data outputs
@@ -163,10 +163,6 @@ proc pad_port_registers {root low_margin begin refresh} {
   return $added
 }
 
-# A late register at a data port is hung on the tree net that brings it
-# nearest the registers' mean, through tap buffers (build_taps). A clock gate
-# whose registers are all late port registers moves with them; a register
-# under a gate that also clocks others stays.
 # clock nets at and below a net, as a dict
 proc clock_nets_below {net} {
   set found [dict create $net 1]
@@ -209,105 +205,6 @@ proc remove_empty_taps {} {
     set ::tap_cells $kept
   }
   return $removed
-}
-
-# In each pass, the late port registers and the clock gates whose registers
-# are at least half late port registers move. A pin that a tap of an earlier
-# pass left late moves again, to a net chosen for an arrival as far before
-# the mean as it came after it, so that the error of the branch estimate
-# (branch_estimate) of the first pass is made up in the second.
-proc retap_late_port_registers {root high_margin begin refresh {passes 1}} {
-  set registers [lmap iterm [clock_sinks_below $root] {
-    expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm}
-  }]
-  set ports [port_register_pins $root]
-  set ::tap_cells {}
-  set ::tap_nets {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match clktap_* [$inst getName]]} {
-      lappend ::tap_cells $inst
-    }
-  }
-  set moved 0
-  for {set pass 0} {$pass < $passes} {incr pass} {
-    set mean [mean_arrival $registers]
-    set late [dict create]
-    foreach iterm $ports {
-      set arrival [pin_arrival $iterm]
-      if {$arrival > $mean + $high_margin} {
-        dict set late $iterm $arrival
-      }
-    }
-    set movers {}
-    set gates [dict create]
-    set stay 0
-    foreach iterm [dict keys $late] {
-      set driver [[$iterm getNet] getFirstOutput]
-      if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
-        lappend movers [list $iterm [dict get $late $iterm]]
-        continue
-      }
-      set gate [$driver getInst]
-      if {[dict exists $gates $gate]} {
-        continue
-      }
-      dict set gates $gate 1
-      set sinks [clock_sinks_below [[$gate findITerm GCLK] getNet]]
-      set count 0
-      foreach sink $sinks {
-        if {[dict exists $late $sink]} {
-          incr count
-        }
-      }
-      if {2 * $count >= [llength $sinks]} {
-        set clk [$gate findITerm CLK]
-        lappend movers [list $clk [dict get $late $iterm]]
-      } else {
-        incr stay
-      }
-    }
-    # what each mover's driver is, read before the first edit
-    set retaps [lmap mover $movers {
-      set driver [[[lindex $mover 0] getNet] getFirstOutput]
-      expr {$driver ne "NULL" && [string match clktap_* [[$driver getInst] getName]]}
-    }]
-    if {[llength $movers] == 0} {
-      break
-    }
-    skip_used_tap_numbers
-    eval $begin
-    set candidates [tap_candidates $root]
-    set choices {}
-    set again 0
-    foreach mover $movers retap $retaps {
-      lassign $mover iterm arrival
-      set own $candidates
-      if {[[$iterm getMTerm] getName] eq "CLK" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        # a gate is never hung below itself
-        set below [clock_nets_below [[[$iterm getInst] findITerm GCLK] getNet]]
-        set own [lmap candidate $candidates {
-          expr {[dict exists $below [lindex $candidate 0]] ? [continue] : $candidate}
-        }]
-      }
-      set target $mean
-      if {$retap} {
-        set target [expr {$mean - min(60.0, $arrival - $mean)}]
-        incr again
-      }
-      lappend choices [list $iterm [choose_tap $iterm $target $own]]
-    }
-    build_taps $choices
-    set removed [remove_empty_taps]
-    foreach inst $::tap_cells {
-      $inst setDoNotTouch 1
-    }
-    eval $refresh
-    incr moved [llength $movers]
-    utl::info FLW 906 [format "port taps, pass %d: %d port registers more than %.0f ps after the mean of %.1f ps,\
-      %d clock pins hung higher (%d again), %d gates with other registers left, %d empty taps removed" $pass \
-      [dict size $late] $high_margin $mean [llength $movers] $again $stay $removed]
-  }
-  return $moved
 }
 
 # The port registers' spread about the mean of all registers at this stage,
