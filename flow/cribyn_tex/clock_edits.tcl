@@ -328,10 +328,17 @@ proc retap_late_groups {root margin offset setup_margin} {
       incr left
       continue
     }
+    # a move that its own estimate puts less than 10 ps earlier is left (a
+    # pin behind a gate may have no earlier net in its domain)
+    set choice [choose_tap $iterm [expr {[pin_arrival $iterm] - $shift}] $own]
+    if {[branch_estimate $choice {*}[iterm_centre $iterm]] > [pin_arrival $iterm] - 10.0} {
+      incr left
+      continue
+    }
     if {[llength $gating] > 0} {
       incr gated
     }
-    lappend choices [list $iterm [choose_tap $iterm [expr {[pin_arrival $iterm] - $shift}] $own]]
+    lappend choices [list $iterm $choice]
   }
   set held [clock_edit_release]
   # every tap so far, so that taps that this pass empties are removed
