@@ -308,6 +308,8 @@ proc retap_late_groups {root margin offset setup_margin} {
   set by_gating [dict create]
   set choices {}
   set gated 0
+  set left_domain 0
+  set left_estimate 0
   foreach mover $movers {
     lassign $mover iterm shift
     set gating [clock_gating [$iterm getNet]]
@@ -325,14 +327,14 @@ proc retap_late_groups {root margin offset setup_margin} {
       }]
     }
     if {[llength $own] == 0} {
-      incr left
+      incr left_domain
       continue
     }
     # a move that its own estimate puts less than 10 ps earlier is left (a
     # pin behind a gate may have no earlier net in its domain)
     set choice [choose_tap $iterm [expr {[pin_arrival $iterm] - $shift}] $own]
     if {[branch_estimate $choice {*}[iterm_centre $iterm]] > [pin_arrival $iterm] - 10.0} {
-      incr left
+      incr left_estimate
       continue
     }
     if {[llength $gating] > 0} {
@@ -354,8 +356,9 @@ proc retap_late_groups {root margin offset setup_margin} {
   clock_edit_hold $held
   utl::info FLW 913 [format "clock edits: %d port registers more than %.1f ps after the mean of %.1f ps; %d clock pins\
     hung higher (%d of them behind a clock gate, within its domain), %d taps and repeaters in all, %d emptied ones\
-    removed, %d shifts bounded by setup slack, %d late registers or movers left" [dict size $late] $margin $mean \
-    [llength $choices] $gated [llength $::tap_cells] $removed $bounded $left]
+    removed, %d shifts bounded by setup slack; left: %d late registers with a shift under 10 ps, %d movers with no\
+    net of their domain, %d whose best net the estimate put less than 10 ps earlier" [dict size $late] $margin $mean \
+    [llength $choices] $gated [llength $::tap_cells] $removed $bounded $left $left_domain $left_estimate]
   return [llength $choices]
 }
 
