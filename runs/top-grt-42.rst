@@ -40,7 +40,8 @@ was running, so the trial was laid out on the placed bank's views and its tree o
   (21:11 to 21:25 UTC), ``make -C flow bank-cts-views NUM_CORES=1``;
 - ``make -C flow top-cts NUM_CORES=4 TOP_TREE_VIEWS=$PWD/build/tex_bank_cts_views BANK_INSERTION_PS=409``
   (21:25 to 21:34 UTC);
-- ``make -C flow top-grt TOP_GRT_CORES=4`` with the same views, from 21:34 UTC, at commit 919e83a's flow.
+- ``make -C flow top-grt TOP_GRT_CORES=4`` with the same views, from 21:34 UTC, at commit 919e83a's flow
+  (stopped, below).
 
 Probes on the trial's tree (``4_cts.odb``, placement parasitics, two passes of the edits at a margin of 20 ps
 and an offset of -20 ps, the gating read before and after with the procedures of commit 7027c3f):
@@ -52,15 +53,20 @@ and an offset of -20 ps, the gating read before and after with the procedures of
      - Clock pins moved (pass 1, 2)
      - Clock pins whose gating changed
      - ``signoff run signoff/cribyn_tex.toml --only equiv`` on the probe's database
+     - ``--only gatesim``
    * - commit a672e01
      - 152, 71
      - 5 of 8,976 (``u_front.u_desc_table.g_entry[8].pitch_value[8]``, four beats of
        ``u_return.u_output.g_entry[1]`` behind ``u_gate.u_icg_part25``)
      - FAIL: 5 of 9,060 registers' next states differ, the same five
+     - FAIL, 10 of 18 items (607 s): 8 of the 9 runs on this netlist fail from every seed, the workload among
+       them (wrong texel data, and ``texel_data changed while texel_ready was low`` in ``+test=hold``); all 9
+       pass on the synthesised netlist
    * - commit 7027c3f
      - 151, 66 (none behind a clock gate)
      - 0 of 8,976
      - PASS, 6 of 6 items
+     - not run on the probe; passed on the stage's own database (below)
 
 The grid's ``pins`` item passed on the second probe's database; its ``connected`` items failed there on 638
 pins, since a probe does not legalise the new cells.
@@ -83,7 +89,15 @@ banks put back on ``tex_bank`` as the flow's final stage does (``bank_route_abst
 copied as ``6_final.odb`` of a variant ``grtedits``:
 ``signoff run signoff/cribyn_tex.toml --only equiv,grid -D TOP_VARIANT=grtedits
 -D BANK_VIEWS=build/tex_bank_cts_views -j 2`` read PASS on equivalence (6 of 6 items) and the grid (7 of 7, the
-supply pins among them), SIGNOFF PARTIAL.
+supply pins among them), SIGNOFF PARTIAL. ``signoff run signoff/cribyn_tex.toml --only gatesim
+-D TOP_VARIANT=grtedits -D BANK_VIEWS=build/tex_bank_cts_views -j 3`` (576 s) passed 18 of 18 items: the nine
+runs, workload, misses and footprint among them, on the synthesised and on this netlist, from seed1, seed2,
+seed3 and ones.
+
+The stage then routed every net afresh (``[INFO FLW-0914] global route after the clock edits, routed afresh:
+setup -303.8 ps, hold -75.7 ps``) and was stopped there at 22:29 UTC, in its first slew repair, so that the
+bank's route had the machine: the gating check at the stage's end has not run on this trial, and the stage has
+not yet run to its end with the current edits.
 
 Not judged here: the late registers that the edits left. On this trial, 150 port registers stayed more than 45.5
 ps late at the global route's parasitics after the two passes, against none on top-cts-17's tree in top-grt-40,
