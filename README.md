@@ -63,6 +63,7 @@ The project needs the installed sign-off command `signoff`, which judges every l
 | `make -C flow top-skew-split` | a report that splits each failing setup path of the top's global route into clock skew and data path (`flow/common/report_skew_split.tcl`) |
 | `make flat-timing clock-report utilization scan-flush-final cell-audit-final` | the own checks on the final databases; all but the scan flush run their bad input first (the scan flush meets its bad input in CI, `make scan-flush`) |
 | `make supply-stack-trim` | the bank ECO stage's removal of a supply via stack at a router marker (`flow/common/supply_stack_trim.tcl`) on the placed bank's grid; fails first on markers it must leave and on a report it cannot read |
+| `make clock-edits-check` | the clock edits' guards on the placed bank (`tests/cases/clock_edits_gating.tcl`): a register behind a clock gate hung on `tex_clk` and a held cell whose supply pins are on no net must each stop the run (FLW-0916, FLW-0919); a leaf within a gate's domain passes. In `make checks`, so in CI |
 | `make late-select-equiv` | proves the return path with its `texel_ready` decisions split (`tex_late_select`) equivalent to the RTL before the split, and fails on a swapped select |
 | `make floorplan-check` | pin sides and pin order, keep-outs, chains and routing layers of the placed bank against its settings and pin-order files; fails first on a database with two pins swapped |
 | `make floorplan-check-top` | the same for the top on its newest database: its six pin-order files, each `lsu_out[i]` at the x of `lsu_in[i]`, 40 chains, signal pins to M7 and supply pins to M9; fails first on two swapped pass-through outputs |
