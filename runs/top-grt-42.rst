@@ -99,8 +99,14 @@ setup -303.8 ps, hold -75.7 ps``) and was stopped there at 22:29 UTC, in its fir
 bank's route had the machine: the gating check at the stage's end has not run on this trial, and the stage has
 not yet run to its end with the current edits.
 
-Not judged here: the late registers that the edits left. On this trial, 150 port registers stayed more than 45.5
-ps late at the global route's parasitics after the two passes, against none on top-cts-17's tree in top-grt-40,
-whose edits had no gating rule. The trial's setup before repair (-326.7 ps) bounded many shifts, and the line
-did not then say how many movers had no earlier net in their domain; it now counts the three reasons apart.
-Nothing of this trial is a figure of the product: its bank views are the placed bank's.
+The stage ran once more on the same tree with the log line that counts why late registers stay (commit
+f989dc1; ``make -C flow top-grt TOP_WORK=$PWD/build/trial_top TOP_GRT_CORES=8`` with the same views, 23:52 to
+01:08 UTC, stopped in its first slew repair so that the product's top had the machine). Its edits and guards
+repeated the lines above, and the first pass read::
+
+    [INFO FLW-0913] clock edits: 1459 port registers more than 20.0 ps after the mean of 688.3 ps; 110 clock pins hung higher (0 of them behind a clock gate, within its domain), 198 taps and repeaters in all, 0 emptied ones removed, 32 shifts bounded by setup slack; left: 510 late registers with a shift under 10 ps, 0 movers with no net of their domain, 5 whose best net the estimate put less than 10 ps earlier
+
+So on this trial the registers that stayed late were held by their own setup slack (-326.7 ps before repair),
+not by the gating rule: 150 port registers stayed more than 45.5 ps late after the two passes, against none on
+top-cts-17's tree in top-grt-40. Nothing of this trial is a figure of the product: its bank views are the placed
+bank's.
