@@ -1,6 +1,6 @@
 # Cribyn-TEX
 
-Cribyn-TEX is the texture L1 cache of one GPU streaming multiprocessor. It takes one pixel quad per cycle from the sampler, fetches the 16 bilinear taps of the quad's four lanes from four cache banks, and returns the live lanes' texels to the filter in quad order. Misses go to L2 over a credit-based link, and a quad that misses is replayed from a lane-mask FIFO once its fills have arrived. The block is built in ASAP7 at 1.1 GHz on the yield-approved cell list, as a two-level hierarchy: the bank partition `tex_bank`, hardened once and placed four times (`u_bank0` to `u_bank3`), and the top `cribyn_tex`, which holds the front end, the replay and return path, the miss and fill logic, the register port and a two-stage pass-through bus. The bank `tex_bank` reads SIGNOFF PASS (signoff-bank-12); the top is not signed off yet (status below).
+Cribyn-TEX is the texture L1 cache of one GPU streaming multiprocessor. It takes one pixel quad per cycle from the sampler, fetches the 16 bilinear taps of the quad's four lanes from four cache banks, and returns the live lanes' texels to the filter in quad order. Misses go to L2 over a credit-based link, and a quad that misses is replayed from a lane-mask FIFO once its fills have arrived. The block is built in ASAP7 at 1.1 GHz on the yield-approved cell list, as a two-level hierarchy: the bank partition `tex_bank`, hardened once and placed four times (`u_bank0` to `u_bank3`), and the top `cribyn_tex`, which holds the front end, the replay and return path, the miss and fill logic, the register port and a two-stage pass-through bus. The bank `tex_bank` reads SIGNOFF PASS (signoff-bank-12, and signoff-bank-13 on the bank rebuilt from an empty build folder); the top is not signed off yet (status below).
 
 ![cribyn_tex routed, run top-route-06](runs/top-route-06.png)
 
@@ -10,7 +10,7 @@ The picture is the routed top of run top-route-06, on the mended RTL and the rou
 
 The top's flow since signoff-top-03. The top's SDCs hold the banks' input pins to the cells' 320 ps of slew, which the banks' timing views carry no limit for; against them, signoff-top-03's layout reads 726 pins over it at SS, worst `u_bank0/fill_data[159]` at 945.4 ps (signoff-top-04), and flat timing of both levels read -201.9 ps of setup at SS behind such a pin (checks-02). The global route (`flow/cribyn_tex/grt_repair.tcl`) re-reads the SDC and makes clock edits (`flow/cribyn_tex/clock_edits.tcl`, on by default): each leaf buffer or clock gate whose registers are at least half late port registers, and each other late port register, is hung on an earlier tree net of its own clock gate's domain (the ungated tree for a pin behind no gate), in two passes bounded by the moved registers' setup slack, and register clock pins over 70 ps of slew get a leaf of their own; it then routes afresh and repairs slew with repeaters every 150 um. The stage stops if an edit changed any clock pin's gating (FLW-0916) or left a held cell's supply pin on no net (FLW-0919), and writes `5_1_grt_clock_edits.odb` right after the edits; `make clock-edits-check` shows both guards stop on bad inputs. The last `make signoff` from a clean checkout, at commit a672e01, failed equivalence (181 registers), the workload in gate simulation, power and the drop, and the grid's supply pins (588, all on clktap cells), none of which `signoff/pending` covered: those edits hung pins behind clock gates on the ungated tree, and global_connect passed over their held tap cells. On the tree of the trial top-grt-42 (placed on the placed bank's views), sign-off's equivalence check failed on 5 of 9,060 registers after that commit's edits and passed after the current ones (`signoff run --only equiv` on probes' databases), and on the trial's global-route database right after the current edits, equivalence and the grid passed (`signoff run --only equiv,grid`; record `runs/top-grt-42.rst`). The current flow's top has not yet been laid out to the end or signed off, so the record's figures (`runs/signoff.csv`, from signoff-top-04) stand in `signoff/pending` until that run renews them. Earlier, on top-cts-17's tree without the gating rule, the edits put no port register more than 45.5 ps from the registers' mean at the global route's parasitics (top-grt-40, record `runs/top-grt-40.rst`), and the ECO stage's detailed route proved a full route of the top (top-eco-03), so the edits live in the global route.
 
-The bank's RTL is unchanged. On this machine it was rebuilt from an empty build folder with the flow of the last pass, and its stages repeat the earlier runs exactly: the global route's repair lines equal bank-grt-09's, and the detailed route's violation counts equal bank-route-11's in every iteration, to one marker after iteration 20 (bank-route-13, 6 h 32 min at 12 threads, after two routes cut off by the end of a session). The marker was M3 spacing between the VSS pad of the via stack from the M2 rail to the M5 strap at (17.58, 54.00) um and `net4388`, the write data of `tag[22]`; the bank's ECO stage now removes such a stack (`flow/common/supply_stack_trim.tcl`; its rail stays joined to the straps 5.4 um to either side), and did so here (bank-eco-11). Its sign-off run signoff-bank-11 passed every check, routing included (0 violations, 0 shorts, 0 opens), and failed only on the pending row of that marker, which no longer fails and was removed: setup +2.3 ps at SS after the ECO stage's threshold swaps (+168.0 TT, +232.3 FF), hold +7.6 ps at FF, port-register skew 36.3 ps against 45.5, clock slew 48.9 ps against 60, slew and capacitance, the metal trace, DRC (258 rules), the drop (0.51%), bench, gate simulation, equivalence, coverage and mutants. signoff-bank-12, the same run without the row, reads SIGNOFF PASS for `tex_bank`.
+The bank's RTL is unchanged. On this machine it was rebuilt from an empty build folder with the flow of the last pass, and its stages repeat the earlier runs exactly: the global route's repair lines equal bank-grt-09's, and the detailed route's violation counts equal bank-route-11's in every iteration, to one marker after iteration 20 (bank-route-13, 6 h 32 min at 12 threads, after two routes cut off by the end of a session). The marker was M3 spacing between the VSS pad of the via stack from the M2 rail to the M5 strap at (17.58, 54.00) um and `net4388`, the write data of `tag[22]`; the bank's ECO stage now removes such a stack (`flow/common/supply_stack_trim.tcl`; its rail stays joined to the straps 5.4 um to either side), and did so here (bank-eco-11). Its sign-off run signoff-bank-11 passed every check, routing included (0 violations, 0 shorts, 0 opens), and failed only on the pending row of that marker, which no longer fails and was removed: setup +2.3 ps at SS after the ECO stage's threshold swaps (+168.0 TT, +232.3 FF), hold +7.6 ps at FF, port-register skew 36.3 ps against 45.5, clock slew 48.9 ps against 60, slew and capacitance, the metal trace, DRC (258 rules), the drop (0.51%), bench, gate simulation, equivalence, coverage and mutants. signoff-bank-12, the same run without the row, reads SIGNOFF PASS for `tex_bank`. On the machine of 2026-12-27 the bank was built again from an empty build folder with the Makefile's thread counts: its route's violation counts equal bank-route-13's, its ECO stage's line bank-eco-11's, and signoff-bank-13 reads SIGNOFF PASS with signoff-bank-12's figures (record `runs/rebuild-03.rst`).
 
 The top's first sign-off run of the second pass, with no ECO stage and on the RTL before the mend (signoff-top-02), passed macros, the metal trace, DRC, equivalence, bench, gate simulation, coverage, mutants, power and the constraints checks, and was open on setup (-82.1 ps at SS, 181 endpoints, bank outputs into the output buffer's gate enables first), hold (-37.8 ps at FF on `lsu_in` into `lsu_stage1`), port-register skew (89.6 ps at SS against 45.5), slew (217 pins at SS), the drop (3.20% VDD, 3.36% VSS, peaks over the banks), one routing violation and levels. Figures of the targets table are the first pass's unless a row names a run of the second. Open items stand in `signoff/pending` and at the end of this page.
 
