@@ -47,5 +47,30 @@ The top
 ``make -C flow top-grt`` with the Makefile's thread counts (six to placement, four for the tree, eight for the
 global route) started at 01:01 UTC on the routed bank's final views: placement at 01:20 UTC (the placement
 repair's last line ``tns max -12.14``), the tree by 01:35 UTC, and the global route, with the clock edits and
-their guards of commit 7027c3f, from then on. What it gave is in the closing lines of this record when it ended
-within the session.
+their guards of commit 7027c3f (the flow of commit 9495b8c), from then on. Its lines up to the fresh route after
+the edits, at the global route's parasitics::
+
+    [INFO FLW-0981] global route before repair: setup -111.9 ps, hold -33.0 ps
+    [INFO FLW-0913] clock edits: 1587 port registers more than 20.0 ps after the mean of 732.8 ps; 149 clock pins hung higher (0 of them behind a clock gate, within its domain), 212 taps and repeaters in all, 0 emptied ones removed, 13 shifts bounded by setup slack; left: 19 late registers with a shift under 10 ps, 0 movers with no net of their domain, 10 whose best net the estimate put less than 10 ps earlier
+    [INFO FLW-0917] clock edits (late port registers, pass 1): the gating of all 8976 clock pins below tex_clk is as before the edits
+    [INFO FLW-0908] port registers, after the clock edits' pass 1: 2791 from 669.0 to 784.7 ps against a mean of 726.9 ps over 8971 registers, 37 more than 45.5 ps late, 6 more than 45.5 ps early
+    [INFO FLW-0913] clock edits: 417 port registers more than 20.0 ps after the mean of 726.9 ps; 29 clock pins hung higher (0 of them behind a clock gate, within its domain), 246 taps and repeaters in all, 5 emptied ones removed, 9 shifts bounded by setup slack; left: 20 late registers with a shift under 10 ps, 0 movers with no net of their domain, 30 whose best net the estimate put less than 10 ps earlier
+    [INFO FLW-0917] clock edits (late port registers, pass 2): the gating of all 8976 clock pins below tex_clk is as before the edits
+    [INFO FLW-0908] port registers, after the clock edits' pass 2: 2791 from 673.4 to 777.6 ps against a mean of 726.4 ps over 8971 registers, 48 more than 45.5 ps late, 6 more than 45.5 ps early
+    [INFO FLW-0979] clock edits: 211 register clock pins on 16 nets over 70.0 ps of slew, 23 leaf buffers added
+    [INFO FLW-0917] clock edits (clock slew leaves): the gating of all 8976 clock pins below tex_clk is as before the edits
+    [INFO FLW-0920] clock edits (after the clock edits): all 3846 supply pins of held cells joined
+    [WARNING FLW-0909] the fresh route left congestion: .../congestion_post_clock_edits_route.rpt
+    [INFO FLW-0914] global route after the clock edits, routed afresh: setup -177.2 ps, hold -47.3 ps
+
+The fresh route's table reads 0 overflow on every layer (1,355,538 um of wire), while its report names one
+gcell at (228.57, 171.00) um with a vertical usage of 30 against 29. The second pass left more port registers
+late than the first (48 against 37), with the latest earlier (777.6 against 784.7 ps).
+
+edits-top-01: the stage's ``5_1_grt_clock_edits.odb`` (written right after the edits), with the banks put back on
+``tex_bank`` in a probe, as ``6_final.odb`` of a variant ``grtedits``: ``signoff run signoff/cribyn_tex.toml
+--only equiv,grid,gatesim -D TOP_VARIANT=grtedits -j 3 --out build/signoff/edits-top-01`` (01:59 to 02:11 UTC) read
+PASS on equivalence (6 of 6 items), the grid (7 of 7, the supply pins among them) and gate simulation (18 of 18,
+the nine runs on both netlists from four seeds), SIGNOFF PARTIAL. These are the three checks that the clean
+checkout at commit a672e01 failed; power and the drop, which ran the workload on the final netlist there, need
+the routed top's parasitics and have not run.
