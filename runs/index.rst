@@ -1025,7 +1025,7 @@ Figures are the tool's own, from the run named. Placement runs use ideal clocks 
      - 132,380 over both levels
      - 75.3%
 
-Rebuild: ``rebuild-01`` and ``rebuild-02`` (both levels rebuilt from the committed files on a new machine through the bank's and the top's trees; the repair lines equal bank-cts-08 and top-cts-09); ``rebuild-03`` (the bank rebuilt on another new machine through its ECO stage and final views, its route's counts equal to bank-route-13's; signoff-bank-13 reads SIGNOFF PASS with signoff-bank-12's figures).
+Rebuild: ``rebuild-01`` and ``rebuild-02`` (both levels rebuilt from the committed files on a new machine through the bank's and the top's trees; the repair lines equal bank-cts-08 and top-cts-09); ``rebuild-03`` (the bank rebuilt on another new machine through its ECO stage and final views, its route's counts equal to bank-route-13's; signoff-bank-13 reads SIGNOFF PASS with signoff-bank-12's figures; the top on its final views through the global route with the current clock edits: -35.3 ps setup, -17.7 ps hold, 0 overflow, no port register more than 45.5 ps from the mean, at the global route's parasitics; edits-top-01, sign-off's equivalence, grid and gate simulation passing on that top right after the edits).
 
 Function runs: ``bench-01`` (first bench run on the integrated RTL), ``mutants-01`` (reference runs on the Yosys-read RTL) and ``function-02`` (``make function THREADS=2`` on the RTL of commit ff580a2, after both RTL changes of the second pass: bench 11 of 11, lines 99.77%, branches 99.67%, mutants 30 of 30 and 19 of 20 control, the same survivor as before). Also ``mutants-02`` (the bank's mutation step with the victim order and the refill after an invalidate: 29 of 30 and 20 of 20, one survivor that no test at the top's ports can show). ``function-03`` (the register port mended against a tex_clk reset: ``+test=regreset`` failed 135 of 282 cases before and none after; bench 9 of 9, lines 99.35%, branches 99.39%, mutants 30 of 30 and 18 of 20), with ``bank-function-03`` (the bank's list now the top's nine runs: 100% lines and branches, 28 of 30 and 20 of 20) ``function-04`` (the sector sweep's third lookup: 30 of 30 and 19 of 20) and ``bank-function-04`` (the victim order over every set: 29 of 30 and 20 of 20). Clock edits at the top's global route: ``top-grt-40`` (leaves and gates of late port registers hung nearer the root, on top-cts-17's tree: none of 2,792 port registers more than 45.5 ps from the mean at the global route's parasitics; setup -76.1 ps after a fresh route at the stage's end that no repair followed; with top-eco-03, the same edits in the ECO stage, whose route proved a full route, and top-grt-39, a crash at the first slew leaf); ``top-grt-42`` (the edits held to each pin's clock gate, on a trial top placed on the placed bank's views: on its tree the edits of commit a672e01 changed the gating of 5 of 8,976 clock pins, and sign-off's equivalence failed on those 5 registers; the current edits changed none, and equivalence and the grid passed on the global route's database right after them). Own checks: ``checks-01`` (four-state reset check, scan shift through the placed top with its banks) and ``checks-02`` (on signoff-top-03's final netlists: scan flush passes on both levels; flat timing fails, -201.9 ps setup at SS on the bank's first stage behind an input pin at 701 ps of slew, which the banks' views carry no limit for, and -52.2 ps hold at FF on ``lsu_in``; the clock report's 91 ps over every sink fails on both levels; utilization, cell audit and the top's floorplan check pass). Bank: ``bank-route-13`` (the bank's route from the same global route, counts equal to bank-route-11's to 1 marker after iteration 20; the ECO stage removed the supply via stack at it, bank-eco-11, and signoff-bank-11 passed every check but the pending row of that marker, which was removed). Trials of the mended RTL's top: ``top-grt-28`` (placed on the placed bank's abstract, tree on the bank's tree views: setup -1.8 ps and hold -5.9 ps after the global route's repairs; at that stage 501 port registers more than 45 ps after the registers' mean; with edge trees, top-grt-30, 157, and -83.0 ps after the tree on the front end; pads and moves of late port registers tested on the trees with placement parasitics). ``top-grt-34`` (the moves and pads through the global route's repairs, once EST-0104 was found to be the estimator's marks on nets edited by odb, which only an estimate from placement clears: setup -3.2 ps, hold -7.1 ps, 82 port registers more than 45.5 ps late and none early, congestion left by the incremental routes; with top-grt-33, whose closing reroute stopped on that congestion). Reports: ``top-ir-02`` (the top's drop at the banks on an estimate from a placed trial top: each bank pin's current is drawn at the middle of its strap, and the grid now centres an M6 pair there and doubles M6 over the register files, 2.84% and 2.92% before, 0.98% and 1.19% after), ``top-skew-01`` (the top's global-route misses split into clock skew and data path), ``hold-count-01`` (hold buffers counted in the databases, against the resizer's own line). Trials: ``top-eco-01`` (the top's ECO stage on a copy of top-route-04, stopped in its detailed route), ``bank-eco-04`` (the bank's ECO stage on bank-route-08: -19.1 ps at SS after its repair, 16,104 violations after its route's first iteration, stopped).
 

@@ -1,5 +1,5 @@
-rebuild-03: the bank rebuilt on a new machine and signed off again (signoff-bank-13); the top's stages in progress
-====================================================================================================================
+rebuild-03: the bank rebuilt on a new machine and signed off again (signoff-bank-13); the top through its global route
+======================================================================================================================
 
 The build folder was empty at the start of the session of 2026-12-27. The bank was built from the committed files
 as ``make signoff`` builds it, with the Makefile's own thread counts (four for synthesis to the tree, twelve for
@@ -46,9 +46,9 @@ The top
 
 ``make -C flow top-grt`` with the Makefile's thread counts (six to placement, four for the tree, eight for the
 global route) started at 01:01 UTC on the routed bank's final views: placement at 01:20 UTC (the placement
-repair's last line ``tns max -12.14``), the tree by 01:35 UTC, and the global route, with the clock edits and
-their guards of commit 7027c3f (the flow of commit 9495b8c), from then on. Its lines up to the fresh route after
-the edits, at the global route's parasitics::
+repair's last line ``tns max -12.14``), the tree at 01:31 UTC, and the global route, with the clock edits and
+their guards of commit 7027c3f (the flow of commit 9495b8c), from 01:32 UTC. Its lines up to the fresh route
+after the edits, at the global route's parasitics::
 
     [INFO FLW-0981] global route before repair: setup -111.9 ps, hold -33.0 ps
     [INFO FLW-0913] clock edits: 1587 port registers more than 20.0 ps after the mean of 732.8 ps; 149 clock pins hung higher (0 of them behind a clock gate, within its domain), 212 taps and repeaters in all, 0 emptied ones removed, 13 shifts bounded by setup slack; left: 19 late registers with a shift under 10 ps, 0 movers with no net of their domain, 10 whose best net the estimate put less than 10 ps earlier
@@ -66,6 +66,26 @@ the edits, at the global route's parasitics::
 The fresh route's table reads 0 overflow on every layer (1,355,538 um of wire), while its report names one
 gcell at (228.57, 171.00) um with a vertical usage of 30 against 29. The second pass left more port registers
 late than the first (48 against 37), with the latest earlier (777.6 against 784.7 ps).
+
+The stage ended at 03:22 UTC (1 h 50 min at 8 threads): the first setup repair left -32.6 ps, the second slew
+repair -104.7 ps setup and -71.8 ps hold, the closing round -9.5 ps on 3 endpoints; the last incremental route
+had left congestion, so the stage routed every net afresh at its end, and that route's timing is the stage's::
+
+    [INFO FLW-0915] the last incremental route left congestion (congestion_post_clock_edits_route.rpt); the stage ends with a fresh route
+    Total          7086337       2152352           30.37%             0 /  0 /  0
+    [WARNING FLW-0909] the fresh route left congestion: .../congestion_final_route.rpt
+    [INFO FLW-0917] clock edits (end of the global route): the gating of all 8976 clock pins below tex_clk is as before the edits
+    [INFO FLW-0920] clock edits (end of the global route): all 3846 supply pins of held cells joined
+    [INFO FLW-0983] global route after repair: setup -35.3 ps, hold -17.7 ps
+    [INFO FLW-0908] port registers, after the global route's repair: 2791 from 686.4 to 774.8 ps against a mean of 729.7 ps over 8971 registers, 0 more than 45.5 ps late, 0 more than 45.5 ps early
+
+The fresh route's table reads 0 overflow; its report again names one gcell with a usage of 30 against 29. The
+worst setup paths (``5_1_grt_skew_split.rpt``): ``u_bank0/fill_data[32]`` from
+``u_miss.u_fill.fill_data[32]`` (-35.3 ps, into a bank pin), ``scan_en`` into a dispatch flop's SE (-32.2 ps),
+the miss queue's address entries from ``u_miss.u_queue.write_pointer[0]`` (-31.5 ps with 36.9 ps of skew against
+them), ``quad_valid`` into ``u_regs.u_sequencer.in_flight`` and ``l2_fill_data`` into ``u_miss.u_fill.arrive_data``
+(-22 to -23 ps). All are at the global route's parasitics, not sign-off figures; the stage's database is
+``5_1_grt.odb``, from which the detailed route (``make -C flow top-route``, about 4 h) starts.
 
 edits-top-01: the stage's ``5_1_grt_clock_edits.odb`` (written right after the edits), with the banks put back on
 ``tex_bank`` in a probe, as ``6_final.odb`` of a variant ``grtedits``: ``signoff run signoff/cribyn_tex.toml

@@ -8,7 +8,7 @@ The picture is the routed top of run top-route-06, on the mended RTL and the rou
 
 **Status: not signed off.** The register port was mended against a tex_clk reset that meets an access (commit 9bba143): before, such a reset could give a read acknowledged with 0, an acknowledged write that the reset then erased, a stray second acknowledge and an acknowledge while the tex_clk logic was in reset. The new run `+test=regreset` failed 135 of its 282 cases on the old RTL and passes on the new, with the other eight runs, coverage and mutants (function-03). The top was laid out again on the mended RTL and on the routed bank's final views (record runs/top-route-06.rst): synthesis (top-synth-04), placement (top-place-14, 59,622 um² of cells, 74%), tree (top-cts-17), global route (top-grt-37: setup -22.5 ps on 36 endpoints, all port paths, hold -22.1 ps, overflow 0, after the closing setup round was changed to route its changes after the repair, since the incremental router had stopped with GRT-0228 in top-grt-36), detailed route (top-route-06, 4 h 2 min at 14 threads, 0 violations after ten iterations), final stage and ECO stage (top-eco-02: 779 threshold swaps, setup at SS from -63.0 to -43.9 ps). Its sign-off run signoff-top-03 (`signoff run signoff/cribyn_tex.toml -j 11 --record`) read SIGNOFF FAIL for `cribyn_tex`: 23 checks passed, among them DRC (0 violations on 174 of 868 windows), the metal trace, routing (0 violations), the drop (1.68%, 11.8 mV, against 2%, on the grid that centres an M6 pair on each bank), equivalence, crossings, structure, bench, gate simulation, coverage, mutants and power (148.6 mW); it failed only on the pending rows of routing, the drop and levels, under which nothing fails any more (the rows are removed), and is open on setup (-43.9 ps at SS, 25 endpoints, bank outputs into the output buffer's gate enables), hold (-36.8 ps at FF, 508 endpoints, `lsu_in` into `lsu_stage1`), port-register skew (102.4 ps at SS against 45.5, 607 of 2,792 over) with clock slew (223.8 ps at TT on 14 pins), and slew (66 pins at SS) with one capacitance pin. The own checks on this netlist (checks-02) were running when the session ended; the scan flush passed on the bank's 8 chains and all 40 of the top's.
 
-The top's flow since signoff-top-03. The top's SDCs hold the banks' input pins to the cells' 320 ps of slew, which the banks' timing views carry no limit for; against them, signoff-top-03's layout reads 726 pins over it at SS, worst `u_bank0/fill_data[159]` at 945.4 ps (signoff-top-04), and flat timing of both levels read -201.9 ps of setup at SS behind such a pin (checks-02). The global route (`flow/cribyn_tex/grt_repair.tcl`) re-reads the SDC and makes clock edits (`flow/cribyn_tex/clock_edits.tcl`, on by default): each leaf buffer or clock gate whose registers are at least half late port registers, and each other late port register, is hung on an earlier tree net of its own clock gate's domain (the ungated tree for a pin behind no gate), in two passes bounded by the moved registers' setup slack, and register clock pins over 70 ps of slew get a leaf of their own; it then routes afresh and repairs slew with repeaters every 150 um. The stage stops if an edit changed any clock pin's gating (FLW-0916) or left a held cell's supply pin on no net (FLW-0919), and writes `5_1_grt_clock_edits.odb` right after the edits; `make clock-edits-check` shows both guards stop on bad inputs. The last `make signoff` from a clean checkout, at commit a672e01, failed equivalence (181 registers), the workload in gate simulation, power and the drop, and the grid's supply pins (588, all on clktap cells), none of which `signoff/pending` covered: those edits hung pins behind clock gates on the ungated tree, and global_connect passed over their held tap cells. On the tree of the trial top-grt-42 (placed on the placed bank's views), sign-off's equivalence check failed on 5 of 9,060 registers after that commit's edits and passed after the current ones (`signoff run --only equiv` on probes' databases), and on the trial's global-route database right after the current edits, equivalence and the grid passed (`signoff run --only equiv,grid`; record `runs/top-grt-42.rst`). On the product's top, rebuilt on the routed bank's final views, the global route's database right after the edits passes sign-off's equivalence, grid and gate simulation (edits-top-01, `signoff run --only equiv,grid,gatesim`; record `runs/rebuild-03.rst`). The current flow's top has not yet been laid out to the end or signed off, so the record's figures (`runs/signoff.csv`, from signoff-top-04) stand in `signoff/pending` until that run renews them. Earlier, on top-cts-17's tree without the gating rule, the edits put no port register more than 45.5 ps from the registers' mean at the global route's parasitics (top-grt-40, record `runs/top-grt-40.rst`), and the ECO stage's detailed route proved a full route of the top (top-eco-03), so the edits live in the global route.
+The top's flow since signoff-top-03. The top's SDCs hold the banks' input pins to the cells' 320 ps of slew, which the banks' timing views carry no limit for; against them, signoff-top-03's layout reads 726 pins over it at SS, worst `u_bank0/fill_data[159]` at 945.4 ps (signoff-top-04), and flat timing of both levels read -201.9 ps of setup at SS behind such a pin (checks-02). The global route (`flow/cribyn_tex/grt_repair.tcl`) re-reads the SDC and makes clock edits (`flow/cribyn_tex/clock_edits.tcl`, on by default): each leaf buffer or clock gate whose registers are at least half late port registers, and each other late port register, is hung on an earlier tree net of its own clock gate's domain (the ungated tree for a pin behind no gate), in two passes bounded by the moved registers' setup slack, and register clock pins over 70 ps of slew get a leaf of their own; it then routes afresh and repairs slew with repeaters every 150 um. The stage stops if an edit changed any clock pin's gating (FLW-0916) or left a held cell's supply pin on no net (FLW-0919), and writes `5_1_grt_clock_edits.odb` right after the edits; `make clock-edits-check` shows both guards stop on bad inputs. The last `make signoff` from a clean checkout, at commit a672e01, failed equivalence (181 registers), the workload in gate simulation, power and the drop, and the grid's supply pins (588, all on clktap cells), none of which `signoff/pending` covered: those edits hung pins behind clock gates on the ungated tree, and global_connect passed over their held tap cells. On the tree of the trial top-grt-42 (placed on the placed bank's views), sign-off's equivalence check failed on 5 of 9,060 registers after that commit's edits and passed after the current ones (`signoff run --only equiv` on probes' databases), and on the trial's global-route database right after the current edits, equivalence and the grid passed (`signoff run --only equiv,grid`; record `runs/top-grt-42.rst`). On the product's top, rebuilt on the routed bank's final views, the global route's database right after the edits passes sign-off's equivalence, grid and gate simulation (edits-top-01, `signoff run --only equiv,grid,gatesim`; record `runs/rebuild-03.rst`). That top's global route then ran to its end with the guards passing: setup -35.3 ps and hold -17.7 ps at its own parasitics, 0 overflow, and all 2,791 port registers within 45.5 ps of the registers' mean (686.4 to 774.8 ps against 729.7 ps). Its detailed route, final and ECO stages and sign-off have not run: the current flow's top has not yet been laid out to the end or signed off, so the record's figures (`runs/signoff.csv`, from signoff-top-04) stand in `signoff/pending` until that run renews them. Earlier, on top-cts-17's tree without the gating rule, the edits put no port register more than 45.5 ps from the registers' mean at the global route's parasitics (top-grt-40, record `runs/top-grt-40.rst`), and the ECO stage's detailed route proved a full route of the top (top-eco-03), so the edits live in the global route.
 
 The bank's RTL is unchanged. On this machine it was rebuilt from an empty build folder with the flow of the last pass, and its stages repeat the earlier runs exactly: the global route's repair lines equal bank-grt-09's, and the detailed route's violation counts equal bank-route-11's in every iteration, to one marker after iteration 20 (bank-route-13, 6 h 32 min at 12 threads, after two routes cut off by the end of a session). The marker was M3 spacing between the VSS pad of the via stack from the M2 rail to the M5 strap at (17.58, 54.00) um and `net4388`, the write data of `tag[22]`; the bank's ECO stage now removes such a stack (`flow/common/supply_stack_trim.tcl`; its rail stays joined to the straps 5.4 um to either side), and did so here (bank-eco-11). Its sign-off run signoff-bank-11 passed every check, routing included (0 violations, 0 shorts, 0 opens), and failed only on the pending row of that marker, which no longer fails and was removed: setup +2.3 ps at SS after the ECO stage's threshold swaps (+168.0 TT, +232.3 FF), hold +7.6 ps at FF, port-register skew 36.3 ps against 45.5, clock slew 48.9 ps against 60, slew and capacitance, the metal trace, DRC (258 rules), the drop (0.51%), bench, gate simulation, equivalence, coverage and mutants. signoff-bank-12, the same run without the row, reads SIGNOFF PASS for `tex_bank`. On the machine of 2026-12-27 the bank was built again from an empty build folder with the Makefile's thread counts: its route's violation counts equal bank-route-13's, its ECO stage's line bank-eco-11's, and signoff-bank-13 reads SIGNOFF PASS with signoff-bank-12's figures (record `runs/rebuild-03.rst`).
 
