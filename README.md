@@ -2,13 +2,13 @@
 
 Cribyn-TEX is the texture L1 cache of one GPU streaming multiprocessor. It takes one pixel quad per cycle from the sampler, fetches the 16 bilinear taps of the quad's four lanes from four cache banks, and returns the live lanes' texels to the filter in quad order. Misses go to L2 over a credit-based link, and a quad that misses is replayed from a lane-mask FIFO once its fills have arrived. The block is built in ASAP7 at 1.1 GHz on the yield-approved cell list, as a two-level hierarchy: the bank partition `tex_bank`, hardened once and placed four times (`u_bank0` to `u_bank3`), and the top `cribyn_tex`, which holds the front end, the replay and return path, the miss and fill logic, the register port and a two-stage pass-through bus. The bank `tex_bank` reads SIGNOFF PASS (signoff-bank-12, and signoff-bank-13 on the bank rebuilt from an empty build folder); the top is not signed off yet (status below).
 
-![cribyn_tex routed, run top-route-06](runs/top-route-06.png)
+![cribyn_tex routed, run top-route-07](runs/top-route-07.png)
 
-The picture is the routed top of run top-route-06, on the mended RTL and the routed bank of bank-route-13: the four banks with the channels between them, the front end in the west strip, the miss and fill logic with the fill buffer at the north of the east strip, the return path and the two lane-mask register files below them, coloured by unit. The detailed router left no violation. The first pass's routed top, with its 663 violations in a wedge of hold buffers, is in `runs/top-route-03.png`, the placed bank in `runs/bank-place-02.png`.
+The picture is the routed top of run top-route-07 after its ECO stage (top-eco-04), on the routed bank of bank-route-13: the four banks with the channels between them, the front end in the west strip, the miss and fill logic with the fill buffer at the north of the east strip, the return path and the two lane-mask register files below them, coloured by unit. The detailed router left no violation after its ten iterations. The first pass's routed top, with its 663 violations in a wedge of hold buffers, is in `runs/top-route-03.png`, the placed bank in `runs/bank-place-02.png`.
 
-**Status: not signed off.** The register port was mended against a tex_clk reset that meets an access (commit 9bba143): before, such a reset could give a read acknowledged with 0, an acknowledged write that the reset then erased, a stray second acknowledge and an acknowledge while the tex_clk logic was in reset. The new run `+test=regreset` failed 135 of its 282 cases on the old RTL and passes on the new, with the other eight runs, coverage and mutants (function-03). The top was laid out again on the mended RTL and on the routed bank's final views (record runs/top-route-06.rst): synthesis (top-synth-04), placement (top-place-14, 59,622 um² of cells, 74%), tree (top-cts-17), global route (top-grt-37: setup -22.5 ps on 36 endpoints, all port paths, hold -22.1 ps, overflow 0, after the closing setup round was changed to route its changes after the repair, since the incremental router had stopped with GRT-0228 in top-grt-36), detailed route (top-route-06, 4 h 2 min at 14 threads, 0 violations after ten iterations), final stage and ECO stage (top-eco-02: 779 threshold swaps, setup at SS from -63.0 to -43.9 ps). Its sign-off run signoff-top-03 (`signoff run signoff/cribyn_tex.toml -j 11 --record`) read SIGNOFF FAIL for `cribyn_tex`: 23 checks passed, among them DRC (0 violations on 174 of 868 windows), the metal trace, routing (0 violations), the drop (1.68%, 11.8 mV, against 2%, on the grid that centres an M6 pair on each bank), equivalence, crossings, structure, bench, gate simulation, coverage, mutants and power (148.6 mW); it failed only on the pending rows of routing, the drop and levels, under which nothing fails any more (the rows are removed), and is open on setup (-43.9 ps at SS, 25 endpoints, bank outputs into the output buffer's gate enables), hold (-36.8 ps at FF, 508 endpoints, `lsu_in` into `lsu_stage1`), port-register skew (102.4 ps at SS against 45.5, 607 of 2,792 over) with clock slew (223.8 ps at TT on 14 pins), and slew (66 pins at SS) with one capacitance pin. The own checks on this netlist (checks-02) were running when the session ended; the scan flush passed on the bank's 8 chains and all 40 of the top's.
+**Status: not signed off.** The top of the current flow was laid out on the routed bank's final views and signed off in signoff-top-05 (record `runs/top-route-07.rst`, global route in `runs/rebuild-03.rst`): global route with the clock edits (setup -35.3 ps, hold -17.7 ps at its own parasitics, 0 overflow, all 2,791 port registers within 45.5 ps of the registers' mean), detailed route (top-route-07, 2 h 34 min at 12 threads, 0 violations after ten iterations), final stage and ECO stage (top-eco-04: 512 threshold swaps, setup at SS from -57.9 to -41.6 ps). signoff-top-05 (`signoff run signoff/cribyn_tex.toml -j 11 --record`) read SIGNOFF FAIL for `cribyn_tex`: 26 checks passed, among them equivalence (9,060 of 9,060 registers), the grid (0 supply pins on no net), gate simulation (18 of 18), power (153.2 mW on the workload at TT), the drop (1.69%, 11.8 mV, against 2%), DRC (0 violations on 174 of 868 windows), the metal trace, routing (0 violations), crossings, structure, bench, coverage and mutants; it failed only on the three pending rows of the record, under which nothing failed any more, and the run renewed `runs/signoff.csv`, so the rows were removed; it is open on setup (-41.6 ps at SS, 23 endpoints, bank outputs into the output buffer's gate enables), hold (-34.8 ps at FF, 201 endpoints, `l2_fill_data` into the fill path's arrival registers), port-register skew (53.2 ps at SS against 45.5, 107 of 2,791 over; within it at TT and FF) with clock slew (101.3 ps at TT on 2 pins), and slew (9 pins over 320 ps at SS, worst `u_bank0/fill_data[34]` at 549.0 ps).
 
-The top's flow since signoff-top-03. The top's SDCs hold the banks' input pins to the cells' 320 ps of slew, which the banks' timing views carry no limit for; against them, signoff-top-03's layout reads 726 pins over it at SS, worst `u_bank0/fill_data[159]` at 945.4 ps (signoff-top-04), and flat timing of both levels read -201.9 ps of setup at SS behind such a pin (checks-02). The global route (`flow/cribyn_tex/grt_repair.tcl`) re-reads the SDC and makes clock edits (`flow/cribyn_tex/clock_edits.tcl`, on by default): each leaf buffer or clock gate whose registers are at least half late port registers, and each other late port register, is hung on an earlier tree net of its own clock gate's domain (the ungated tree for a pin behind no gate), in two passes bounded by the moved registers' setup slack, and register clock pins over 70 ps of slew get a leaf of their own; it then routes afresh and repairs slew with repeaters every 150 um. The stage stops if an edit changed any clock pin's gating (FLW-0916) or left a held cell's supply pin on no net (FLW-0919), and writes `5_1_grt_clock_edits.odb` right after the edits; `make clock-edits-check` shows both guards stop on bad inputs. The last `make signoff` from a clean checkout, at commit a672e01, failed equivalence (181 registers), the workload in gate simulation, power and the drop, and the grid's supply pins (588, all on clktap cells), none of which `signoff/pending` covered: those edits hung pins behind clock gates on the ungated tree, and global_connect passed over their held tap cells. On the tree of the trial top-grt-42 (placed on the placed bank's views), sign-off's equivalence check failed on 5 of 9,060 registers after that commit's edits and passed after the current ones (`signoff run --only equiv` on probes' databases), and on the trial's global-route database right after the current edits, equivalence and the grid passed (`signoff run --only equiv,grid`; record `runs/top-grt-42.rst`). On the product's top, rebuilt on the routed bank's final views, the global route's database right after the edits passes sign-off's equivalence, grid and gate simulation (edits-top-01, `signoff run --only equiv,grid,gatesim`; record `runs/rebuild-03.rst`). That top's global route then ran to its end with the guards passing: setup -35.3 ps and hold -17.7 ps at its own parasitics, 0 overflow, and all 2,791 port registers within 45.5 ps of the registers' mean (686.4 to 774.8 ps against 729.7 ps). Its detailed route, final and ECO stages and sign-off have not run: the current flow's top has not yet been laid out to the end or signed off, so the record's figures (`runs/signoff.csv`, from signoff-top-04) stand in `signoff/pending` until that run renews them. Earlier, on top-cts-17's tree without the gating rule, the edits put no port register more than 45.5 ps from the registers' mean at the global route's parasitics (top-grt-40, record `runs/top-grt-40.rst`), and the ECO stage's detailed route proved a full route of the top (top-eco-03), so the edits live in the global route.
+The top's flow. The top's SDCs hold the banks' input pins to the cells' 320 ps of slew, which the banks' timing views carry no limit for. The global route (`flow/cribyn_tex/grt_repair.tcl`) re-reads the SDC and makes clock edits (`flow/cribyn_tex/clock_edits.tcl`, on by default): each leaf buffer or clock gate whose registers are at least half late port registers, and each other late port register, is hung on an earlier tree net of its own clock gate's domain (the ungated tree for a pin behind no gate), in two passes bounded by the moved registers' setup slack, and register clock pins over 70 ps of slew get a leaf of their own; new tap cells are joined to VDD and VSS as they are made; the stage then routes afresh and repairs slew with repeaters every 150 um. The stage stops if an edit changed any clock pin's gating (FLW-0916) or left a held cell's supply pin on no net (FLW-0919), checks both after each edit and at its end, and writes `5_1_grt_clock_edits.odb` right after the edits; `make clock-edits-check` (in CI) shows both guards stop on bad inputs and pass a good edit. The ECO stage keeps the same guards. Not run: `make signoff` from a clean checkout on the current flow; its stages ran one by one with the Makefile's defaults (rebuild-03, top-route-07).
 
 The bank's RTL is unchanged. On this machine it was rebuilt from an empty build folder with the flow of the last pass, and its stages repeat the earlier runs exactly: the global route's repair lines equal bank-grt-09's, and the detailed route's violation counts equal bank-route-11's in every iteration, to one marker after iteration 20 (bank-route-13, 6 h 32 min at 12 threads, after two routes cut off by the end of a session). The marker was M3 spacing between the VSS pad of the via stack from the M2 rail to the M5 strap at (17.58, 54.00) um and `net4388`, the write data of `tag[22]`; the bank's ECO stage now removes such a stack (`flow/common/supply_stack_trim.tcl`; its rail stays joined to the straps 5.4 um to either side), and did so here (bank-eco-11). Its sign-off run signoff-bank-11 passed every check, routing included (0 violations, 0 shorts, 0 opens), and failed only on the pending row of that marker, which no longer fails and was removed: setup +2.3 ps at SS after the ECO stage's threshold swaps (+168.0 TT, +232.3 FF), hold +7.6 ps at FF, port-register skew 36.3 ps against 45.5, clock slew 48.9 ps against 60, slew and capacitance, the metal trace, DRC (258 rules), the drop (0.51%), bench, gate simulation, equivalence, coverage and mutants. signoff-bank-12, the same run without the row, reads SIGNOFF PASS for `tex_bank`. On the machine of 2026-12-27 the bank was built again from an empty build folder with the Makefile's thread counts: its route's violation counts equal bank-route-13's, its ECO stage's line bank-eco-11's, and signoff-bank-13 reads SIGNOFF PASS with signoff-bank-12's figures (record `runs/rebuild-03.rst`).
 
@@ -21,18 +21,18 @@ The top's first sign-off run of the second pass, with no ECO stage and on the RT
 | Throughput, all hits, no conflict | 1.0 cycle per quad | 1.000 | bench `+test=workload`, commit a6e9a4e, sign-off bench check |
 | Throughput, one conflict per quad | 2.0 cycles per quad | 1.977 | same |
 | Hit latency | at most 12 cycles | 10 | same |
-| tex_clk setup, SS 0.63 V 100 C, OCV 5%, 27 ps uncertainty | slack >= 0 | bank, second pass, latest: +2.3 ps func SS after the ECO stage's swaps, +168.0 TT, +232.3 FF (signoff-bank-11, as signoff-bank-10); from an empty build folder: +16.6 ps func SS, +158.7 TT, +218.6 FF (signoff-bank-08). Top, third pass, on the mended RTL, routed after its ECO stage: -43.9 ps func SS, 25 endpoints (signoff-top-03). Top, second pass, at the global route on bank-route-09's views: -20.0 ps after the repair (top-grt-18; on earlier bank views -76.2 ps, top-grt-16); routed on the bank's tree views with no ECO stage: -109.1 ps func SS (top-route-04); first pass -349.0 ps; flat across the first pass's hierarchy: -366.1 ps | signoff-top-03, signoff-bank-11, signoff-bank-10, signoff-bank-08, signoff-bank-07, top-grt-18, top-grt-16, top-route-04 (timing checks only), signoff-top-01, `make flat-timing` |
-| Hold, fast corner, 8 ps uncertainty | slack >= 0 | bank, second pass, latest: +7.6 ps FF, +14.5 TT, +23.6 SS, both modes (signoff-bank-11); from an empty build folder: +6.6 ps FF, +14.9 TT, +24.1 SS (signoff-bank-08). Top, third pass, routed: -36.8 ps func FF, 508 endpoints, -23.8 TT (signoff-top-03). Top, second pass: -9.6 ps at the global route after the repair (top-grt-18), -39.6 ps on one scan hop in top-grt-16; routed: -10.4 ps func FF on 4 endpoints, -56.1 ps shift on scan enables (top-route-04); first pass -211.2 ps FF | signoff-top-03, signoff-bank-10, signoff-bank-08, top-grt-18, top-grt-16, top-route-04 (timing checks only), signoff-top-01 |
-| Clock skew, port registers | within 45.5 ps (5% of the period) of their mean, every corner | bank, second pass, latest: 36.3 ps SS, 29.4 TT, 26.1 FF, none over, clock slew 48.9 ps at TT (signoff-bank-11); from an empty build folder: 36.9 ps SS, 30.1 TT, 26.9 FF, none over (port registers' mean 304.2 ps at SS; clock slew 49.3 ps at TT; signoff-bank-08); top, third pass, routed: 102.4 ps SS, 90.9 TT, 82.9 FF (607 of 2,792 over at SS), clock slew 223.8 ps at TT on 14 pins (signoff-top-03); top, second pass, routed on the bank's tree views: 68.6 ps SS (581 of 2,821 over); first pass: bank 98.9 ps, top 219 ps | signoff-top-03, signoff-bank-10, signoff-bank-08, signoff-bank-04, top-route-04 (timing checks only), signoff-bank-03, signoff-top-01 |
+| tex_clk setup, SS 0.63 V 100 C, OCV 5%, 27 ps uncertainty | slack >= 0 | bank, second pass, latest: +2.3 ps func SS after the ECO stage's swaps, +168.0 TT, +232.3 FF (signoff-bank-11, as signoff-bank-10); from an empty build folder: +16.6 ps func SS, +158.7 TT, +218.6 FF (signoff-bank-08). Top, current flow, routed after its ECO stage: -41.6 ps func SS, 23 endpoints, +118.0 TT, +175.1 FF (signoff-top-05). Top, third pass, on the mended RTL, routed after its ECO stage: -43.9 ps func SS, 25 endpoints (signoff-top-03). Top, second pass, at the global route on bank-route-09's views: -20.0 ps after the repair (top-grt-18; on earlier bank views -76.2 ps, top-grt-16); routed on the bank's tree views with no ECO stage: -109.1 ps func SS (top-route-04); first pass -349.0 ps; flat across the first pass's hierarchy: -366.1 ps | signoff-top-05, signoff-top-03, signoff-bank-11, signoff-bank-10, signoff-bank-08, signoff-bank-07, top-grt-18, top-grt-16, top-route-04 (timing checks only), signoff-top-01, `make flat-timing` |
+| Hold, fast corner, 8 ps uncertainty | slack >= 0 | bank, second pass, latest: +7.6 ps FF, +14.5 TT, +23.6 SS, both modes (signoff-bank-11); from an empty build folder: +6.6 ps FF, +14.9 TT, +24.1 SS (signoff-bank-08). Top, current flow, routed: -34.8 ps func FF, 201 endpoints, -24.7 TT (80), -11.3 SS (24), shift alike (signoff-top-05). Top, third pass, routed: -36.8 ps func FF, 508 endpoints, -23.8 TT (signoff-top-03). Top, second pass: -9.6 ps at the global route after the repair (top-grt-18), -39.6 ps on one scan hop in top-grt-16; routed: -10.4 ps func FF on 4 endpoints, -56.1 ps shift on scan enables (top-route-04); first pass -211.2 ps FF | signoff-top-05, signoff-top-03, signoff-bank-10, signoff-bank-08, top-grt-18, top-grt-16, top-route-04 (timing checks only), signoff-top-01 |
+| Clock skew, port registers | within 45.5 ps (5% of the period) of their mean, every corner | bank, second pass, latest: 36.3 ps SS, 29.4 TT, 26.1 FF, none over, clock slew 48.9 ps at TT (signoff-bank-11); from an empty build folder: 36.9 ps SS, 30.1 TT, 26.9 FF, none over (port registers' mean 304.2 ps at SS; clock slew 49.3 ps at TT; signoff-bank-08); top, current flow, routed: 53.2 ps SS (107 of 2,791 over), 43.5 TT, 41.1 FF (none over), clock slew 101.3 ps at TT on 2 pins (signoff-top-05); top, third pass, routed: 102.4 ps SS, 90.9 TT, 82.9 FF (607 of 2,792 over at SS), clock slew 223.8 ps at TT on 14 pins (signoff-top-03); top, second pass, routed on the bank's tree views: 68.6 ps SS (581 of 2,821 over); first pass: bank 98.9 ps, top 219 ps | signoff-top-05, signoff-top-03, signoff-bank-10, signoff-bank-08, signoff-bank-04, top-route-04 (timing checks only), signoff-bank-03, signoff-top-01 |
 | Cell list, every level | 0 instances off the list | third pass: bank 0 of 28,124, top 0 of 59,944 (final netlists of signoff-bank-12 and signoff-top-03); first pass: bank 0 of 30,367, top 0 of 65,513 | `make cell-audit-final` (checks-02); `scripts/cell_audit.tcl` on the final netlists of signoff-bank-03 and signoff-top-01 |
 | SLVT share | at most 25% | third pass, final netlists: bank 2.15%, top 3.60% (checks-02); bank, second pass, from an empty build folder: 619 of 28,021 logic cells (2.2%, the ECO stage's own count, signoff-bank-08); after bank-route-08's ECO stage 12.2%; first pass: bank 2.18%, top 1.28% (final netlists) | checks-02, signoff-bank-08, bank-eco-07; `scripts/cell_audit.tcl` on the final netlists of signoff-bank-03 and signoff-top-01 |
 | Bank size | estimate 22,000, limit 44,000 | 23,629 synthesized; 22,121 logic cells in the first pass's final netlist | synth-01, signoff-bank-03 |
 | Top size | limit 34,000 (sign-off bar 51,000); the estimate of 17,000 is replaced by a per-unit count in the specification | 46,929 synthesized; 65,513 in the first pass's final netlist with 10,973 hold buffers | synth-01, top-route-03 |
 | Partition outline | 1.5:1 at 54% | 90.72 x 136.08 um (core 88.56 x 133.92 um), 60.2% utilisation routed; 47.87% of the core beside the macros (`scripts/utilization.tcl`) | signoff-bank-03 |
 | Top outline | near-square, aspect at most 1.15, channels at most 12 um | 272.16 x 304.56 um (1.12), core 267.84 x 300.24 um, channels 11.988 um; 31.05% of the core beside the macros routed (`scripts/utilization.tcl`) | top-place-02, top-route-03 |
-| Static IR drop | 2.0% top, 1.0% bank | bank, second pass, from an empty build folder: 0.25% VDD, 0.51% VSS (3.6 mV) at 22.93 mW (signoff-bank-08); top, third pass, routed on the new grid: 1.68% (11.8 mV) at 148.6 mW (signoff-top-03); earlier top: 2.16% VDD, 2.39% VSS (over) on the first pass's grid, 1.36% and 1.41% with the new grid in a scratch analysis of the same routed top, not yet through the flow or sign-off | signoff-top-03, signoff-bank-08, signoff-top-01, top-ir-01 |
-| Global route overflow | zero | bank: 0 (bank-grt-07); top: 0 (top-grt-18, on bank-route-09's views) | bank-grt-07, top-grt-18 |
-| DRC, LVS | clean | bank, second pass, latest: DRC 0 (258 rules), metal trace 0 shorts, 0 opens, routing check 0 violations after the ECO stage removed the via stack at the route's one marker (signoff-bank-11); before it 1 M3 spacing (signoff-bank-10); from an empty build folder: DRC 0 (258 rules), routing check 0 violations, 0 shorts, 0 opens, metal trace 0 shorts, 0 opens (signoff-bank-08; also signoff-bank-07 on bank-route-09); before it 7 shorts from bank-route-08; first pass: DRC 0, 0 shorts, one M2 spacing; top, third pass: DRC 0 on 174 of 868 windows, metal trace passes, routing check 0 violations (signoff-top-03); top, first pass: the router left 663 violations, and the metal trace finds 46 shorts; second pass: 11 router violations (top-route-04), no DRC or trace run | signoff-top-03, signoff-bank-11, signoff-bank-10, signoff-bank-08, signoff-bank-07, signoff-bank-03, signoff-top-01, top-route-03, top-route-04 |
+| Static IR drop | 2.0% top, 1.0% bank | bank, second pass, from an empty build folder: 0.25% VDD, 0.51% VSS (3.6 mV) at 22.93 mW (signoff-bank-08); top, current flow, routed: 1.37% VDD (9.58 mV), 1.69% VSS (11.8 mV) at 153.2 mW (signoff-top-05); top, third pass, routed on the new grid: 1.68% (11.8 mV) at 148.6 mW (signoff-top-03); earlier top: 2.16% VDD, 2.39% VSS (over) on the first pass's grid, 1.36% and 1.41% with the new grid in a scratch analysis of the same routed top, not yet through the flow or sign-off | signoff-top-05, signoff-top-03, signoff-bank-08, signoff-top-01, top-ir-01 |
+| Global route overflow | zero | bank: 0 (bank-grt-07); top, current flow: 0 on every layer at the stage's closing route, while its congestion report names one gcell at a vertical usage of 30 against 29 (rebuild-03); earlier 0 (top-grt-18, on bank-route-09's views) | bank-grt-07, rebuild-03, top-grt-18 |
+| DRC, LVS | clean | bank, second pass, latest: DRC 0 (258 rules), metal trace 0 shorts, 0 opens, routing check 0 violations after the ECO stage removed the via stack at the route's one marker (signoff-bank-11); before it 1 M3 spacing (signoff-bank-10); from an empty build folder: DRC 0 (258 rules), routing check 0 violations, 0 shorts, 0 opens, metal trace 0 shorts, 0 opens (signoff-bank-08; also signoff-bank-07 on bank-route-09); before it 7 shorts from bank-route-08; first pass: DRC 0, 0 shorts, one M2 spacing; top, current flow: DRC 0 (258 rules) on 174 of 868 windows, metal trace 0 shorts, 0 opens, routing check 0 violations (signoff-top-05); top, third pass: DRC 0 on 174 of 868 windows, metal trace passes, routing check 0 violations (signoff-top-03); top, first pass: the router left 663 violations, and the metal trace finds 46 shorts; second pass: 11 router violations (top-route-04), no DRC or trace run | signoff-top-05, signoff-top-03, signoff-bank-11, signoff-bank-10, signoff-bank-08, signoff-bank-07, signoff-bank-03, signoff-top-01, top-route-03, top-route-04 |
 | Mutants | 26 of 30, 14 of 20 control | top, on the mended register port: 30 of 30, 19 of 20 control (function-04); the survivor (`retry` stuck at 0 in the replay engine's wake-up flag) changes only a beat's return cycle after a fill, and a PENDING sector stored as INVALID in one bank line, which survived function-03, is caught since the sector sweep's third lookup (commit 6f06018); bank: 29 of 30, 20 of 20 control (bank-function-04), the lookup-queue survivor alone | function-04, function-03, bank-function-04, bank-function-03; before the mend function-02 (30 of 30, 19 of 20) and mutants-02 (bank 29 of 30) |
 | Coverage | 90% lines and branches | top: 99.35% lines (917 of 923), 99.39% branches (327 of 329; the two handshake machines' default arms); bank: 100% and 100% | sign-off coverage check, function-03 and bank-function-03, RTL of commit 9bba143; in CI |
 | Scan | eight balanced chains per level | bank 8 x 561/562 flops; top 8 x 1,132/1,133 and the banks' 32 at its ports; all 40 flushed in simulation through the final netlists of signoff-top-03, banks linked from theirs (27,024 flops); first pass 26,999 | `make scan-flush-final` (checks-02) |
@@ -93,10 +93,10 @@ The project needs the installed sign-off command `signoff`, which judges every l
 Closed: the function on the RTL (bench, coverage, mutants), and in the first pass's sign-off runs the equivalence and gate simulation of that pass's netlists, the cell list and SLVT share, the outlines, and the bank's DRC, metal trace and drop. In the second pass, on the bank built from an empty build folder (signoff-bank-08, as on bank-route-09 in signoff-bank-07, and again, but for one routing violation, in signoff-bank-10; on bank-route-13 after its ECO stage removed the via stack at that violation, signoff-bank-11 passed every check, routing included, and failed only on the pending row of the removed violation): setup and hold at every corner in both modes, the clock tree (port-register skew and clock slew at every corner), routing and the metal trace (0 shorts, 0 opens), DRC, the drop, and the bench, gate simulation, equivalence, coverage and mutants. A trial synthesis that stored inverted state failed sign-off's RTL comparison (synth-01) and was withdrawn; the second pass keeps the RTL's polarity. Open, each with its figure in `signoff/pending` and the run records:
 
 - The register port against a tex_clk reset (function-03): the cfg_clk side learns of a reset through a synchronizer, so a `tex_rst_n` fall less than one cfg_clk cycle and four tex_clk cycles before `cfg_ack` would rise can still let it rise, while the tex_clk logic is in reset, for the access performed before the reset. The interface states this window. No synchronous design removes it, since the reset may begin at any moment; the RTL author's directed bench found such rises only for falls 2.4 to 6.2 ns before the rise, and `+test=regreset`, whose falls come 0 to 14 ns after the request, at least 10 ns before any acknowledge, never meets it. Also stated and not changed: a requester that drops `cfg_req` after `cfg_ack` has fallen for a reset but before it rises again cannot tell whether the repeated write was performed.
-- The banks' input pins: 726 over the cells' 320 ps of slew at SS on the routed top of signoff-top-03 (signoff-top-04, worst `u_bank0/fill_data[159]` 945.4 ps), seen once the top's SDCs held them; the flat timing's -201.9 ps (checks-02) is the same cause. The repair at the global route with the limit and repeaters every 150 um ran in top-grt-41, which the end of the session cut before it wrote a database.
+- The banks' input pins: 9 over the cells' 320 ps of slew at SS on the current flow's routed top (signoff-top-05; worst `u_bank0/fill_data[34]` 549.0 ps, then `_48565_/B` 449.3 ps), 5 at TT and 5 at FF, against 726 on the layout of signoff-top-03, which was made before the top's SDCs held them (signoff-top-04).
 - The flat timing of both levels and the clock report's 91 ps over every sink fail on both levels (checks-02); the clock report's limit is the project's own, stricter than sign-off's port-register skew.
-- The top on the mended RTL, laid out on the routed bank of bank-route-13 (top-route-06, top-eco-02, signoff-top-03): setup -43.9 ps at SS (25 endpoints, bank outputs into the output buffer's gate enables), hold -36.8 ps at FF (508 endpoints, `lsu_in` into `lsu_stage1`, while the port registers spread from 705.4 to 842.2 ps against a mean of 755.3 ps at the global route, top-grt-37), port-register skew 102.4 ps at SS, clock slew 223.8 ps on 14 clock pins (worst `u_miss.credit_return`), slew on 66 pins and one capacitance pin. The port-register moves and pads (`TOP_PORT_TAP_MARGIN`, `TOP_PORT_PAD_MARGIN`) stayed off in this run.
-- The top's grid: with an M6 pair centred on each bank and M6 doubled over the register files, sign-off reads 1.68% (11.8 mV) on the routed top (signoff-top-03), against 3.20% and 3.36% on the grid before (signoff-top-02).
+- The top of the current flow, laid out on the routed bank of bank-route-13 (rebuild-03, top-route-07, top-eco-04, signoff-top-05): setup -41.6 ps at SS (23 endpoints, -0.36 ns in all, `u_bank2/res_data` into the output buffer's gate enables), hold -34.8 ps at FF (201 endpoints; -24.7 ps on 80 at TT, -11.3 ps on 24 at SS; `l2_fill_data` into `u_miss.u_fill.arrive_data`), port-register skew 53.2 ps at SS (107 of 2,791 over, worst `u_return.u_output.g_entry[0].beat[448]`), clock slew 101.3 ps at TT on 2 clock pins (worst `u_miss.u_queue.address[26][30]`), and slew on 9 pins. The ECO stage ran its threshold swaps only (`TOP_ECO_ROUNDS=0`).
+- The top's grid: with an M6 pair centred on each bank and M6 doubled over the register files, sign-off reads 1.69% (11.8 mV, VSS) on the current flow's routed top (signoff-top-05) and 1.68% on the third pass's (signoff-top-03), against 3.20% and 3.36% on the grid before (signoff-top-02); it passes the 2% limit.
 - The top's global route on the routed bank's views (signoff-bank-09's): -50.3 ps setup on 59 endpoints and -19.8 ps hold after the repairs, no overflow (top-grt-27). Left: 25 `l2_fill_data` and 16 `lsu_in` port paths (worst -38.1 ps), 15 output-buffer gate enables from `u_bank2/tap_valid` (worst -50.3 ps), and hold on `lsu_in` into `lsu_stage1`. With edge trees the front end's gate enables stood 214 to 244 ps early against `stage4_valid` (top-grt-24). A second closing setup round stops the global router (GRT-0229, an edge usage of 65535; top-grt-26). Earlier, on bank-route-09's views, -20.0 ps (top-grt-18).
 - The top's port registers on the mended RTL (top-grt-28): 2,793, of which 501 were more than 45 ps after the registers' mean and 308 more than 25 ps before it at the trial's global route. The edge trees put the pass-through edges at the mean but left 157 late at the global route and -83.0 ps of setup after the tree on the front end's skid gate and `stage3` sums, which had met only with later capturing clocks (top-grt-30). `flow/cribyn_tex/port_pads.tcl` pads early port registers at the global route (`TOP_PORT_PAD_MARGIN`) and hangs late ones on higher tree nets (`TOP_PORT_TAP_MARGIN`); both are off by default. The repair after them stopped with EST-0104 (top-grt-30 to top-grt-32) because the estimator keeps the nets that an odb edit touched marked invalid until an estimate from placement clears them; the stage now makes one after the edits. On the top's own tree the moves and pads then went through the global route's repairs, to setup -3.2 ps and hold -7.1 ps, with 82 of 2,793 port registers more than 45.5 ps late (at most 63 ps) and none early, against 501 late without them (top-grt-34). Its incremental routes left congestion, which they write no report of. The moves now run in passes, so that registers that a long tap branch left late move again (34 late with placement parasitics after two passes); with three passes at the global route (top-grt-35, stopped in its repairs) 54 stayed late, but the latest at 88 ps, and the registers' mean rose by 11 ps as the taps loaded the tree's upper nets, so the spread is not settled. With the options on, the stage now ends with a fresh route of every net, since the incremental routes left congestion that a fresh route of the same netlist does not (a scratch route of top-grt-34's database: 0 overflow); no stage has run that yet. Earlier: the port budgets count from a reference register near the mean, with 5% derates on about 450 to 600 ps of tree that a port register does not share with it. The pass-through flops hang on tree leaves fed from 70 to 120 um away, which put the south edge 64 ps after the mean at SS and spread the top's port registers over 201.5 ps (top-grt-19, placement parasitics); the hold repair then puts two or three HB4xp67 on each input (about 118 ps each at SS, 40 at FF), and those paths miss setup. Edge trees of their own (`TOP_STRIP_TREES=1`) take the edges to 3 ps of spread and clear the class (top-grt-20); the registers at the other ports still spread 554.8 to 708.4 ps, so the port-register skew needs the same treatment beyond the two edges.
 - The top's ECO stage swaps thresholds alone by default (`TOP_ECO_ROUNDS=0`), since a repair with a route of its changes took up the whole top again (top-eco-01); on top-route-06 it took setup at SS from -63.0 to -43.9 ps (top-eco-02), and no cell on the 14 paths left had a faster threshold to take.
