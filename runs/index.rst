@@ -1025,9 +1025,54 @@ Figures are the tool's own, from the run named. Placement runs use ideal clocks 
      - 132,380 over both levels
      - 75.3%
 
-Rebuild: ``rebuild-01`` and ``rebuild-02`` (both levels rebuilt from the committed files on a new machine through the bank's and the top's trees; the repair lines equal bank-cts-08 and top-cts-09); ``rebuild-03`` (the bank rebuilt on another new machine through its ECO stage and final views, its route's counts equal to bank-route-13's; signoff-bank-13 reads SIGNOFF PASS with signoff-bank-12's figures; the top on its final views through the global route with the current clock edits: -35.3 ps setup, -17.7 ps hold, 0 overflow, no port register more than 45.5 ps from the mean, at the global route's parasitics; edits-top-01, sign-off's equivalence, grid and gate simulation passing on that top right after the edits).
+   * - top-route-07
+     - cribyn_tex
+     - detailed route of rebuild-03's global route with the current clock edits (2 h 34 min at 12 threads, 10 iterations) and final stage (top-final-07)
+     - -57.9 (flow's final report)
+     - -2.45
+     - \-
+     - \-
+     - 34,847 after iteration 0, 849 after 3, 0 after 9
+     - 62,715 placed
+     - \-
+
+   * - top-eco-04
+     - cribyn_tex
+     - threshold swaps on top-route-07 (512 cells; SLVT 3.0% of logic cells)
+     - -41.6 (23 misses at SS)
+     - -0.36
+     - -36.1 (FF, the stage's own figure)
+     - \-
+     - \-
+     - 62,715 placed
+     - 75.9% (checks-03)
+
+   * - signoff-top-05
+     - cribyn_tex
+     - top-eco-04's final top, whole sign-off run, recorded: FAIL only on the three record rows that no longer fail (removed); equivalence, grid, gate simulation, power and the drop pass; open on slack, clocks (port-register skew 53.2 ps at SS, 107 of 2,791 over), electrical (9 slew pins at SS)
+     - -41.6 func SS (23 endpoints)
+     - -0.36
+     - -34.8 func FF (201 endpoints)
+     - 0
+     - DRC 0 (174 windows); metal trace 0 shorts, 0 opens; routing 0; drop 1.69%
+     - 132,380 over both levels
+     - 76.2%
+
+   * - signoff-top-06
+     - cribyn_tex
+     - the same databases after the record rows were removed: SIGNOFF OPEN, 27 passed, record 18 of 18; open on slack, clocks, electrical, each under its pending row
+     - -41.6 func SS (23 endpoints)
+     - -0.36
+     - -34.8 func FF (201 endpoints)
+     - 0
+     - as signoff-top-05
+     - 132,380 over both levels
+     - 76.2%
+
+
+Rebuild: ``rebuild-01`` and ``rebuild-02`` (both levels rebuilt from the committed files on a new machine through the bank's and the top's trees; the repair lines equal bank-cts-08 and top-cts-09); ``rebuild-03`` (the bank rebuilt on another new machine through its ECO stage and final views, its route's counts equal to bank-route-13's; signoff-bank-13 reads SIGNOFF PASS with signoff-bank-12's figures; the top on its final views through the global route with the current clock edits: -35.3 ps setup, -17.7 ps hold, 0 overflow, no port register more than 45.5 ps from the mean, at the global route's parasitics; edits-top-01, sign-off's equivalence, grid and gate simulation passing on that top right after the edits). ``top-route-07`` (that top routed with 0 violations, its ECO stage top-eco-04, and signoff-top-05 with ``--record``: equivalence, the grid, gate simulation, power and the drop pass; the record's rows removed, signoff-top-06 then SIGNOFF OPEN with every miss under a pending row). ``checks-03`` (the own checks on those final netlists: utilization, cell audit, floorplan check and the bank's scan flush pass; the top's scan flush fails on three same-edge captures in chain 6 in its zero-delay simulation, flat timing fails at -168.9 ps setup at SS behind ``u_bank0/fill_data[34]`` and -44.6 ps hold at FF, the clock report fails on both levels).
 
 Function runs: ``bench-01`` (first bench run on the integrated RTL), ``mutants-01`` (reference runs on the Yosys-read RTL) and ``function-02`` (``make function THREADS=2`` on the RTL of commit ff580a2, after both RTL changes of the second pass: bench 11 of 11, lines 99.77%, branches 99.67%, mutants 30 of 30 and 19 of 20 control, the same survivor as before). Also ``mutants-02`` (the bank's mutation step with the victim order and the refill after an invalidate: 29 of 30 and 20 of 20, one survivor that no test at the top's ports can show). ``function-03`` (the register port mended against a tex_clk reset: ``+test=regreset`` failed 135 of 282 cases before and none after; bench 9 of 9, lines 99.35%, branches 99.39%, mutants 30 of 30 and 18 of 20), with ``bank-function-03`` (the bank's list now the top's nine runs: 100% lines and branches, 28 of 30 and 20 of 20) ``function-04`` (the sector sweep's third lookup: 30 of 30 and 19 of 20) and ``bank-function-04`` (the victim order over every set: 29 of 30 and 20 of 20). Clock edits at the top's global route: ``top-grt-40`` (leaves and gates of late port registers hung nearer the root, on top-cts-17's tree: none of 2,792 port registers more than 45.5 ps from the mean at the global route's parasitics; setup -76.1 ps after a fresh route at the stage's end that no repair followed; with top-eco-03, the same edits in the ECO stage, whose route proved a full route, and top-grt-39, a crash at the first slew leaf); ``top-grt-42`` (the edits held to each pin's clock gate, on a trial top placed on the placed bank's views: on its tree the edits of commit a672e01 changed the gating of 5 of 8,976 clock pins, and sign-off's equivalence failed on those 5 registers; the current edits changed none, and equivalence and the grid passed on the global route's database right after them). Own checks: ``checks-01`` (four-state reset check, scan shift through the placed top with its banks) and ``checks-02`` (on signoff-top-03's final netlists: scan flush passes on both levels; flat timing fails, -201.9 ps setup at SS on the bank's first stage behind an input pin at 701 ps of slew, which the banks' views carry no limit for, and -52.2 ps hold at FF on ``lsu_in``; the clock report's 91 ps over every sink fails on both levels; utilization, cell audit and the top's floorplan check pass). Bank: ``bank-route-13`` (the bank's route from the same global route, counts equal to bank-route-11's to 1 marker after iteration 20; the ECO stage removed the supply via stack at it, bank-eco-11, and signoff-bank-11 passed every check but the pending row of that marker, which was removed). Trials of the mended RTL's top: ``top-grt-28`` (placed on the placed bank's abstract, tree on the bank's tree views: setup -1.8 ps and hold -5.9 ps after the global route's repairs; at that stage 501 port registers more than 45 ps after the registers' mean; with edge trees, top-grt-30, 157, and -83.0 ps after the tree on the front end; pads and moves of late port registers tested on the trees with placement parasitics). ``top-grt-34`` (the moves and pads through the global route's repairs, once EST-0104 was found to be the estimator's marks on nets edited by odb, which only an estimate from placement clears: setup -3.2 ps, hold -7.1 ps, 82 port registers more than 45.5 ps late and none early, congestion left by the incremental routes; with top-grt-33, whose closing reroute stopped on that congestion). Reports: ``top-ir-02`` (the top's drop at the banks on an estimate from a placed trial top: each bank pin's current is drawn at the middle of its strap, and the grid now centres an M6 pair there and doubles M6 over the register files, 2.84% and 2.92% before, 0.98% and 1.19% after), ``top-skew-01`` (the top's global-route misses split into clock skew and data path), ``hold-count-01`` (hold buffers counted in the databases, against the resizer's own line). Trials: ``top-eco-01`` (the top's ECO stage on a copy of top-route-04, stopped in its detailed route), ``bank-eco-04`` (the bank's ECO stage on bank-route-08: -19.1 ps at SS after its repair, 16,104 violations after its route's first iteration, stopped).
 
-.. Records: bank-place-01, bank-place-02, bank-route-01, bank-place-03, bank-cts-02, top-place-02, top-cts-01, top-place-01, bench-01, mutants-01, bank-cts-03, top-cts-02, bank-cts-04, bank-cts-05, top-cts-03, top-cts-04, bank-route-02, top-route-01, checks-01, signoff-bank-01, top-route-02, bank-eco-01, signoff-bank-02, bank-eco-02, top-skew-01, top-route-03, bank-eco-03, signoff-bank-03, signoff-top-01, bank-cts-06, top-cts-05, bank-cts-07, top-place-04, top-ir-01, top-cts-06, top-grt-04, bank-route-03, synth-01, bank-cts-08, top-cts-07, top-cts-08, top-cts-09, bank-route-05, top-grt-05, rebuild-01, bank-grt-06, rebuild-02, top-grt-06, top-grt-07, top-grt-08, bank-route-06, bank-cts-09, bank-route-07, top-grt-09, top-route-04, hold-count-01, top-eco-01, bank-route-08, signoff-bank-04, top-grt-10, bank-eco-04, top-grt-11, bank-eco-05, signoff-bank-05, bank-eco-06, mutants-02, bank-eco-07, signoff-bank-06, top-grt-14, bank-grt-07, top-grt-16, top-grt-17, bank-route-09, signoff-bank-07, bank-eco-08, top-grt-18, bank-grt-08, signoff-bank-08, top-grt-19, top-grt-20, top-grt-21, top-grt-22, top-grt-23, bank-grt-09, signoff-bank-09, bank-eco-10, top-grt-24 (with top-grt-25, top-grt-26 and top-grt-27), bank-route-11 (with signoff-bank-10), top-route-05 (with signoff-top-02), function-03 (with bank-function-03 and function-04), top-ir-02, top-grt-28 (with top-place-05, top-cts-15, top-grt-29, top-cts-16, top-grt-30, top-grt-31 and top-grt-32), top-grt-34 (with top-grt-33), bank-route-13 (with bank-eco-11, signoff-bank-11 and signoff-bank-12), top-route-06 (with top-synth-04, top-place-14, top-cts-17, top-grt-36, top-grt-37, top-grt-38, top-final-06, top-eco-02 and signoff-top-03), checks-02, signoff-top-04, top-grt-40 (with top-eco-03 and top-grt-39), top-grt-42, rebuild-03 (with signoff-bank-13).
+.. Records: bank-place-01, bank-place-02, bank-route-01, bank-place-03, bank-cts-02, top-place-02, top-cts-01, top-place-01, bench-01, mutants-01, bank-cts-03, top-cts-02, bank-cts-04, bank-cts-05, top-cts-03, top-cts-04, bank-route-02, top-route-01, checks-01, signoff-bank-01, top-route-02, bank-eco-01, signoff-bank-02, bank-eco-02, top-skew-01, top-route-03, bank-eco-03, signoff-bank-03, signoff-top-01, bank-cts-06, top-cts-05, bank-cts-07, top-place-04, top-ir-01, top-cts-06, top-grt-04, bank-route-03, synth-01, bank-cts-08, top-cts-07, top-cts-08, top-cts-09, bank-route-05, top-grt-05, rebuild-01, bank-grt-06, rebuild-02, top-grt-06, top-grt-07, top-grt-08, bank-route-06, bank-cts-09, bank-route-07, top-grt-09, top-route-04, hold-count-01, top-eco-01, bank-route-08, signoff-bank-04, top-grt-10, bank-eco-04, top-grt-11, bank-eco-05, signoff-bank-05, bank-eco-06, mutants-02, bank-eco-07, signoff-bank-06, top-grt-14, bank-grt-07, top-grt-16, top-grt-17, bank-route-09, signoff-bank-07, bank-eco-08, top-grt-18, bank-grt-08, signoff-bank-08, top-grt-19, top-grt-20, top-grt-21, top-grt-22, top-grt-23, bank-grt-09, signoff-bank-09, bank-eco-10, top-grt-24 (with top-grt-25, top-grt-26 and top-grt-27), bank-route-11 (with signoff-bank-10), top-route-05 (with signoff-top-02), function-03 (with bank-function-03 and function-04), top-ir-02, top-grt-28 (with top-place-05, top-cts-15, top-grt-29, top-cts-16, top-grt-30, top-grt-31 and top-grt-32), top-grt-34 (with top-grt-33), bank-route-13 (with bank-eco-11, signoff-bank-11 and signoff-bank-12), top-route-06 (with top-synth-04, top-place-14, top-cts-17, top-grt-36, top-grt-37, top-grt-38, top-final-06, top-eco-02 and signoff-top-03), checks-02, signoff-top-04, top-grt-40 (with top-eco-03 and top-grt-39), top-grt-42, rebuild-03 (with signoff-bank-13), top-route-07 (with top-final-07, top-eco-04, signoff-top-05 and signoff-top-06), checks-03.
 

@@ -84,7 +84,13 @@ signoff-top-06
 
 The same command without ``--record``, after the record rows were removed and the three open rows renewed, to
 see the record compared against the figures written by signoff-top-05: ``signoff run signoff/cribyn_tex.toml
--j 11 --out build/signoff/signoff-top-06``; its result is below.
+-j 11 --out build/signoff/signoff-top-06``, 07:21 to 07:54 UTC::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN cribyn_tex (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Every figure equals signoff-top-05's but the bench's run time (12.1 s against 11.7 s), and every item that does not pass lies under a row of
+``signoff/pending``. The own checks on the same final netlists are in checks-03.
 
 .. image:: top-route-07.png
 

@@ -6,7 +6,7 @@ Cribyn-TEX is the texture L1 cache of one GPU streaming multiprocessor. It takes
 
 The picture is the routed top of run top-route-07 after its ECO stage (top-eco-04), on the routed bank of bank-route-13: the four banks with the channels between them, the front end in the west strip, the miss and fill logic with the fill buffer at the north of the east strip, the return path and the two lane-mask register files below them, coloured by unit. The detailed router left no violation after its ten iterations. The first pass's routed top, with its 663 violations in a wedge of hold buffers, is in `runs/top-route-03.png`, the placed bank in `runs/bank-place-02.png`.
 
-**Status: not signed off.** The top of the current flow was laid out on the routed bank's final views and signed off in signoff-top-05 (record `runs/top-route-07.rst`, global route in `runs/rebuild-03.rst`): global route with the clock edits (setup -35.3 ps, hold -17.7 ps at its own parasitics, 0 overflow, all 2,791 port registers within 45.5 ps of the registers' mean), detailed route (top-route-07, 2 h 34 min at 12 threads, 0 violations after ten iterations), final stage and ECO stage (top-eco-04: 512 threshold swaps, setup at SS from -57.9 to -41.6 ps). signoff-top-05 (`signoff run signoff/cribyn_tex.toml -j 11 --record`) read SIGNOFF FAIL for `cribyn_tex`: 26 checks passed, among them equivalence (9,060 of 9,060 registers), the grid (0 supply pins on no net), gate simulation (18 of 18), power (153.2 mW on the workload at TT), the drop (1.69%, 11.8 mV, against 2%), DRC (0 violations on 174 of 868 windows), the metal trace, routing (0 violations), crossings, structure, bench, coverage and mutants; it failed only on the three pending rows of the record, under which nothing failed any more, and the run renewed `runs/signoff.csv`, so the rows were removed; it is open on setup (-41.6 ps at SS, 23 endpoints, bank outputs into the output buffer's gate enables), hold (-34.8 ps at FF, 201 endpoints, `l2_fill_data` into the fill path's arrival registers), port-register skew (53.2 ps at SS against 45.5, 107 of 2,791 over; within it at TT and FF) with clock slew (101.3 ps at TT on 2 pins), and slew (9 pins over 320 ps at SS, worst `u_bank0/fill_data[34]` at 549.0 ps).
+**Status: not signed off.** The top of the current flow was laid out on the routed bank's final views and signed off in signoff-top-05 (record `runs/top-route-07.rst`, global route in `runs/rebuild-03.rst`): global route with the clock edits (setup -35.3 ps, hold -17.7 ps at its own parasitics, 0 overflow, all 2,791 port registers within 45.5 ps of the registers' mean), detailed route (top-route-07, 2 h 34 min at 12 threads, 0 violations after ten iterations), final stage and ECO stage (top-eco-04: 512 threshold swaps, setup at SS from -57.9 to -41.6 ps). signoff-top-05 (`signoff run signoff/cribyn_tex.toml -j 11 --record`) read SIGNOFF FAIL for `cribyn_tex`: 26 checks passed, among them equivalence (9,060 of 9,060 registers), the grid (0 supply pins on no net), gate simulation (18 of 18), power (153.2 mW on the workload at TT), the drop (1.69%, 11.8 mV, against 2%), DRC (0 violations on 174 of 868 windows), the metal trace, routing (0 violations), crossings, structure, bench, coverage and mutants; it failed only on the three pending rows of the record, under which nothing failed any more, and the run renewed `runs/signoff.csv`, so the rows were removed; it is open on setup (-41.6 ps at SS, 23 endpoints, bank outputs into the output buffer's gate enables), hold (-34.8 ps at FF, 201 endpoints, `l2_fill_data` into the fill path's arrival registers), port-register skew (53.2 ps at SS against 45.5, 107 of 2,791 over; within it at TT and FF) with clock slew (101.3 ps at TT on 2 pins), and slew (9 pins over 320 ps at SS, worst `u_bank0/fill_data[34]` at 549.0 ps). The same run without `--record`, after the rows were removed (signoff-top-06), reads SIGNOFF OPEN for `cribyn_tex`: 27 checks passed, record 18 of 18, and every item that does not pass lies under its row of `signoff/pending`.
 
 The top's flow. The top's SDCs hold the banks' input pins to the cells' 320 ps of slew, which the banks' timing views carry no limit for. The global route (`flow/cribyn_tex/grt_repair.tcl`) re-reads the SDC and makes clock edits (`flow/cribyn_tex/clock_edits.tcl`, on by default): each leaf buffer or clock gate whose registers are at least half late port registers, and each other late port register, is hung on an earlier tree net of its own clock gate's domain (the ungated tree for a pin behind no gate), in two passes bounded by the moved registers' setup slack, and register clock pins over 70 ps of slew get a leaf of their own; new tap cells are joined to VDD and VSS as they are made; the stage then routes afresh and repairs slew with repeaters every 150 um. The stage stops if an edit changed any clock pin's gating (FLW-0916) or left a held cell's supply pin on no net (FLW-0919), checks both after each edit and at its end, and writes `5_1_grt_clock_edits.odb` right after the edits; `make clock-edits-check` (in CI) shows both guards stop on bad inputs and pass a good edit. The ECO stage keeps the same guards. Not run: `make signoff` from a clean checkout on the current flow; its stages ran one by one with the Makefile's defaults (rebuild-03, top-route-07).
 
@@ -24,8 +24,8 @@ The top's first sign-off run of the second pass, with no ECO stage and on the RT
 | tex_clk setup, SS 0.63 V 100 C, OCV 5%, 27 ps uncertainty | slack >= 0 | bank, second pass, latest: +2.3 ps func SS after the ECO stage's swaps, +168.0 TT, +232.3 FF (signoff-bank-11, as signoff-bank-10); from an empty build folder: +16.6 ps func SS, +158.7 TT, +218.6 FF (signoff-bank-08). Top, current flow, routed after its ECO stage: -41.6 ps func SS, 23 endpoints, +118.0 TT, +175.1 FF (signoff-top-05). Top, third pass, on the mended RTL, routed after its ECO stage: -43.9 ps func SS, 25 endpoints (signoff-top-03). Top, second pass, at the global route on bank-route-09's views: -20.0 ps after the repair (top-grt-18; on earlier bank views -76.2 ps, top-grt-16); routed on the bank's tree views with no ECO stage: -109.1 ps func SS (top-route-04); first pass -349.0 ps; flat across the first pass's hierarchy: -366.1 ps | signoff-top-05, signoff-top-03, signoff-bank-11, signoff-bank-10, signoff-bank-08, signoff-bank-07, top-grt-18, top-grt-16, top-route-04 (timing checks only), signoff-top-01, `make flat-timing` |
 | Hold, fast corner, 8 ps uncertainty | slack >= 0 | bank, second pass, latest: +7.6 ps FF, +14.5 TT, +23.6 SS, both modes (signoff-bank-11); from an empty build folder: +6.6 ps FF, +14.9 TT, +24.1 SS (signoff-bank-08). Top, current flow, routed: -34.8 ps func FF, 201 endpoints, -24.7 TT (80), -11.3 SS (24), shift alike (signoff-top-05). Top, third pass, routed: -36.8 ps func FF, 508 endpoints, -23.8 TT (signoff-top-03). Top, second pass: -9.6 ps at the global route after the repair (top-grt-18), -39.6 ps on one scan hop in top-grt-16; routed: -10.4 ps func FF on 4 endpoints, -56.1 ps shift on scan enables (top-route-04); first pass -211.2 ps FF | signoff-top-05, signoff-top-03, signoff-bank-10, signoff-bank-08, top-grt-18, top-grt-16, top-route-04 (timing checks only), signoff-top-01 |
 | Clock skew, port registers | within 45.5 ps (5% of the period) of their mean, every corner | bank, second pass, latest: 36.3 ps SS, 29.4 TT, 26.1 FF, none over, clock slew 48.9 ps at TT (signoff-bank-11); from an empty build folder: 36.9 ps SS, 30.1 TT, 26.9 FF, none over (port registers' mean 304.2 ps at SS; clock slew 49.3 ps at TT; signoff-bank-08); top, current flow, routed: 53.2 ps SS (107 of 2,791 over), 43.5 TT, 41.1 FF (none over), clock slew 101.3 ps at TT on 2 pins (signoff-top-05); top, third pass, routed: 102.4 ps SS, 90.9 TT, 82.9 FF (607 of 2,792 over at SS), clock slew 223.8 ps at TT on 14 pins (signoff-top-03); top, second pass, routed on the bank's tree views: 68.6 ps SS (581 of 2,821 over); first pass: bank 98.9 ps, top 219 ps | signoff-top-05, signoff-top-03, signoff-bank-10, signoff-bank-08, signoff-bank-04, top-route-04 (timing checks only), signoff-bank-03, signoff-top-01 |
-| Cell list, every level | 0 instances off the list | third pass: bank 0 of 28,124, top 0 of 59,944 (final netlists of signoff-bank-12 and signoff-top-03); first pass: bank 0 of 30,367, top 0 of 65,513 | `make cell-audit-final` (checks-02); `scripts/cell_audit.tcl` on the final netlists of signoff-bank-03 and signoff-top-01 |
-| SLVT share | at most 25% | third pass, final netlists: bank 2.15%, top 3.60% (checks-02); bank, second pass, from an empty build folder: 619 of 28,021 logic cells (2.2%, the ECO stage's own count, signoff-bank-08); after bank-route-08's ECO stage 12.2%; first pass: bank 2.18%, top 1.28% (final netlists) | checks-02, signoff-bank-08, bank-eco-07; `scripts/cell_audit.tcl` on the final netlists of signoff-bank-03 and signoff-top-01 |
+| Cell list, every level | 0 instances off the list | current flow: bank 0 of 28,124, top 0 of 62,715 (final netlists of signoff-bank-13 and signoff-top-05, checks-03); third pass: top 0 of 59,944 (signoff-top-03); first pass: bank 0 of 30,367, top 0 of 65,513 | `make cell-audit-final` (checks-03, checks-02); `scripts/cell_audit.tcl` on the final netlists of signoff-bank-03 and signoff-top-01 |
+| SLVT share | at most 25% | current flow, final netlists: bank 2.15%, top 2.94% (checks-03); third pass: top 3.60% (checks-02); bank, second pass, from an empty build folder: 619 of 28,021 logic cells (2.2%, the ECO stage's own count, signoff-bank-08); after bank-route-08's ECO stage 12.2%; first pass: bank 2.18%, top 1.28% (final netlists) | checks-03, checks-02, signoff-bank-08, bank-eco-07; `scripts/cell_audit.tcl` on the final netlists of signoff-bank-03 and signoff-top-01 |
 | Bank size | estimate 22,000, limit 44,000 | 23,629 synthesized; 22,121 logic cells in the first pass's final netlist | synth-01, signoff-bank-03 |
 | Top size | limit 34,000 (sign-off bar 51,000); the estimate of 17,000 is replaced by a per-unit count in the specification | 46,929 synthesized; 65,513 in the first pass's final netlist with 10,973 hold buffers | synth-01, top-route-03 |
 | Partition outline | 1.5:1 at 54% | 90.72 x 136.08 um (core 88.56 x 133.92 um), 60.2% utilisation routed; 47.87% of the core beside the macros (`scripts/utilization.tcl`) | signoff-bank-03 |
@@ -35,9 +35,9 @@ The top's first sign-off run of the second pass, with no ECO stage and on the RT
 | DRC, LVS | clean | bank, second pass, latest: DRC 0 (258 rules), metal trace 0 shorts, 0 opens, routing check 0 violations after the ECO stage removed the via stack at the route's one marker (signoff-bank-11); before it 1 M3 spacing (signoff-bank-10); from an empty build folder: DRC 0 (258 rules), routing check 0 violations, 0 shorts, 0 opens, metal trace 0 shorts, 0 opens (signoff-bank-08; also signoff-bank-07 on bank-route-09); before it 7 shorts from bank-route-08; first pass: DRC 0, 0 shorts, one M2 spacing; top, current flow: DRC 0 (258 rules) on 174 of 868 windows, metal trace 0 shorts, 0 opens, routing check 0 violations (signoff-top-05); top, third pass: DRC 0 on 174 of 868 windows, metal trace passes, routing check 0 violations (signoff-top-03); top, first pass: the router left 663 violations, and the metal trace finds 46 shorts; second pass: 11 router violations (top-route-04), no DRC or trace run | signoff-top-05, signoff-top-03, signoff-bank-11, signoff-bank-10, signoff-bank-08, signoff-bank-07, signoff-bank-03, signoff-top-01, top-route-03, top-route-04 |
 | Mutants | 26 of 30, 14 of 20 control | top, on the mended register port: 30 of 30, 19 of 20 control (function-04); the survivor (`retry` stuck at 0 in the replay engine's wake-up flag) changes only a beat's return cycle after a fill, and a PENDING sector stored as INVALID in one bank line, which survived function-03, is caught since the sector sweep's third lookup (commit 6f06018); bank: 29 of 30, 20 of 20 control (bank-function-04), the lookup-queue survivor alone | function-04, function-03, bank-function-04, bank-function-03; before the mend function-02 (30 of 30, 19 of 20) and mutants-02 (bank 29 of 30) |
 | Coverage | 90% lines and branches | top: 99.35% lines (917 of 923), 99.39% branches (327 of 329; the two handshake machines' default arms); bank: 100% and 100% | sign-off coverage check, function-03 and bank-function-03, RTL of commit 9bba143; in CI |
-| Scan | eight balanced chains per level | bank 8 x 561/562 flops; top 8 x 1,132/1,133 and the banks' 32 at its ports; all 40 flushed in simulation through the final netlists of signoff-top-03, banks linked from theirs (27,024 flops); first pass 26,999 | `make scan-flush-final` (checks-02) |
+| Scan | eight balanced chains per level | bank 8 x 561/562 flops; top 8 x 1,132/1,133 and the banks' 32 at its ports (traced through the netlist). Flush in simulation through the current flow's final netlists (checks-03): the bank's 8 chains pass; the top fails, chain 6 shifting in 1,130 cycles for its 1,133 flops, on three hops where the zero-delay simulation captures the predecessor's new value on the same edge (listed below); through signoff-top-03's netlists all 40 passed (27,024 flops, checks-02); first pass 26,999 | `make scan-flush-final` (checks-03, checks-02) |
 
-Own checks on the final databases of the third pass (signoff-top-03's top and signoff-bank-12's bank; record `runs/checks-02.rst`), each of which first failed on its bad input in the same run: `make scan-flush-final` passes (8 bank chains; all 40 top chains, 27,024 flops); `make flat-timing` (both levels' final netlists and SPEFs in OpenSTA) fails, setup func -201.9 ps slow, +154.6 fast, +23.6 typical, hold -7.6 / -52.2 / -36.7 ps, shift the same holds: the worst setup is the bank's first stage behind an input pin at 701 ps of slew, on a top net that reaches two banks, which neither the flow nor sign-off held to the cells' 320 ps since the banks' views carry no slew limit (656 bank input pins over 320 ps at SS in a scratch analysis); the top's SDCs now hold them (commit 5fa1ee5) and the next layout is the first made with it; `make clock-report` fails on both levels against its own 91 ps over every sink (bank 106.1 ps slow, 77.2 fast; top 256.6 and 184.0); `make utilization`, `make cell-audit-final` and `make floorplan-check-top` pass. The first pass's own checks, for comparison: flat timing -366.1 ps setup slow, hold -206.2 / -211.2 / -214.0 ps; clock report top spread 615.9 ps. `make handoff` wrote both levels' GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode in the first pass and has not run since. Not run this pass: `make signoff` from a clean checkout (its stages ran one by one, and their times are in the run records), and the four-state check (`make xcheck`, run in CI on the RTL).
+Own checks on the current flow's final databases (signoff-top-05's top and signoff-bank-13's bank; record `runs/checks-03.rst`), each of which but the scan flush first failed on its bad input in the same run: `make scan-flush-final` passes the bank's 8 chains and fails the top (chain 6 shifts in 1,130 cycles for 1,133 flops: three hops, two of them QN wired to SI between flops on one gated leaf of the skid buffer, take the predecessor's new value on the same edge in the zero-delay simulation; sign-off's shift mode adds no hold miss to the functional mode's at any corner); `make flat-timing` (both levels' final netlists and SPEFs in OpenSTA) fails, setup func -168.9 ps slow, +169.8 fast, +38.8 typical, hold -16.1 / -44.6 / -33.0 ps, shift the same holds: the worst setup is `fill_data[34]` into `u_bank0`, whose first cell takes 482.1 ps behind the input pin that sign-off reads at 549.0 ps of slew, and the next paths into the banks read about -83 ps; `make clock-report` fails on both levels against its own 91 ps over every sink (bank 106.1 ps slow, 77.2 fast; top 241.8 and 141.6); `make utilization` (top 33.70% beside the macros), `make cell-audit-final` and `make floorplan-check-top` pass. On the third pass's databases (checks-02) the scan flush passed on both levels and flat timing read -201.9 ps setup at SS. `make handoff` wrote both levels' GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode in the first pass and has not run since. Not run on the current flow: `make signoff` from a clean checkout (its stages ran one by one with the Makefile's defaults; their times are in the run records), and the four-state check (`make xcheck`, run in CI on the RTL).
 
 Placement and clock-tree figures use placement parasitics, global-route figures global-route parasitics; none is a sign-off figure. The data macros have a typical-only timing view, so every timing figure that includes them is an estimate.
 
@@ -94,7 +94,8 @@ Closed: the function on the RTL (bench, coverage, mutants), and in the first pas
 
 - The register port against a tex_clk reset (function-03): the cfg_clk side learns of a reset through a synchronizer, so a `tex_rst_n` fall less than one cfg_clk cycle and four tex_clk cycles before `cfg_ack` would rise can still let it rise, while the tex_clk logic is in reset, for the access performed before the reset. The interface states this window. No synchronous design removes it, since the reset may begin at any moment; the RTL author's directed bench found such rises only for falls 2.4 to 6.2 ns before the rise, and `+test=regreset`, whose falls come 0 to 14 ns after the request, at least 10 ns before any acknowledge, never meets it. Also stated and not changed: a requester that drops `cfg_req` after `cfg_ack` has fallen for a reset but before it rises again cannot tell whether the repeated write was performed.
 - The banks' input pins: 9 over the cells' 320 ps of slew at SS on the current flow's routed top (signoff-top-05; worst `u_bank0/fill_data[34]` 549.0 ps, then `_48565_/B` 449.3 ps), 5 at TT and 5 at FF, against 726 on the layout of signoff-top-03, which was made before the top's SDCs held them (signoff-top-04).
-- The flat timing of both levels and the clock report's 91 ps over every sink fail on both levels (checks-02); the clock report's limit is the project's own, stricter than sign-off's port-register skew.
+- The flat timing of both levels (-168.9 ps setup at SS behind `u_bank0/fill_data[34]`, -44.6 ps hold at FF) and the clock report's 91 ps over every sink fail on both levels (checks-03); the clock report's limit is the project's own, stricter than sign-off's port-register skew.
+- The top's scan flush (checks-03): chain 6 shifts in 1,130 cycles for its 1,133 flops in the zero-delay simulation, at `u_front.u_skid.out_data[73]` to `out_data[54]`, `out_data[49]` to `out_data[70]` (each pair on one gated leaf, QN wired to SI) and `u_front.stage2_row[23]` to `stage2_row_offset[7]`; a flush with delays on the flop models' outputs has not been run, so the chain's shift is not shown in simulation.
 - The top of the current flow, laid out on the routed bank of bank-route-13 (rebuild-03, top-route-07, top-eco-04, signoff-top-05): setup -41.6 ps at SS (23 endpoints, -0.36 ns in all, `u_bank2/res_data` into the output buffer's gate enables), hold -34.8 ps at FF (201 endpoints; -24.7 ps on 80 at TT, -11.3 ps on 24 at SS; `l2_fill_data` into `u_miss.u_fill.arrive_data`), port-register skew 53.2 ps at SS (107 of 2,791 over, worst `u_return.u_output.g_entry[0].beat[448]`), clock slew 101.3 ps at TT on 2 clock pins (worst `u_miss.u_queue.address[26][30]`), and slew on 9 pins. The ECO stage ran its threshold swaps only (`TOP_ECO_ROUNDS=0`).
 - The top's grid: with an M6 pair centred on each bank and M6 doubled over the register files, sign-off reads 1.69% (11.8 mV, VSS) on the current flow's routed top (signoff-top-05) and 1.68% on the third pass's (signoff-top-03), against 3.20% and 3.36% on the grid before (signoff-top-02); it passes the 2% limit.
 - The top's global route on the routed bank's views (signoff-bank-09's): -50.3 ps setup on 59 endpoints and -19.8 ps hold after the repairs, no overflow (top-grt-27). Left: 25 `l2_fill_data` and 16 `lsu_in` port paths (worst -38.1 ps), 15 output-buffer gate enables from `u_bank2/tap_valid` (worst -50.3 ps), and hold on `lsu_in` into `lsu_stage1`. With edge trees the front end's gate enables stood 214 to 244 ps early against `stage4_valid` (top-grt-24). A second closing setup round stops the global router (GRT-0229, an edge usage of 65535; top-grt-26). Earlier, on bank-route-09's views, -20.0 ps (top-grt-18).
