@@ -3,7 +3,7 @@ Cribyn-TEX integration
 
 Cribyn-TEX is delivered as the hardened block ``cribyn_tex``, which contains four placed instances (``u_bank0`` to ``u_bank3``) of the hardened partition ``tex_bank``. The die is 272.16 x 304.56 um with a core of 267.84 x 300.24 um, and each bank is 90.72 x 136.08 um (signoff-top-01, signoff-bank-03). The quad port is on the west edge and the texel port on the east edge. The clocks, resets, scan, L2 link and register port are on the north edge, and the pass-through bus enters at the south edge and leaves at the north edge. The ports and their rules are specified in *Cribyn-TEX interface*, and the RTL is frozen (*Cribyn-TEX specification*, section RTL freeze).
 
-Neither level is signed off. Both have been routed and judged by a whole sign-off run (signoff-bank-03, signoff-top-01), and both fail on the items listed under Open items. Every figure below names the run that made it. The release has not been made, so the figures of the release run will replace those of the first full pass given here.
+The bank ``tex_bank`` is signed off: SIGNOFF PASS in signoff-bank-12 and, rebuilt from an empty build folder, in signoff-bank-13. The top is not: its current layout (top-route-07 after its ECO stage top-eco-04) reads SIGNOFF OPEN in signoff-top-06, on setup (-41.6 ps at SS), hold (-34.8 ps at FF), port-register skew (53.2 ps at SS against 45.5 ps) with clock slew on 2 pins, and slew on 9 pins, each in the sign-off pending list. The sections below give the databases of the first full pass (signoff-bank-03, signoff-top-01) unless a row names a later run, and every figure names the run that made it. The release has not been made, so the figures of the release run will replace them.
 
 Pin order
 ---------
@@ -474,9 +474,9 @@ Each item below stands in the sign-off pending list or comes from the project's 
    * - top size
      - 44,166 logic cells in the final netlist against 34,000 planned, within the 51,000 of the size check
      - signoff-top-01
-   * - second pass
-     - The second pass, which replaces the first pass's figures once it is signed off, builds both levels' clock trees of LVT cells. Its bank, built from an empty build folder and routed clean, passes setup (+16.6 ps at SS), hold (+6.6 ps at FF), port-register skew (36.9 ps at SS), clock slew (49.3 ps at TT), routing, the metal trace, DRC and drop (0.51% at 22.93 mW), and is open only on 9 slew pins at SS on one logic net (signoff-bank-08); routed again with a 30% slew margin it meets slew and setup (+2.3 ps at SS) and every check but routing, where one M3 spacing violation between a supply via stack's pad and a signal in the tag column stayed through 20 router iterations (signoff-bank-10, bank-route-11; pending). Its top, routed on an earlier bank's tree views without an ECO stage, read in sign-off's timing checks setup -109.1 ps at SS (TT and FF pass), hold -10.4 ps in func, port-register skew 68.6 ps and 267 pins over the slew limit, with 11 router violations left (top-route-04). On the routed bank's views and abstract of bank-route-09 the top reaches its global route with no overflow and setup -20.0 ps after the repair (top-grt-18). Three RTL changes inside the top (design review rows L1 to L3) change no port behaviour.
-     - signoff-bank-08, top-route-04, top-grt-18
+   * - current flow
+     - The current flow builds both levels' clock trees of LVT cells. Its bank reads SIGNOFF PASS (signoff-bank-12, and signoff-bank-13 from an empty build folder): setup +2.3 ps at SS, hold +7.6 ps at FF, port-register skew 36.3 ps at SS, clock slew 48.9 ps, drop 0.51% at 22.89 mW, 0 router violations. Its top, routed on that bank's final views with 0 router violations (top-route-07), passes equivalence, gate simulation, the grid, power (153.2 mW on the workload at TT), the drop (1.69%), DRC, the metal trace and routing, and is open on setup -41.6 ps at SS (23 endpoints), hold -34.8 ps at FF (201 endpoints), port-register skew 53.2 ps at SS (107 of 2,791 port registers over), clock slew 101.3 ps at TT on 2 pins and slew on 9 pins (signoff-top-05, signoff-top-06). RTL changes since the first pass: design review rows L1 to L3 inside the top, and the register port's handling of a tex_clk reset that meets an access (function-03).
+     - signoff-bank-12, signoff-bank-13, signoff-top-05, signoff-top-06
    * - hand-off
      - No view of a release exists, because the closing ``make signoff`` from a clean checkout has not been run to its end. ``make handoff-tex_bank`` wrote the bank's views, the netlist with supply pins among them, from the bank of signoff-bank-08.
      - ``make handoff`` as written
