@@ -31,8 +31,10 @@ In a zero-delay simulation the order in which the simulator evaluates flops on o
 hops; they are hold paths at the cells' real delays, which sign-off times in its shift mode. signoff-top-05's
 shift-mode hold misses are the functional mode's in number at every corner (24 at SS, 80 at TT, 201 at FF, the
 worst ``l2_fill_data`` into ``u_miss.u_fill.arrive_data``), so no scan hop adds a hold miss there. The flush
-is not passed for that: it stays a listed miss. A flush with a delay on the flop models' outputs, which would
-take the simulator's order out, has not been written or run.
+is not passed for that: it stays a listed miss. A probe outside the check (the same harness and netlists, with
+the flop models' output buffers given 10 ps, ``buf #0.01``, so that every flop samples before any output moves)
+read every chain at its traced length, chain 6 at 1,133 and all 40 holding 27,024 flops (Icarus, 08:17 to 08:41
+UTC); ``scripts/scan_flush.tcl`` itself was not changed, and its failure above stands.
 
 Flat timing (``scripts/flat_timing.tcl``: both levels' final netlists and SPEFs in OpenSTA, each bank instance
 annotated from the bank's SPEF). Bad input (a bank SPEF of one net)::

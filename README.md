@@ -37,7 +37,7 @@ The top's first sign-off run of the second pass, with no ECO stage and on the RT
 | Coverage | 90% lines and branches | top: 99.35% lines (917 of 923), 99.39% branches (327 of 329; the two handshake machines' default arms); bank: 100% and 100% | sign-off coverage check, function-03 and bank-function-03, RTL of commit 9bba143; in CI |
 | Scan | eight balanced chains per level | bank 8 x 561/562 flops; top 8 x 1,132/1,133 and the banks' 32 at its ports (traced through the netlist). Flush in simulation through the current flow's final netlists (checks-03): the bank's 8 chains pass; the top fails, chain 6 shifting in 1,130 cycles for its 1,133 flops, on three hops where the zero-delay simulation captures the predecessor's new value on the same edge (listed below); through signoff-top-03's netlists all 40 passed (27,024 flops, checks-02); first pass 26,999 | `make scan-flush-final` (checks-03, checks-02) |
 
-Own checks on the current flow's final databases (signoff-top-05's top and signoff-bank-13's bank; record `runs/checks-03.rst`), each of which but the scan flush first failed on its bad input in the same run: `make scan-flush-final` passes the bank's 8 chains and fails the top (chain 6 shifts in 1,130 cycles for 1,133 flops: three hops, two of them QN wired to SI between flops on one gated leaf of the skid buffer, take the predecessor's new value on the same edge in the zero-delay simulation; sign-off's shift mode adds no hold miss to the functional mode's at any corner); `make flat-timing` (both levels' final netlists and SPEFs in OpenSTA) fails, setup func -168.9 ps slow, +169.8 fast, +38.8 typical, hold -16.1 / -44.6 / -33.0 ps, shift the same holds: the worst setup is `fill_data[34]` into `u_bank0`, whose first cell takes 482.1 ps behind the input pin that sign-off reads at 549.0 ps of slew, and the next paths into the banks read about -83 ps; `make clock-report` fails on both levels against its own 91 ps over every sink (bank 106.1 ps slow, 77.2 fast; top 241.8 and 141.6); `make utilization` (top 33.70% beside the macros), `make cell-audit-final` and `make floorplan-check-top` pass. On the third pass's databases (checks-02) the scan flush passed on both levels and flat timing read -201.9 ps setup at SS. `make handoff` wrote both levels' GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode in the first pass and has not run since. Not run on the current flow: `make signoff` from a clean checkout (its stages ran one by one with the Makefile's defaults; their times are in the run records), and the four-state check (`make xcheck`, run in CI on the RTL).
+Own checks on the current flow's final databases (signoff-top-05's top and signoff-bank-13's bank; record `runs/checks-03.rst`), each of which but the scan flush first failed on its bad input in the same run: `make scan-flush-final` passes the bank's 8 chains and fails the top (chain 6 shifts in 1,130 cycles for 1,133 flops: three hops, two of them QN wired to SI between flops on one gated leaf of the skid buffer, take the predecessor's new value on the same edge in the zero-delay simulation; sign-off's shift mode adds no hold miss to the functional mode's at any corner, and a probe with 10 ps on the flop models' outputs read every chain at its traced length); `make flat-timing` (both levels' final netlists and SPEFs in OpenSTA) fails, setup func -168.9 ps slow, +169.8 fast, +38.8 typical, hold -16.1 / -44.6 / -33.0 ps, shift the same holds: the worst setup is `fill_data[34]` into `u_bank0`, whose first cell takes 482.1 ps behind the input pin that sign-off reads at 549.0 ps of slew, and the next paths into the banks read about -83 ps; `make clock-report` fails on both levels against its own 91 ps over every sink (bank 106.1 ps slow, 77.2 fast; top 241.8 and 141.6); `make utilization` (top 33.70% beside the macros), `make cell-audit-final` and `make floorplan-check-top` pass. On the third pass's databases (checks-02) the scan flush passed on both levels and flat timing read -201.9 ps setup at SS. `make handoff` wrote both levels' GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode in the first pass and has not run since. Not run on the current flow: `make signoff` from a clean checkout (its stages ran one by one with the Makefile's defaults; their times are in the run records), and the four-state check (`make xcheck`, run in CI on the RTL).
 
 Placement and clock-tree figures use placement parasitics, global-route figures global-route parasitics; none is a sign-off figure. The data macros have a typical-only timing view, so every timing figure that includes them is an estimate.
 
@@ -95,7 +95,7 @@ Closed: the function on the RTL (bench, coverage, mutants), and in the first pas
 - The register port against a tex_clk reset (function-03): the cfg_clk side learns of a reset through a synchronizer, so a `tex_rst_n` fall less than one cfg_clk cycle and four tex_clk cycles before `cfg_ack` would rise can still let it rise, while the tex_clk logic is in reset, for the access performed before the reset. The interface states this window. No synchronous design removes it, since the reset may begin at any moment; the RTL author's directed bench found such rises only for falls 2.4 to 6.2 ns before the rise, and `+test=regreset`, whose falls come 0 to 14 ns after the request, at least 10 ns before any acknowledge, never meets it. Also stated and not changed: a requester that drops `cfg_req` after `cfg_ack` has fallen for a reset but before it rises again cannot tell whether the repeated write was performed.
 - The banks' input pins: 9 over the cells' 320 ps of slew at SS on the current flow's routed top (signoff-top-05; worst `u_bank0/fill_data[34]` 549.0 ps, then `_48565_/B` 449.3 ps), 5 at TT and 5 at FF, against 726 on the layout of signoff-top-03, which was made before the top's SDCs held them (signoff-top-04).
 - The flat timing of both levels (-168.9 ps setup at SS behind `u_bank0/fill_data[34]`, -44.6 ps hold at FF) and the clock report's 91 ps over every sink fail on both levels (checks-03); the clock report's limit is the project's own, stricter than sign-off's port-register skew.
-- The top's scan flush (checks-03): chain 6 shifts in 1,130 cycles for its 1,133 flops in the zero-delay simulation, at `u_front.u_skid.out_data[73]` to `out_data[54]`, `out_data[49]` to `out_data[70]` (each pair on one gated leaf, QN wired to SI) and `u_front.stage2_row[23]` to `stage2_row_offset[7]`; a flush with delays on the flop models' outputs has not been run, so the chain's shift is not shown in simulation.
+- The top's scan flush (checks-03): chain 6 shifts in 1,130 cycles for its 1,133 flops in the zero-delay simulation, at `u_front.u_skid.out_data[73]` to `out_data[54]`, `out_data[49]` to `out_data[70]` (each pair on one gated leaf, QN wired to SI) and `u_front.stage2_row[23]` to `stage2_row_offset[7]`; a probe outside the check, with 10 ps on the flop models' outputs, read all 40 chains at their traced lengths (chain 6 at 1,133); the check itself is unchanged and still fails.
 - The top of the current flow, laid out on the routed bank of bank-route-13 (rebuild-03, top-route-07, top-eco-04, signoff-top-05): setup -41.6 ps at SS (23 endpoints, -0.36 ns in all, `u_bank2/res_data` into the output buffer's gate enables), hold -34.8 ps at FF (201 endpoints; -24.7 ps on 80 at TT, -11.3 ps on 24 at SS; `l2_fill_data` into `u_miss.u_fill.arrive_data`), port-register skew 53.2 ps at SS (107 of 2,791 over, worst `u_return.u_output.g_entry[0].beat[448]`), clock slew 101.3 ps at TT on 2 clock pins (worst `u_miss.u_queue.address[26][30]`), and slew on 9 pins. The ECO stage ran its threshold swaps only (`TOP_ECO_ROUNDS=0`).
 - The top's grid: with an M6 pair centred on each bank and M6 doubled over the register files, sign-off reads 1.69% (11.8 mV, VSS) on the current flow's routed top (signoff-top-05) and 1.68% on the third pass's (signoff-top-03), against 3.20% and 3.36% on the grid before (signoff-top-02); it passes the 2% limit.
 - The top's global route on the routed bank's views (signoff-bank-09's): -50.3 ps setup on 59 endpoints and -19.8 ps hold after the repairs, no overflow (top-grt-27). Left: 25 `l2_fill_data` and 16 `lsu_in` port paths (worst -38.1 ps), 15 output-buffer gate enables from `u_bank2/tap_valid` (worst -50.3 ps), and hold on `lsu_in` into `lsu_stage1`. With edge trees the front end's gate enables stood 214 to 244 ps early against `stage4_valid` (top-grt-24). A second closing setup round stops the global router (GRT-0229, an edge usage of 65535; top-grt-26). Earlier, on bank-route-09's views, -20.0 ps (top-grt-18).
